@@ -1,0 +1,555 @@
+Dharan-RSD specification
+========================
+
+Dharan-RSD corrects burst errors in tape data. It receives groups of eight
+byte-interleaved RS(255,239) codewords from the read channel on its west
+edge, finds one error locator shared by all eight interleaves, corrects the
+group and sends it to the drive formatter on its east edge at a fixed
+latency. Media defects hit the same column of every interleave, so a shared
+locator of degree up to 14 corrects bursts that eight independent decoders
+(8 errors each) cannot. When the shared locator does not explain the
+syndromes, the chip falls back to decoding each interleave on its own.
+
+The chip is one flat level, ``rsd_chip``, built on IHP SG13G2 with six
+256x32 single-port SRAMs in a 64-pad QFN. Everything inside the pad ring is
+``rsd_core``. The register map and the pin-level behaviour are in
+``interface.rst``. This document gives the design, the figures that
+verification needs, and the floorplan and clocking.
+
+Code and field
+--------------
+
+- The field is GF(2^8) with p(x) = x^8 + x^4 + x^3 + x^2 + 1 (0x11D), and
+  alpha = 0x02 (Hybrid Coding Systems Study, equation 2.5.2).
+- Each interleave is an RS(255,239) codeword with 16 parity bytes and the
+  generator roots alpha^1 to alpha^16, so t = 8.
+- A codeword's first byte is its highest-degree coefficient (study,
+  section 2.3.3). Byte n of a codeword (n = 0..254) is the coefficient of
+  x^(254-n).
+
+Group format
+------------
+
+A group is 2,040 bytes. Byte k belongs to interleave k mod 8 and column
+k div 8, so column j holds byte j of each of the eight codewords. The group
+arrives as 1,020 transfers of 16 bits on consecutive rx_clk cycles. Transfer
+t carries byte 2t on rx_data[7:0] and byte 2t+1 on rx_data[15:8]. Transfer t
+therefore belongs to column t div 4 and carries interleaves 2q and 2q+1,
+where q = t mod 4 is the quarter.
+
+The output uses the same format on tx_data.
+
+Decoding
+--------
+
+We follow the study's four steps (section 2.3.3): syndromes, locator,
+search, error values. The locator step is the multi-sequence form of the
+Berlekamp-Massey recursion, run once over all eight interleaves.
+
+Syndromes
+~~~~~~~~~
+
+For interleave l and i = 0..15, S(l,i) = y_l(alpha^(i+1)), computed by
+Horner's rule in arrival order (study, equation 2.3.4): the register starts
+at zero and takes S <- S * alpha^(i+1) + y for each byte of the interleave,
+first byte first.
+
+Joint locator
+~~~~~~~~~~~~~
+
+The locator Lambda(x) = 1 + Lambda_1 x + ... + Lambda_14 x^14 has 15
+coefficients. The recursion below finds the shortest linear feedback shift
+register that generates all eight syndrome sequences at once. Its length is
+L. For a sequence that has not yet changed the length, the auxiliary
+polynomial is 1 with position -1 and length 0, as in the single-sequence
+algorithm.
+
+.. code-block:: text
+
+   Lambda = 1, L = 0, overflow = 0
+   aux(l) = (B = 1, m = -1, LB = 0) for l = 0..7
+   for n = 0..15:
+     for l = 0..7:
+       if n < L: skip                       # no constraint yet at this position
+       d = sum over i = 0..14 of Lambda_i * S(l, n-i)     # S(l, <0) = 0
+       if d == 0: next
+       (B, m, LB) = aux(l)
+       s = n - m
+       Lnew = max(L, LB + s)
+       Lambda' = Lambda + d * x^s * B         # terms above x^14 set overflow
+       if Lnew > L:
+         aux(l) = (Lambda * d^-1, n, L)        # stored already scaled
+         L = Lnew
+       Lambda = Lambda'
+
+The joint locator is accepted when overflow is clear, L is at most 14, and
+Lambda has exactly L distinct roots among the 255 nonzero field elements
+(the root count). L = 0 means that no interleave has an error.
+
+Fallback
+~~~~~~~~
+
+When the joint locator is not accepted, each interleave is decoded alone by
+the same recursion with one sequence (the classic Berlekamp-Massey
+algorithm). Interleave l is correctable when overflow is clear, its length
+L(l) is at most 8, and its locator has exactly L(l) roots. The group is
+uncorrectable when any interleave is uncorrectable.
+
+Evaluators
+~~~~~~~~~~
+
+For each interleave, Omega_l(x) = S_l(x) Lambda_l(x) mod x^14, with
+S_l(x) = sum of S(l,i) x^i and Lambda_l the joint locator or the
+interleave's own. It has 14 coefficients, Omega_l,0 to Omega_l,13. For a
+locator of degree 14 these are the coefficients that the study's equation
+2.3.8 would cut at degree 7, which would miscorrect a burst of 9 to 14
+columns without a flag.
+
+Search and error values
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Column j is the coefficient of x^(254-j), so its error locator is
+X = alpha^(254-j), and the search evaluates at X^-1 = alpha^(j+1). Columns
+are searched in drain order, j = 0 to 254 (the study's order, section
+2.5.5.4, with n = N-1 first). For column j and interleave l, with
+x = alpha^(j+1):
+
+- root: Lambda_l(x) = 0;
+- odd = sum over odd i of Lambda_l,i x^i (that is, x * Lambda_l'(x));
+- num = sum over k = 0..13 of Omega_l,k x^(k+1) (that is, x * Omega_l(x));
+- error value e = num * odd^-1 at a root, else 0, with 0^-1 taken as 0.
+
+This is the study's v = A(alpha^-n) / sigma'(alpha^-n) (equations 2.3.6
+and 2.3.7) with both terms multiplied by x. A correctable group leaves with
+each byte XORed with its error value. An uncorrectable group leaves
+exactly as it was received, with tx_uncorrectable high on every transfer.
+
+Per-interleave result
+~~~~~~~~~~~~~~~~~~~~~
+
+For each group the solver reports, per interleave, the number of error
+positions of its locator (0 to 14), or 15 when the interleave is
+uncorrectable. In joint mode every interleave reports the joint L. The
+figure counts positions, not nonzero error values.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``model/rsd_model.py`` implements every step above bit for bit, and the
+solver's cycle schedule below. It writes the bench's cases into
+``tests/cases/``.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - job
+   * - input crossing and deinterleaver
+     - ``rsd_rx``
+     - rx_clk, core_clk
+     - pad capture, framing, rx-to-core FIFO, column count, 32-bit write words
+   * - syndrome array
+     - ``rsd_syndrome``
+     - core_clk
+     - 128 syndromes, one transfer per cycle
+   * - solver
+     - ``rsd_solver``
+     - core_clk
+     - snapshot, joint recursion, root count, fallback, evaluators, handoff
+   * - search
+     - ``rsd_chien``
+     - core_clk
+     - two coefficient sets, per-column error values
+   * - correction
+     - ``rsd_correct``
+     - core_clk
+     - drain sequencer, XOR, output FIFO writes
+   * - buffers
+     - ``rsd_buffers``
+     - core_clk
+     - buffer roles, SRAM ports, read capture
+   * - output crossing
+     - ``rsd_tx``
+     - core_clk, rx_clk
+     - output FIFO, slot timers, tx pad registers, tx_clk forwarding
+   * - register port
+     - ``rsd_spi``, ``rsd_regs``
+     - spi_sclk, core_clk
+     - mode 0 slave, registers, counters, interrupt
+
+Wrappers keep every kit cell and macro out of the units: ``rsd_sram_256x32``
+(RM_IHPSG13_1P_256x32_c2_bm_bist), ``rsd_clock_gate`` (sg13g2_slgcp_1),
+``rsd_clock_mux`` (sg13g2_mux2_1), ``rsd_sync`` (two flip-flops),
+``rsd_pad_in`` (sg13g2_IOPadIn) and ``rsd_pad_out`` (sg13g2_IOPadOut16mA).
+
+Pipeline
+~~~~~~~~
+
+The syndrome array works on group g while the solver decodes group g-1 and
+the search drains group g-2 (study, section 2.5.5).
+
+1. ``rsd_rx`` captures each transfer at the pad, checks framing in the
+   rx_clk domain and pushes the group's transfers through the input FIFO.
+   In the core it counts columns and quarters, feeds each transfer to the
+   syndrome array and writes one 32-bit word per half column into the fill
+   buffer.
+2. After the last transfer, the solver copies the 128 syndromes of
+   ``rsd_syndrome`` into its own registers in one cycle (the snapshot) and
+   starts.
+3. ``rsd_solver`` decodes and writes the locator and evaluator
+   coefficients into the idle coefficient set of ``rsd_chien``.
+4. When the previous group's drain is done and a set is ready,
+   ``rsd_correct`` swaps the sets and drains the group column by column:
+   it reads both SRAMs of the column, XORs the error values and writes one
+   64-bit column into the output FIFO.
+5. ``rsd_tx`` keeps one slot timer for each group in flight, each loaded
+   at the group's rx_sog. When a timer expires it sends the group's 1,020
+   transfers from the output FIFO on consecutive cycles.
+
+Unit contracts
+~~~~~~~~~~~~~~
+
+All signals are in the core_clk domain unless marked, active high, and
+registered at the unit that drives them.
+
+``rsd_rx`` to ``rsd_syndrome`` and ``rsd_buffers`` (one cycle per popped
+transfer):
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``xfer_valid``
+     - 1
+     - one transfer of an open group
+   * - ``xfer_data``
+     - 16
+     - [7:0] interleave 2q, [15:8] interleave 2q+1
+   * - ``xfer_quarter``
+     - 2
+     - q
+   * - ``xfer_first_col``
+     - 1
+     - column 0 (the syndrome registers start from zero)
+   * - ``xfer_last``
+     - 1
+     - transfer 1,019: the group is complete
+   * - ``wr_en``, ``wr_half``, ``wr_addr``, ``wr_data``
+     - 1, 1, 8, 32
+     - write of SRAM A (half 0, quarters 0-1) or B (half 1, quarters 2-3)
+       of the fill buffer at address = column. Bits 15:0 hold the earlier
+       transfer. Asserted in the cycle of quarter 1 or 3.
+   * - ``grp_start``
+     - 1
+     - with the first transfer of a group
+   * - ``grp_commit``
+     - 1
+     - with the last transfer: the fill buffer becomes ready for drain
+   * - ``grp_abort``
+     - 1
+     - framing error seen by the core: the open group is discarded
+
+``rsd_syndrome`` to ``rsd_solver``: ``snap_valid`` (one-cycle pulse in the
+cycle after the group's last update) and ``snap_syn[1023:0]``, the array's
+registers, with S(l,i) at bits [8(16l+i)+7 : 8(16l+i)]. They are final only
+in the snap_valid cycle, because the next group may update them in the
+following cycle, so the solver copies all 1,024 bits into its own registers
+in that cycle. This one-cycle copy is the snapshot. The solver is always
+idle by then, because the longest solve is shorter than a group time.
+
+``rsd_solver`` to ``rsd_chien`` (handoff), and results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``ho_valid``, ``ho_index``, ``ho_data``
+     - 1, 5, 64
+     - write word ho_index (0..27) of the idle set
+   * - ``ho_last``, ``ho_uncorrectable``
+     - 1, 1
+     - with the last word: the idle set is ready; the group's flag
+   * - ``set_free``
+     - 1
+     - from ``rsd_chien``: the idle set may be written
+   * - ``res_valid``
+     - 1
+     - one-cycle pulse with ho_last
+   * - ``res_counts``
+     - 32
+     - per-interleave result, interleave l in bits [4l+3:4l]
+   * - ``res_fallback``, ``res_uncorrectable``
+     - 1, 1
+     - fallback used; group uncorrectable
+   * - ``res_cycles``
+     - 11
+     - solve time: core cycles from snap_valid to ho_last inclusive
+
+A coefficient set is 28 words of 64 bits. Word w (0..13) holds
+Lambda_l,(w+1) of interleave l in bits [8l+7:8l]. Word 14+w holds
+Omega_l,w. In joint mode the eight locators are equal. An uncorrectable
+group's coefficients are don't-care.
+
+``rsd_correct`` and ``rsd_chien``: ``ch_ready`` (a set is ready),
+``ch_start`` (pulse: make the ready set active and load its coefficients),
+``ch_step`` (pulse: search the next column, at most one in any five
+cycles), and ``ch_err_valid`` with ``ch_err[63:0]`` (error values of the
+column, interleave l in bits [8l+7:8l]) a fixed number of cycles after each
+``ch_step``, in order. ``ch_uncorrectable`` is the active set's flag.
+
+``rsd_correct`` and ``rsd_buffers``: ``rd_en`` and ``rd_addr`` request a
+column of the drain buffer. ``rd_valid`` with ``rd_data[63:0]`` (SRAM B in
+63:32, A in 31:0) follows exactly four cycles later. ``drain_done`` (pulse
+after column 254) releases the drain buffer.
+
+``rsd_correct`` and ``rsd_tx``: ``of_wr`` with ``of_data[65:0]`` (bit 65
+first column of a group, bit 64 uncorrectable, 63:0 the corrected column),
+and ``of_free`` (free entries of the output FIFO, counted conservatively).
+
+rx_clk domain between ``rsd_rx`` and ``rsd_tx``: ``slot_claim`` (a group
+starts: load a free slot timer) and ``slot_drop`` (the open group is
+dropped: free its timer). When both come in one cycle, the drop is applied
+first.
+
+Buffers
+~~~~~~~
+
+Three group buffers rotate. Buffer k is ``u_buf[k]``, SRAM A holding
+interleaves 0-3 of column j at address j and SRAM B interleaves 4-7, with
+byte 8j+m in bits 8(m mod 4)+7 : 8(m mod 4). The fill index advances at
+``grp_commit`` and the drain index at ``drain_done``. A dropped group
+leaves its buffer to the next group. A write has priority over a read of
+the same SRAM in the same cycle. The schedule never lets them meet, and the
+bench asserts it.
+
+Group schedule
+--------------
+
+Timing is counted in rx_clk cycles (interface cycles) from the rising edge
+that samples a group's first transfer. A group time is 1,020 rx cycles,
+which is 1,020 x 10 / 7.299 = 1,397 core cycles.
+
+Latency
+~~~~~~~
+
+Every accepted group's tx_sog is sampled by the formatter exactly
+D = 2,056 rx_clk cycles after its rx_sog was sampled, so L = 16. The first
+output transfer is sampled at the rising edge of tx_clk that corresponds
+to rx_clk edge D.
+
+Solve deadline
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - rx cycles after the last input transfer
+   * - pad register, FIFO write, two-stage synchronizer, read
+     - 5
+   * - column count, syndrome update, snapshot
+     - 2 (3 core cycles)
+   * - solve and handoff
+     - S
+   * - set swap, first column's search and read (9 core cycles)
+     - 7
+   * - output FIFO write, synchronizer, read
+     - 5
+   * - tx pad register (falling edge) and sampling edge
+     - 1
+
+The last input transfer is sampled at cycle 1,019 and the first output
+transfer must be sampled at 2,056, so S may take 1,036 - 20 = 1,016 rx
+cycles, or 1,391 core cycles. The previous group's drain must also have
+left the active set before the swap, which it does about 24 transfers
+before its slot ends (see Buffers and the output FIFO). We hold the solve to
+1,370 core cycles, which leaves 21 core cycles of margin, and the design
+keeps the worst case far below it.
+
+Solver schedule
+~~~~~~~~~~~~~~~
+
+The solver has GF_MULTS general GF(2^8) multipliers (16 to 32, default
+16), shared by the recursion and the evaluators. A solve takes exactly
+
+   T = 2 + J + Rj + F + Rf + V + 28
+
+core cycles, counted from the cycle after snap_valid up to and including
+the cycle of ho_last, plus any cycles that the handoff waits for
+``set_free``:
+
+- 2 cycles load the snapshot.
+- J is the joint recursion, 128 steps. A step costs 1 cycle when it is
+  skipped (n < L) or d = 0, 1 + ceil(15 / GF_MULTS) when d is not zero
+  and the length stays, and 1 + ceil(30 / GF_MULTS) when the length
+  changes (the update and the scaled copy of the old locator).
+- Rj = 128 cycles of root count (255 positions, 2 per cycle) when the
+  joint recursion ends without overflow and with L at most 14, else 0.
+- F and Rf are 0 when the joint locator is accepted. Otherwise F is the
+  fallback recursion, 16 steps for each of the 8 interleaves in turn at
+  the same costs, and Rf = 128 cycles of root count for the 8 locators in
+  parallel.
+- V is the evaluators, one coefficient Omega_l,k per cycle (up to 14
+  products): 8 x 14 = 112 cycles in joint mode, 8 x 8 = 64 in fallback.
+- 28 cycles write the handoff words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (worst case)
+     - GF_MULTS = 16
+     - GF_MULTS = 32
+   * - snapshot load
+     - 2
+     - 2
+   * - joint recursion, 128 steps
+     - 384
+     - 256
+   * - joint root count
+     - 128
+     - 128
+   * - fallback recursion, 8 x 16 steps
+     - 384
+     - 256
+   * - fallback root count
+     - 128
+     - 128
+   * - evaluators (fallback)
+     - 64
+     - 64
+   * - handoff
+     - 28
+     - 28
+   * - bound
+     - 1,118
+     - 862
+
+A joint solve that is accepted never runs the fallback, so the worst case
+is a joint recursion that fails its root count followed by the fallback.
+The length changes at most 15 times in a recursion, so real solves are
+shorter than the bound. ``res_cycles`` reports T, and the peak since reset
+is readable over SPI (``SOLVE_PEAK``). The reference model computes T for
+every case, and the bench compares it.
+
+Output FIFO and buffer reuse
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output FIFO holds 8 columns (32 transfers). A column is searched in
+five core cycles (36.5 ns) and sent in four rx cycles (40 ns), so the drain
+runs ahead of the slot until the FIFO is full, and then leads it by about
+28 transfers. A buffer is written again at the earliest by the group three
+places later, whose first write comes about 2 + 5 rx cycles after its
+rx_sog, which is 4 transfers before the end of the draining group's slot.
+By then the drain has finished that buffer for more than 20 transfers.
+
+Crossings
+---------
+
+Every crossing and asynchronous input is bounded by one core_clk period
+(7.299 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - what
+     - scheme
+   * - rx_clk to core_clk
+     - input FIFO, 8 entries of 19 bits
+     - Gray pointers, two-stage synchronizers
+   * - core_clk to rx_clk
+     - output FIFO, 8 entries of 66 bits
+     - Gray pointers, two-stage synchronizers
+   * - core_clk to rx_clk
+     - enable, soft reset
+     - two-stage synchronizers
+   * - rx_clk to core_clk
+     - underrun event
+     - toggle, two-stage synchronizer
+   * - spi_sclk to core_clk
+     - write request, read request
+     - toggle, two-stage synchronizer, with held address and data
+   * - core_clk to spi_sclk
+     - held read word
+     - stable for 400 ns before the shift register loads it
+   * - spi_cs_n
+     - frame reset
+     - asynchronous reset, released by the falling edge, recovery timed
+
+Resets
+------
+
+rst_n asserts asynchronously everywhere and is released through one
+two-stage synchronizer per clock domain. Its effect, and that of each other
+reset alone, on a group in flight:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - resets
+     - effect on groups in flight
+   * - rst_n
+     - everything
+     - all lost; outputs idle from the assertion on
+   * - soft reset (CONTROL bit 1, a level)
+     - the decode pipeline in core_clk and rx_clk domains: framing, FIFOs,
+       syndromes, solver, search, correction, slot timers, buffer roles
+     - all lost; tx_valid, tx_sog and tx_uncorrectable low; registers and
+       counters kept
+   * - spi_cs_n high
+     - the SPI frame logic only
+     - none; a frame cut short does nothing
+
+While any reset is asserted, the port behind it accepts nothing. After
+rst_n rises, a group whose rx_sog is sampled at the fourth rising edge of
+rx_clk or later is accepted. After the SPI frame that clears soft reset
+ends, a group is accepted from the 12th rx_clk edge after spi_cs_n rises.
+After rst_n rises, an SPI frame whose spi_cs_n falls 3 core_clk cycles or
+more later is served. The frame logic stays in reset after rst_n until
+spi_cs_n has been seen high for at least 3 core_clk cycles.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+   * - core_clk
+     - 7.299 ns (137 MHz); 40 ns in shift mode
+     - its own pad, north
+   * - rx_clk
+     - 10 ns, asynchronous to core_clk, duty cycle 45% to 55%
+     - pad, west
+   * - tx_clk
+     - rx_clk forwarded, generated on the tx_clk port
+     - pad, east
+   * - spi_sclk
+     - 50 ns, asynchronous, runs only inside a frame
+     - pad, south
+
+Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on every clock.
+
+- Mode ``func``: test_mode = 0, scan_en = 0.
+- Mode ``shift``: test_mode = 1, scan_en = 1. core_clk at 25 MHz clocks
+  every register through ``rsd_clock_mux`` cells on the rx_clk and
+  spi_sclk roots. rx_data[7:0] carry scan_in[7:0] and tx_data[7:0] carry
+  scan_out[7:0], selected by test_mode in ``rsd_core``.
+
+tx_data, tx_valid, tx_sog and tx_uncorrectable are launched on the falling
+edge of rx_clk. The forwarded clock carries a delay of about 2 ns at the
+slow corner, so the outputs change between 1.0 and 5.0 ns after tx_clk at
+the pins. The falling-edge launch assumes the duty cycle above: at 45% the
+launch comes 4.5 ns before the capturing edge.
