@@ -292,7 +292,7 @@ idle by then, because the longest solve is shorter than a group time.
      - fallback used; group uncorrectable
    * - ``res_cycles``
      - 11
-     - solve time: core cycles from snap_valid to ho_last inclusive
+     - solve time T, as the Solver schedule section counts it
 
 A coefficient set is 28 words of 64 bits. Word w (0..13) holds
 Lambda_l,(w+1) of interleave l in bits [8l+7:8l]. Word 14+w holds

@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and saw only the requirements and the plan. They worked concrete cases
+through it and reported only faults they could show. A second set of
+cases came later from a reading of the plan and the requirements, with
+nothing run. The plan and the specification carry every fix below. Each
+row names the test or run that covers it, and the status column says
+whether that test or run has passed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A defect hits ten columns of all eight interleaves. The joint locator
+       has degree 10, so there is no fallback, but evaluators cut at degree
+       7 (study, equation 2.3.8 with E = 8) give all 80 error values wrong
+       with tx_uncorrectable low.
+     - serious
+     - Joint evaluators are S_l(x) Lambda(x) mod x^14, 14 coefficients.
+     - model/test_model.py (cut evaluator miscorrects, full one does not);
+       bench run ``test=bursts`` (9, 10, 14 and 15 columns)
+   * - R2
+     - Groups g and g+1 back to back: g+1's handoff ends while g is still
+       being searched, so one coefficient set is overwritten mid-group.
+     - serious
+     - Two coefficient sets in ``rsd_chien``, swapped between column 254
+       and column 0.
+     - bench run ``test=workload`` (errors in every group, back to back);
+       unit bench tests/unit/datapath (set swap)
+   * - R3
+     - A host reads a counter right after the address byte. The round trip
+       into the core takes up to 36.5 ns against 25 ns, a live counter can
+       tear, and a falling-edge spi_miso misses its 20 ns budget.
+     - serious
+     - Turnaround byte on reads, one-cycle copy into a held read word,
+       spi_miso launched on the rising edge.
+     - bench run ``test=spi`` (counters read while counting); spi_miso
+       output slack in the signed-off timing (not run yet)
+   * - R4
+     - rst_n is released while the bus is idle and the host then writes.
+       A reset synchronizer on spi_sclk releases only at the second edge
+       of the frame, so the first command bits are lost.
+     - serious
+     - Frame logic held by rst_n until spi_cs_n is seen high, released by
+       the falling edge of spi_cs_n, timed as recovery.
+     - bench runs ``test=reset_spi`` and ``test=reset_hard`` (first frame
+       after each reset, a frame cut by rst_n)
+   * - R5
+     - tx_data launched on the rising edge with a delay chain: the chain
+       must lie between 1.56 and 1.74 ns at the fast corner, which no
+       chain holds across corners.
+     - serious
+     - Falling-edge launch, forwarded clock delayed about 2 ns.
+     - signed-off tx_data output slack at the slow and fast corners (the
+       first routed sign-off, not run yet)
+   * - R6
+     - Back-to-back groups start at 0, 1,020 and 2,040 and group 0's slot
+       is at 2,056. A single timer reloaded by rx_sog never reaches it.
+     - moderate
+     - One slot timer for each group in flight.
+     - bench runs ``test=workload`` and ``test=framing`` (back to back and
+       with small gaps, latency of every group)
+   * - R7
+     - A solve of 1,397 core cycles ends about 9 cycles after its drain
+       must start, while the limit still passes.
+     - moderate
+     - The specification derives the deadline (1,391 core cycles) from
+       its stations; the design bound is 1,118 at 16 multipliers and 862
+       at 32; the locked limit is 1,370.
+     - bench figure solve_cycles at GF_MULTS 16 and 32 (``make bench-gf``)
+   * - R8
+     - A new rx_sog arrives at transfer 500. Under "output is input
+       delayed by D" the tx side sends a tx_sog and 500 transfers of the
+       next group's bytes.
+     - moderate
+     - Only accepted groups are sent; a dropped group's slots stay idle
+       and the framing error is counted.
+     - bench run ``test=framing`` (rx_sog at transfers 1, 500 and 1,019,
+       a one-cycle drop of rx_valid)
+   * - R9
+     - A centred SRAM column puts the east band at 72% and the north band
+       at 63% cell density.
+     - moderate
+     - Column moved about 150 um south and 60 um west; band densities
+       checked at the first placement and at freeze.
+     - scripts/check_floorplan.py band densities on the placed database
+   * - R10
+     - SRAM clock branch only 0.5 ns early: the address hold of 1.02 ns at
+       the slow corner needs 0.57 ns of data delay on all 43 used inputs
+       of six macros.
+     - moderate
+     - SRAM branch planned 1.0 ns early at the slow corner.
+     - signed-off hold slack into the SRAMs and the count of hold buffers
+       on their inputs (the first routed sign-off, not run yet)
+   * - S1
+     - A dropped group never frees its slot timer. Three truncated groups
+       occupy all three timers and the next good group gets no slot; a
+       timer left to run to its slot fails for rx_sog at 0, 10, 20 and 30.
+     - moderate
+     - The framing error frees its timer in the same cycle, before a new
+       rx_sog in that cycle claims one.
+     - bench run ``test=framing`` (four and more closely spaced truncated
+       groups, then back-to-back good groups)
+   * - S2
+     - spi_cs_n rises right after the last write bit, before the core has
+       taken the write through its synchronizer, and the frame reset
+       clears the address and data.
+     - moderate
+     - Address and data are captured on the last bit's edge in holding
+       registers that only rst_n resets.
+     - bench run ``test=spi`` (earliest spi_cs_n rise at several core_clk
+       phases)
+
+Checked and found sound by the first review: the syndrome definition and
+Horner order, the search order against the drain order, the study's
+error-value formula for roots alpha^1 to alpha^16, the byte-to-word map,
+the pad count and ring size, the cell area estimate, the solver schedule at
+16 and 32 multipliers, the SRAM read path, the rx input window, the static
+IR drop estimate and the channel routing room.
