@@ -1,0 +1,2 @@
+../../../rtl/rsd_sync.sv
+../../../rtl/rsd_async_fifo.sv

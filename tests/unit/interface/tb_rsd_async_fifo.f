@@ -1,0 +1,2 @@
+-F rtl.f
+tb_rsd_async_fifo.sv

@@ -1,0 +1,3 @@
+-F rtl.f
+../../../rtl/rsd_rx.sv
+tb_rsd_rx.sv
