@@ -549,7 +549,18 @@ Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on every clock.
   scan_out[7:0], selected by test_mode in ``rsd_core``.
 
 tx_data, tx_valid, tx_sog and tx_uncorrectable are launched on the falling
-edge of rx_clk. The forwarded clock carries a delay of about 2 ns at the
-slow corner, so the outputs change between 1.0 and 5.0 ns after tx_clk at
-the pins. The falling-edge launch assumes the duty cycle above: at 45% the
-launch comes 4.5 ns before the capturing edge.
+edge of rx_clk through one ``rsd_test_mux`` each, so that the 20 outputs
+see the same path to their pads. The forwarded clock is delayed in the
+layout so that the outputs change between 1.0 and 5.0 ns after tx_clk at
+the pins. The first estimate from synthesized timing (``timing.rst``) puts
+the window for that delay at about 1.9 to 3.0 ns at the slow corner and 1.2
+to 2.9 ns at the fast corner, so we aim at 2.8 ns at the slow corner, where
+a delay chain that scales by about 2.2 between the corners still passes at
+the fast one. The falling-edge launch assumes the duty cycle above: at 55%
+the launch comes only 4.5 ns before the capturing edge.
+
+In shift mode tx_data[7:0] carry the chains' scan outputs, while
+tx_data[15:8], tx_valid, tx_sog and tx_uncorrectable are held low by their
+test muxes, because the falling-edge tx registers would miss the shift
+mode's output budget. Falling-edge flip-flops stand at the start of the
+chains, so that every chain ends on a rising-edge flip-flop.

@@ -1,0 +1,40 @@
+# UNITS
+# The libraries count in ns and pF, so the loads below are in pF.
+set_units -time ns -capacitance pF
+
+# DESIGN RULES
+set_max_fanout 8 [current_design]
+set_max_transition 1.0 [current_design]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# UNCERTAINTY
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# BOARD
+# Every input is driven through its own pad, whose delay barely depends on
+# the board's edge rate.
+set_load 8.0 [all_outputs]
+set_input_transition -max 0.8 [all_inputs]
+set_input_transition -min 0.2 [all_inputs]
+
+# ASYNCHRONOUS INPUTS
+# The zero input delays against core_clk only mark the pins where the bounds
+# start, so that every endpoint of these inputs counts as constrained.
+set_input_delay -clock core_clk 0.0 [get_ports {rst_n spi_cs_n}]
+
+# rst_n asserts asynchronously and is released through one synchronizer per
+# clock domain, so removal is cut and the bound holds the assertion to one
+# core_clk period at every register it reaches.
+set_max_delay 7.299 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# spi_cs_n is asynchronous to core_clk, and spi_sclk does not run between
+# frames. It reaches the core through the synchronizer that arms the frame
+# logic, and the frame registers as an asynchronous reset, released at least
+# 25 ns before the first spi_sclk edge. Both paths are bounded from the pin.
+set_max_delay 7.299 -ignore_clock_latency -from [get_ports spi_cs_n]
+set_false_path -hold -from [get_ports spi_cs_n]
