@@ -1,0 +1,1014 @@
+`timescale 1ns/1ps
+
+module rsd_tb;
+
+  import rsd_tb_pkg::*;
+
+  // PINS
+  logic [15:0] rx_data;
+  logic        rx_valid;
+  logic        rx_sog;
+  logic        rx_clk;
+  logic        scan_en;
+  logic [15:0] tx_data;
+  logic        tx_valid;
+  logic        tx_sog;
+  logic        tx_uncorrectable;
+  logic        tx_clk;
+  logic        core_clk;
+  logic        rst_n;
+  logic        test_mode;
+  logic        irq;
+  logic        spi_sclk;
+  logic        spi_cs_n;
+  logic        spi_mosi;
+  logic        spi_miso;
+
+  rsd_chip dut (
+    .rx_data          (rx_data),
+    .rx_valid         (rx_valid),
+    .rx_sog           (rx_sog),
+    .rx_clk           (rx_clk),
+    .scan_en          (scan_en),
+    .tx_data          (tx_data),
+    .tx_valid         (tx_valid),
+    .tx_sog           (tx_sog),
+    .tx_uncorrectable (tx_uncorrectable),
+    .tx_clk           (tx_clk),
+    .core_clk         (core_clk),
+    .rst_n            (rst_n),
+    .test_mode        (test_mode),
+    .irq              (irq),
+    .spi_sclk         (spi_sclk),
+    .spi_cs_n         (spi_cs_n),
+    .spi_mosi         (spi_mosi),
+    .spi_miso         (spi_miso)
+  );
+
+  rsd_spi_host u_host (
+    .spi_sclk (spi_sclk),
+    .spi_cs_n (spi_cs_n),
+    .spi_mosi (spi_mosi),
+    .spi_miso (spi_miso)
+  );
+
+  rsd_tx_monitor u_monitor (
+    .rx_clk           (rx_clk),
+    .rst_n            (rst_n),
+    .tx_clk           (tx_clk),
+    .tx_data          (tx_data),
+    .tx_valid         (tx_valid),
+    .tx_sog           (tx_sog),
+    .tx_uncorrectable (tx_uncorrectable)
+  );
+
+  // CLOCKS
+  real period_ns = 0.0;                         // core_clk period from +period_ns
+  real core_period = 7.299;                     // the period in force, changed by the underrun test
+  bit  clocks_running = 1'b0;
+
+  initial begin
+    rx_clk = 1'b0;
+    wait (clocks_running);
+    forever #(RX_PERIOD / 2.0) rx_clk = ~rx_clk;
+  end
+
+  initial begin
+    core_clk = 1'b0;
+    wait (clocks_running);
+    #1.37;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // Every output must be known once reset has acted.
+  bit irq_unknown_seen = 1'b0;
+
+  always @(posedge rx_clk)
+    if (u_monitor.checking_edges && $isunknown(irq) && !irq_unknown_seen) begin
+      fail("irq unknown");
+      irq_unknown_seen = 1'b1;
+    end
+
+  // GROUP BOOKKEEPING
+  int rx_last_sog = 0;                          // edge that samples the latest rx_sog
+  bit rx_abort = 1'b0;
+  int received_groups[$];                       // received complete since the last rst_n
+  int framing_expected = 0;
+  counters_t counter_base = '{default: 0};      // carried across a soft reset
+
+  // RESET
+  task automatic check_outputs_idle(input string context_text);
+    if ({tx_valid, tx_sog, tx_uncorrectable, tx_data, irq} !== '0)
+      fail($sformatf("%s: tx_valid %b tx_sog %b tx_uncorrectable %b tx_data 0x%04h irq %b", context_text,
+                     tx_valid, tx_sog, tx_uncorrectable, tx_data, irq));
+  endtask
+
+  // Outputs must be idle from the assertion on, before any clock edge. From
+  // power-up the flops start in any state, and a reset that starts asserted
+  // acts only at a clock edge in simulation, so the first one is judged at
+  // its end.
+  task automatic assert_reset(input bit at_once = 1'b1);
+    rst_n = 1'b0;
+    u_monitor.hard_reset();
+    rx_abort = 1'b1;
+    received_groups.delete();
+    u_monitor.clear_results();
+    framing_expected = 0;
+    counter_base = counters_zero();
+    #0.1;
+    if (at_once)
+      check_outputs_idle("0.1 ns after rst_n fell");
+  endtask
+
+  // Releases rst_n 6.3 ns after a rising edge of rx_clk, so that the fourth
+  // rising edge after it comes 33.7 ns later.
+  task automatic release_reset();
+    @(posedge rx_clk);
+    #6.3;
+    rst_n = 1'b1;
+    rx_abort = 1'b0;
+  endtask
+
+  // RECEIVE PORT
+  task automatic rx_cycle(input logic valid, input logic sog, input logic [15:0] data);
+    @(posedge rx_clk);
+    #(RX_DRIVE_DELAY);
+    rx_valid = valid;
+    rx_sog = sog;
+    rx_data = data;
+  endtask
+
+  task automatic rx_idle(input int cycles);
+    repeat (cycles) rx_cycle(1'b0, 1'b0, 16'($urandom));
+  endtask
+
+  task automatic rx_stray(input int cycles);
+    repeat (cycles) rx_cycle(1'b1, 1'b0, 16'($urandom));
+  endtask
+
+  // Sends `length` transfers of a group. With drop_at, rx_valid is low for
+  // one cycle before that transfer and the rest follow without rx_sog. A
+  // group cut short must be followed by rx_sog or by rx_valid low.
+  task automatic send_group(input int group, input bit accept = 1'b1,
+                            input int length = GROUP_TRANSFERS, input int drop_at = -1);
+    int generation;
+    int sog_edge;
+    generation = u_monitor.generation;
+    for (int t = 0; t < length; t++) begin
+      if (rx_abort) begin
+        rx_valid = 1'b0;
+        rx_sog = 1'b0;
+        return;
+      end
+      if (t == drop_at)
+        rx_cycle(1'b0, 1'b0, input_transfer(group, t));
+      rx_cycle(1'b1, t == 0, input_transfer(group, t));
+      if (t == 0) begin
+        sog_edge = u_monitor.rx_edge + 1;
+        rx_last_sog = sog_edge;
+      end
+    end
+    if (!accept || rx_abort || u_monitor.generation != generation)
+      return;
+    if (length == GROUP_TRANSFERS && drop_at < 0) begin
+      u_monitor.expect_group(sog_edge, group);
+      received_groups.push_back(group);
+    end else begin
+      framing_expected++;
+    end
+  endtask
+
+  task automatic send_stream(input int groups[$], input bit accept = 1'b1);
+    foreach (groups[i]) begin
+      if (rx_abort)
+        return;
+      send_group(groups[i], accept);
+    end
+  endtask
+
+  // Waits for the first rx_sog after the call and returns its edge.
+  task automatic wait_next_sog(output int sog_edge);
+    int previous;
+    previous = rx_last_sog;
+    wait (rx_last_sog != previous);
+    sog_edge = rx_last_sog;
+  endtask
+
+  task automatic wait_edge(input int edge_number);
+    while (u_monitor.rx_edge < edge_number) begin
+      @(posedge rx_clk);
+      #0.01;
+    end
+  endtask
+
+  task automatic wait_quiet();
+    int limit;
+    limit = u_monitor.last_deadline() + 200;
+    while (!u_monitor.idle()) begin
+      if (u_monitor.rx_edge > limit) begin
+        fail("the expected groups did not all leave");
+        break;
+      end
+      @(posedge rx_clk);
+    end
+    repeat (40) @(posedge rx_clk);
+  endtask
+
+  // GROUP SETS
+  function automatic int group_index(int n);
+    return n % case_groups;
+  endfunction
+
+  function automatic void all_groups(output int groups[$]);
+    groups.delete();
+    for (int g = 0; g < case_groups; g++)
+      groups.push_back(g);
+  endfunction
+
+  function automatic void groups_by_solve(output int groups[$]);
+    all_groups(groups);
+    groups.sort() with (-case_solve_cycles(item));
+  endfunction
+
+  function automatic int solve_edges(int group);
+    return int'($ceil(case_solve_cycles(group) * core_period / RX_PERIOD));
+  endfunction
+
+  // REGISTER CHECKS
+  function automatic counters_t expected_counters();
+    counters_t c;
+    c = counter_base;
+    foreach (received_groups[i]) begin
+      c.groups_received++;
+      count_solved(c, received_groups[i]);
+    end
+    foreach (u_monitor.sent_groups[i])
+      count_drained(c, u_monitor.sent_groups[i]);
+    c.framing_errors += framing_expected;
+    c.underruns += u_monitor.underrun_groups;
+    return c;
+  endfunction
+
+  task automatic check_counters(input counters_t c, input string context_text);
+    u_host.check(REG_GROUPS_RECEIVED, 32'(c.groups_received), context_text);
+    u_host.check(REG_GROUPS_SENT, 32'(c.groups_sent), context_text);
+    u_host.check(REG_GROUPS_CORRECTED, 32'(c.groups_corrected), context_text);
+    u_host.check(REG_GROUPS_UNCORRECTABLE, 32'(c.groups_uncorrectable), context_text);
+    u_host.check(REG_GROUPS_FALLBACK, 32'(c.groups_fallback), context_text);
+    u_host.check(REG_BYTES_CORRECTED, 32'(c.bytes_corrected), context_text);
+    u_host.check(REG_FRAMING_ERRORS, 32'(c.framing_errors), context_text);
+    u_host.check(REG_UNDERRUNS, 32'(c.underruns), context_text);
+    u_host.check(REG_SOLVE_PEAK, 32'(c.solve_peak), context_text);
+  endtask
+
+  task automatic check_last_result(input int group, input string context_text);
+    u_host.check(REG_SOLVE_LAST, 32'(case_solve_cycles(group)), context_text);
+    u_host.check(REG_LAST_RESULT, case_last_result(group), context_text);
+    u_host.check(REG_STATUS, {28'h0, case_uncorrectable(group), case_fallback(group), 2'b00},
+                 context_text, 32'h0000_000C);
+  endtask
+
+  function automatic logic [31:0] result_interrupts(int groups[$]);
+    logic [31:0] bits;
+    bits = '0;
+    foreach (groups[i]) begin
+      if (case_uncorrectable(groups[i])) bits |= INT_UNCORRECTABLE;
+      if (case_fallback(groups[i])) bits |= INT_FALLBACK;
+    end
+    return bits;
+  endfunction
+
+  task automatic check_irq(input bit expected, input string context_text);
+    #40;
+    if (irq !== expected)
+      fail($sformatf("%s: irq %b, expected %0b", context_text, irq, expected));
+  endtask
+
+  task automatic read_value(input logic [6:0] address, output logic [31:0] value);
+    u_host.read(address, value);
+  endtask
+
+  // SOLVE RESULTS IN THEIR WINDOWS
+  // A result register holds group g's values from its solve until the next
+  // group's solve. The window is placed from the specification's stations
+  // (about 8 rx cycles from the last transfer to the snapshot) and T, with
+  // margins, and a read is started only if its copy falls inside it.
+  localparam int COPY_EARLY = 37;               // rx cycles from spi_cs_n fall to the read request
+  localparam int COPY_LATE = 46;                // ... to the copy in the core, at the latest
+  localparam int SOLVE_START = 1019 + 10;
+  localparam int SOLVE_MARGIN = 6;
+
+  task automatic read_in_window(input logic [6:0] address, input logic [31:0] expected,
+                                input logic [31:0] mask, input int ready, input int close,
+                                input bit required, input string context_text);
+    wait_edge(ready - COPY_EARLY);
+    if (u_monitor.rx_edge + COPY_LATE > close) begin
+      if (required)
+        fail($sformatf("%s: no time left to read %s in its window", context_text, register_name(address)));
+      return;
+    end
+    u_host.check(address, expected, context_text, mask);
+  endtask
+
+  task automatic read_results(input int groups[$], input int first_sog);
+    int sog_edge;
+    int ready;
+    int close;
+    int group;
+    string context_text;
+    for (int i = 0; i < groups.size(); i++) begin
+      group = groups[i];
+      sog_edge = first_sog + GROUP_TRANSFERS * i;
+      ready = sog_edge + SOLVE_START + solve_edges(group) + SOLVE_MARGIN;
+      close = 1 << 30;
+      if (i + 1 < groups.size())
+        close = sog_edge + GROUP_TRANSFERS + 1019 + 5
+                + int'($floor(case_solve_cycles(groups[i + 1]) * core_period / RX_PERIOD)) - 4;
+      context_text = $sformatf("after group %0d of %s", group, case_set);
+      read_in_window(REG_SOLVE_LAST, 32'(case_solve_cycles(group)), '1, ready, close, 1'b1, context_text);
+      read_in_window(REG_LAST_RESULT, case_last_result(group), '1, ready, close, 1'b1, context_text);
+      read_in_window(REG_STATUS, {28'h0, case_uncorrectable(group), case_fallback(group), 2'b00},
+                     32'h0000_000C, ready, close, 1'b0, context_text);
+    end
+  endtask
+
+  // TEST: A CASE SET BACK TO BACK
+  task automatic test_set(input bit workload);
+    int groups[$];
+    int first_sog;
+    logic [31:0] peak;
+
+    all_groups(groups);
+    if (workload)
+      note($sformatf("worst model solve in %s: %0d core cycles", case_set,
+                     case_solve_cycles(groups_max_solve())));
+    rx_idle(4);
+    fork
+      begin
+        send_stream(groups);
+        rx_idle(2);
+      end
+      begin
+        wait_next_sog(first_sog);
+        read_results(groups, first_sog);
+      end
+    join
+    wait_quiet();
+
+    check_counters(expected_counters(), case_set);
+    check_last_result(groups[$], {case_set, ", at the end"});
+    u_host.check(REG_INT_STATUS, result_interrupts(groups) | INT_GROUP_SENT, case_set);
+
+    read_value(REG_SOLVE_PEAK, peak);
+    $display("FIGURE solve_cycles %0d", peak);
+    u_monitor.print_latency();
+    if (workload)
+      u_monitor.print_group_cycles();
+  endtask
+
+  function automatic int groups_max_solve();
+    int order[$];
+    groups_by_solve(order);
+    return order[0];
+  endfunction
+
+  // TEST: FRAMING
+  task automatic test_framing();
+    int next = 0;
+    int sog_edge;
+
+    // stray transfers, then rx_sog at transfers 1, 500 and 1,019 of a group
+    rx_idle(8);
+    rx_stray(5);
+    rx_idle(3);
+    send_group(group_index(next++));
+    send_group(group_index(next++), 1'b1, 1);
+    send_group(group_index(next++));
+    send_group(group_index(next++), 1'b1, 500);
+    send_group(group_index(next++));
+    send_group(group_index(next++), 1'b1, 1019);
+    send_group(group_index(next++));
+
+    // one-cycle drops of rx_valid; the rest of the group must be ignored
+    rx_idle(2);
+    send_group(group_index(next++), 1'b1, GROUP_TRANSFERS, 1);
+    send_group(group_index(next++));
+    send_group(group_index(next++), 1'b1, GROUP_TRANSFERS, 600);
+    rx_idle(1);
+    send_group(group_index(next++), 1'b1, GROUP_TRANSFERS, 1019);
+    send_group(group_index(next++));
+
+    // six truncated groups close together, then good groups back to back
+    send_group(group_index(next++), 1'b1, 3);
+    send_group(group_index(next++), 1'b1, 17);
+    send_group(group_index(next++), 1'b1, 2);
+    send_group(group_index(next++), 1'b1, 9);
+    rx_idle(1);
+    send_group(group_index(next++), 1'b1, 40);
+    send_group(group_index(next++), 1'b1, 1);
+    rx_idle(2);
+    repeat (4) send_group(group_index(next++));
+
+    // gaps of a few cycles
+    rx_idle(1);
+    send_group(group_index(next++));
+    rx_idle(2);
+    send_group(group_index(next++));
+    rx_idle(3);
+    send_group(group_index(next++));
+    rx_idle(5);
+    send_group(group_index(next++));
+    send_group(group_index(next++));
+    rx_idle(7);
+
+    // CONTROL.ENABLE falls during a group, which completes
+    fork
+      send_group(group_index(next++));
+      begin
+        wait_next_sog(sog_edge);
+        wait_edge(sog_edge + 300);
+        u_host.write(REG_CONTROL, 32'h0);
+      end
+    join
+    rx_idle(30);
+    send_group(group_index(next++), 1'b0);
+    rx_idle(4);
+    send_group(group_index(next++), 1'b0, 5);
+    send_group(group_index(next++), 1'b0, 3);
+    rx_idle(4);
+    u_host.check(REG_CONTROL, 32'h0, "framing, disabled");
+    u_host.write(REG_CONTROL, 32'h1);
+    rx_idle(20);
+    send_group(group_index(next++));
+    send_group(group_index(next++));
+    rx_idle(2);
+    wait_quiet();
+
+    note($sformatf("framing: %0d groups accepted, %0d dropped", received_groups.size(), framing_expected));
+    check_counters(expected_counters(), "framing");
+    u_host.check(REG_INT_STATUS, result_interrupts(received_groups) | INT_GROUP_SENT | INT_FRAMING, "framing");
+    u_monitor.print_latency();
+  endtask
+
+  // TEST: RESETS
+  task automatic test_reset_hard();
+    int order[$];
+    int earlier[$];
+    int later[$];
+    int first_sog;
+
+    groups_by_solve(order);
+    for (int i = 0; i < 4; i++) earlier.push_back(order[i % order.size()]);
+    for (int i = 1; i <= 3; i++) later.push_back(order[(order.size() - i) % order.size()]);
+    u_host.write(REG_INT_ENABLE, INT_GROUP_SENT);
+    u_host.write(REG_CONTROL, 32'h1);
+
+    // rst_n with a group arriving, one solving and one leaving
+    rx_idle(4);
+    fork
+      send_stream(earlier);
+      begin
+        wait_next_sog(first_sog);
+        wait_edge(first_sog + 3 * GROUP_TRANSFERS + 180);
+        u_host.check(REG_INT_STATUS, INT_GROUP_SENT, "before rst_n", INT_GROUP_SENT);
+        check_irq(1'b1, "before rst_n");
+        wait_edge(first_sog + 3 * GROUP_TRANSFERS + 440);
+        #3.7;
+        assert_reset();
+      end
+    join
+    rx_idle(1);
+    #40;
+    release_reset();
+
+    // the first group and the first frame that the rules allow
+    fork
+      begin
+        @(posedge rx_clk);
+        @(posedge rx_clk);
+        send_stream(later);
+        rx_idle(2);
+      end
+      begin
+        #(3.0 * period_ns + 0.1);
+        u_host.check(REG_ID, ID_VALUE, "first frame after rst_n");
+        u_host.check(REG_GROUPS_RECEIVED, 32'h0, "after rst_n");
+        u_host.check(REG_SOLVE_PEAK, 32'h0, "after rst_n");
+        u_host.check(REG_LAST_RESULT, 32'h0, "after rst_n");
+        u_host.check(REG_INT_STATUS, 32'h0, "after rst_n");
+        u_host.check(REG_INT_ENABLE, 32'h0, "after rst_n");
+        u_host.check(REG_CONTROL, 32'h1, "after rst_n");
+        check_irq(1'b0, "after rst_n");
+      end
+    join
+    wait_quiet();
+
+    check_counters(expected_counters(), "after rst_n");
+    check_last_result(later[$], "after rst_n");
+    u_monitor.print_latency();
+  endtask
+
+  task automatic test_reset_soft();
+    int earlier[$];
+    int later[$];
+    int first_sog;
+    counters_t low;
+    counters_t high;
+    counters_t snapshot;
+
+    for (int i = 0; i < 4; i++) earlier.push_back(group_index(i));
+    for (int i = 4; i < 7; i++) later.push_back(group_index(i));
+    u_host.write(REG_INT_ENABLE, INT_GROUP_SENT | INT_FALLBACK);
+
+    // soft reset with a group arriving, one solving and one leaving
+    rx_idle(4);
+    fork
+      send_stream(earlier);
+      begin
+        wait_next_sog(first_sog);
+        wait_edge(first_sog + 3 * GROUP_TRANSFERS + 440 - 198);
+        #1.0;
+        fork
+          u_host.write(REG_CONTROL, 32'h3);
+          begin
+            #(25.0 + 39 * 50.0);
+            u_monitor.soft_reset(u_monitor.rx_edge + 12);
+          end
+        join
+      end
+    join
+    rx_idle(10);
+
+    // nothing is accepted while it is held; registers and counters stay
+    fork
+      begin
+        send_group(group_index(7), 1'b0);
+        rx_idle(3);
+        send_group(group_index(8), 1'b0, 6);
+        send_group(group_index(8), 1'b0, 4);
+        rx_idle(3);
+      end
+      begin
+        u_host.check(REG_CONTROL, 32'h3, "soft reset held");
+        u_host.check(REG_INT_ENABLE, INT_GROUP_SENT | INT_FALLBACK, "soft reset held");
+        read_counters(snapshot);
+      end
+    join
+    u_host.check(REG_STATUS, 32'h0, "soft reset held, after traffic", 32'h3);
+
+    low = counters_zero();
+    high = counters_zero();
+    count_solved(low, earlier[0]);
+    count_solved(low, earlier[1]);
+    count_drained(low, earlier[0]);
+    high = low;
+    count_solved(high, earlier[2]);
+    count_drained(high, earlier[1]);
+    check_counter_range("GROUPS_RECEIVED", snapshot.groups_received, 3, 3);
+    check_counter_range("GROUPS_SENT", snapshot.groups_sent, 1, 1);
+    check_counter_range("GROUPS_CORRECTED", snapshot.groups_corrected, low.groups_corrected, high.groups_corrected);
+    check_counter_range("GROUPS_UNCORRECTABLE", snapshot.groups_uncorrectable, low.groups_uncorrectable,
+                        high.groups_uncorrectable);
+    check_counter_range("GROUPS_FALLBACK", snapshot.groups_fallback, low.groups_fallback, high.groups_fallback);
+    check_counter_range("BYTES_CORRECTED", snapshot.bytes_corrected, low.bytes_corrected, high.bytes_corrected);
+    check_counter_range("FRAMING_ERRORS", snapshot.framing_errors, 0, 0);
+    check_counter_range("UNDERRUNS", snapshot.underruns, 0, 0);
+    if (snapshot.solve_peak != low.solve_peak && snapshot.solve_peak != high.solve_peak)
+      fail($sformatf("soft reset held: SOLVE_PEAK %0d, expected %0d or %0d", snapshot.solve_peak,
+                     low.solve_peak, high.solve_peak));
+
+    // counting goes on from the snapshot
+    received_groups.delete();
+    u_monitor.clear_results();
+    framing_expected = 0;
+    counter_base = snapshot;
+
+    // the first group that the rules allow after the clearing frame
+    @(posedge rx_clk);
+    #3.0;
+    fork
+      u_host.write(REG_CONTROL, 32'h1, 5.0);
+      begin
+        @(posedge spi_cs_n);
+        repeat (10) @(posedge rx_clk);
+        send_stream(later);
+        rx_idle(2);
+      end
+    join
+    wait_quiet();
+
+    check_counters(expected_counters(), "after soft reset");
+    check_last_result(later[$], "after soft reset");
+    u_host.check(REG_INT_ENABLE, INT_GROUP_SENT | INT_FALLBACK, "after soft reset");
+    u_host.check(REG_CONTROL, 32'h1, "after soft reset");
+    u_monitor.print_latency();
+  endtask
+
+  task automatic read_counters(output counters_t c);
+    logic [31:0] value;
+    read_value(REG_GROUPS_RECEIVED, value);
+    c.groups_received = value;
+    read_value(REG_GROUPS_SENT, value);
+    c.groups_sent = value;
+    read_value(REG_GROUPS_CORRECTED, value);
+    c.groups_corrected = value;
+    read_value(REG_GROUPS_UNCORRECTABLE, value);
+    c.groups_uncorrectable = value;
+    read_value(REG_GROUPS_FALLBACK, value);
+    c.groups_fallback = value;
+    read_value(REG_BYTES_CORRECTED, value);
+    c.bytes_corrected = value;
+    read_value(REG_FRAMING_ERRORS, value);
+    c.framing_errors = value;
+    read_value(REG_UNDERRUNS, value);
+    c.underruns = value;
+    read_value(REG_SOLVE_PEAK, value);
+    c.solve_peak = value;
+  endtask
+
+  function automatic void check_counter_range(string name, longint value, longint low, longint high);
+    if (value < low || value > high)
+      fail($sformatf("soft reset held: %s %0d, expected %0d to %0d", name, value, low, high));
+  endfunction
+
+  task automatic test_reset_spi();
+    int groups[$];
+    int later[$];
+    int cuts_write[$] = '{1, 8, 9, 16, 39};
+    int cuts_read[$] = '{4, 8, 12, 16, 17, 30, 47};
+    logic [31:0] value;
+
+    for (int i = 0; i < 6; i++) groups.push_back(group_index(i));
+    for (int i = 6; i < 8; i++) later.push_back(group_index(i));
+
+    // frames cut by spi_cs_n while groups flow
+    rx_idle(4);
+    fork
+      send_stream(groups);
+      begin
+        foreach (cuts_write[i]) begin
+          u_host.write_edges(REG_INT_ENABLE, 32'h1F, cuts_write[i]);
+          u_host.check(REG_INT_ENABLE, 32'h0, $sformatf("after a write cut at edge %0d", cuts_write[i]));
+        end
+        u_host.write_edges(REG_CONTROL, 32'h0, 39);
+        u_host.check(REG_CONTROL, 32'h1, "after a write cut at edge 39");
+        foreach (cuts_read[i]) begin
+          u_host.read_edges(REG_SOLVE_PEAK, cuts_read[i], value);
+          u_host.check(REG_ID, ID_VALUE, $sformatf("after a read cut at edge %0d", cuts_read[i]));
+        end
+        u_host.write(REG_INT_ENABLE, 32'h0A, 0.2);
+        u_host.check(REG_INT_ENABLE, 32'h0A, "spi_cs_n up 0.2 ns after the last write edge");
+        u_host.write_edges(REG_INT_ENABLE, 32'h15, 48, 24'hFF_FFFF);
+        u_host.check(REG_INT_ENABLE, 32'h15, "write frame with 8 extra bits");
+        u_host.read_edges(REG_ID, 56, value);
+        if (value !== ID_VALUE)
+          fail($sformatf("read frame with 8 extra bits: ID 0x%08h", value));
+      end
+    join
+
+    // rst_n cuts a write frame, which the host clocks on to its end
+    fork
+      begin
+        send_stream(later);
+        rx_idle(2);
+      end
+      begin
+        wait_edge(u_monitor.rx_edge + 300);
+        #3.3;
+        fork
+          u_host.write(REG_INT_ENABLE, 32'h1F);
+          begin
+            #590.0;
+            assert_reset();
+            #50.0;
+            rst_n = 1'b1;
+            rx_abort = 1'b0;
+            repeat (2) @(posedge rx_clk);
+            send_group(group_index(0));
+            send_group(group_index(1));
+            rx_idle(2);
+          end
+        join
+        u_host.check(REG_INT_ENABLE, 32'h0, "write frame that rst_n cut");
+        u_host.check(REG_ID, ID_VALUE, "after the frame that rst_n cut");
+      end
+    join
+    wait_quiet();
+    check_counters(expected_counters(), "after rst_n cut a frame");
+    u_monitor.print_latency();
+
+    // rst_n with the bus idle, then a write in the first frame allowed
+    assert_reset();
+    #40.0;
+    release_reset();
+    #(3.0 * period_ns + 0.1);
+    u_host.write(REG_INT_ENABLE, 32'h09);
+    u_host.check(REG_INT_ENABLE, 32'h09, "write in the first frame after rst_n");
+    u_host.check(REG_ID, ID_VALUE, "after rst_n");
+  endtask
+
+  // TEST: REGISTER PORT
+  task automatic test_spi();
+    int groups[$];
+    int sog_edge;
+    logic [31:0] value;
+    logic [31:0] last[logic [6:0]];
+    logic [6:0] aliases[$];
+    logic [6:0] counted[$];
+    counters_t start;
+    counters_t final_counters;
+    bit stream_done = 1'b0;
+    int reads = 0;
+    int between = 0;
+
+    // reset values and reads of unlisted addresses
+    for (int a = 0; a < 128; a++)
+      u_host.check(7'(a), register_reset_value(7'(a)), "reset value");
+
+    // one group watched through STATUS, then a framing error
+    rx_idle(4);
+    fork
+      begin
+        send_group(0);
+        rx_idle(2);
+      end
+      begin
+        wait_next_sog(sog_edge);
+        wait_edge(sog_edge + 300 - COPY_EARLY);
+        u_host.check(REG_STATUS, 32'h2, "group arriving", 32'h3);
+        wait_edge(sog_edge + 1400 - COPY_EARLY);
+        u_host.check(REG_STATUS, 32'h1, "group committed", 32'h3);
+        wait_edge(sog_edge + LATENCY + GROUP_TRANSFERS + 60 - COPY_EARLY);
+        u_host.check(REG_STATUS, 32'h0, "group sent", 32'h3);
+      end
+    join
+    wait_quiet();
+    send_group(1, 1'b1, 100);
+    rx_idle(4);
+    wait_quiet();
+    groups = '{0};
+    value = result_interrupts(groups) | INT_GROUP_SENT | INT_FRAMING;
+    u_host.check(REG_INT_STATUS, value, "after one group and one framing error");
+    check_irq(1'b0, "INT_ENABLE clear");
+
+    // writes to read-only and unlisted addresses, the latter next to the writable ones
+    for (int a = 0; a < 128; a++)
+      if (a != REG_CONTROL && a != REG_INT_STATUS && a != REG_INT_ENABLE
+          && (!register_listed(7'(a)) ? is_alias(7'(a)) : 1'b1))
+        aliases.push_back(7'(a));
+    aliases.push_back(7'h7F);
+    aliases.push_back(7'h13);
+    foreach (aliases[i])
+      u_host.write(aliases[i], 32'hFFFF_FFFF);
+    u_host.check(REG_ID, ID_VALUE, "after writes to read-only addresses");
+    u_host.check(REG_CONTROL, 32'h1, "after writes to read-only addresses");
+    u_host.check(REG_INT_STATUS, value, "after writes to read-only addresses");
+    u_host.check(REG_INT_ENABLE, 32'h0, "after writes to read-only addresses");
+    check_counters(expected_counters(), "after writes to read-only addresses");
+    check_last_result(0, "after writes to read-only addresses");
+    foreach (aliases[i])
+      if (!register_listed(aliases[i]))
+        u_host.check(aliases[i], 32'h0, "unlisted address after a write");
+
+    // irq follows each enabled INT_STATUS bit
+    for (int b = 0; b < 5; b++) begin
+      u_host.write(REG_INT_ENABLE, 32'h1 << b);
+      check_irq(value[b], $sformatf("INT_ENABLE bit %0d alone", b));
+    end
+    u_host.write(REG_INT_ENABLE, ~value & 32'h1F);
+    check_irq(1'b0, "INT_ENABLE without the set bits");
+    u_host.write(REG_INT_STATUS, ~value);
+    u_host.check(REG_INT_STATUS, value, "write of ones to the clear bits");
+    u_host.write(REG_INT_ENABLE, 32'hFFFF_FFFF);
+    u_host.check(REG_INT_ENABLE, 32'h1F, "INT_ENABLE written with ones");
+    check_irq(1'b1, "all enabled");
+    for (int b = 0; b < 5; b++)
+      if (value[b]) begin
+        value[b] = 1'b0;
+        u_host.write(REG_INT_STATUS, 32'h1 << b);
+        u_host.check(REG_INT_STATUS, value, $sformatf("INT_STATUS bit %0d cleared", b));
+        check_irq(value != 0, $sformatf("INT_STATUS bit %0d cleared", b));
+      end
+
+    // CONTROL and INT_ENABLE bits
+    u_host.write(REG_CONTROL, 32'hFFFF_FFFC);
+    u_host.check(REG_CONTROL, 32'h0, "CONTROL written 0xFFFFFFFC");
+    u_host.write(REG_CONTROL, 32'h1);
+    u_host.check(REG_CONTROL, 32'h1, "CONTROL written 1");
+    u_host.write(REG_INT_ENABLE, 32'h0);
+    u_host.check(REG_INT_ENABLE, 32'h0, "INT_ENABLE written 0");
+
+    // spi_cs_n up right after the last write edge, at several core_clk phases
+    for (int k = 0; k < 8; k++) begin
+      real phase;
+      real cs_delay;
+      logic [31:0] data;
+      phase = k * period_ns * 0.37;
+      cs_delay = 0.1 + k * 0.85;
+      data = 32'((k * 7 + 3) & 5'h1F);
+      #(phase);
+      u_host.write(REG_INT_ENABLE, data, cs_delay);
+      u_host.check(REG_INT_ENABLE, data,
+                   $sformatf("spi_cs_n up %0.2f ns after the last write edge", cs_delay));
+    end
+    u_host.write(REG_INT_ENABLE, 32'h0);
+
+    // counters read while they count
+    all_groups(groups);
+    start = expected_counters();
+    final_counters = start;
+    foreach (groups[i]) begin
+      final_counters.groups_received++;
+      count_solved(final_counters, groups[i]);
+      count_drained(final_counters, groups[i]);
+    end
+    counted = '{REG_BYTES_CORRECTED, REG_GROUPS_RECEIVED, REG_BYTES_CORRECTED, REG_GROUPS_SENT,
+                REG_BYTES_CORRECTED, REG_GROUPS_CORRECTED, REG_BYTES_CORRECTED, REG_SOLVE_PEAK,
+                REG_BYTES_CORRECTED, REG_GROUPS_FALLBACK, REG_BYTES_CORRECTED, REG_GROUPS_UNCORRECTABLE};
+    foreach (counted[i])
+      last[counted[i]] = counter_field(start, counted[i]);
+    rx_idle(4);
+    fork
+      begin
+        send_stream(groups);
+        rx_idle(2);
+        wait_quiet();
+        stream_done = 1'b1;
+      end
+      while (!stream_done) begin
+        logic [6:0] address;
+        address = counted[reads % counted.size()];
+        reads++;
+        read_value(address, value);
+        if (value < last[address] || value > counter_field(final_counters, address))
+          fail($sformatf("%s read 0x%08h while counting: before it 0x%08h, at most 0x%08h",
+                         register_name(address), value, last[address],
+                         counter_field(final_counters, address)));
+        else
+          last[address] = value;
+        if (address == REG_BYTES_CORRECTED && value > counter_field(start, address)
+            && value < counter_field(final_counters, address))
+          between++;
+      end
+    join
+    note($sformatf("%0d counter reads while groups flowed, %0d of BYTES_CORRECTED between its end values",
+                   reads, between));
+    if (between == 0)
+      fail("no read of BYTES_CORRECTED fell while it counted, so the torn-read check did not run");
+    check_counters(expected_counters(), "after counting");
+    u_host.check(REG_INT_STATUS, result_interrupts(groups) | INT_GROUP_SENT, "after counting");
+    u_monitor.print_latency();
+  endtask
+
+  // Unlisted addresses one address bit away from a writable register.
+  function automatic bit is_alias(logic [6:0] address);
+    for (int b = 0; b < 7; b++)
+      if ((address ^ (7'h1 << b)) inside {REG_CONTROL, REG_INT_STATUS, REG_INT_ENABLE})
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic [31:0] counter_field(counters_t c, logic [6:0] address);
+    case (address)
+      REG_GROUPS_RECEIVED: return 32'(c.groups_received);
+      REG_GROUPS_SENT: return 32'(c.groups_sent);
+      REG_GROUPS_CORRECTED: return 32'(c.groups_corrected);
+      REG_GROUPS_UNCORRECTABLE: return 32'(c.groups_uncorrectable);
+      REG_GROUPS_FALLBACK: return 32'(c.groups_fallback);
+      REG_BYTES_CORRECTED: return 32'(c.bytes_corrected);
+      REG_FRAMING_ERRORS: return 32'(c.framing_errors);
+      REG_UNDERRUNS: return 32'(c.underruns);
+      REG_SOLVE_PEAK: return 32'(c.solve_peak);
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // TEST: OUTPUT FIFO UNDERRUN
+  // The search produces one column in five core cycles at best. Above 8 ns
+  // that is slower than the tx port takes columns, while the core still
+  // takes one input transfer a cycle below 10 ns, so a period in between
+  // underruns every group without overrunning the input.
+  task automatic test_underrun(input int percent);
+    int groups[$];
+
+    for (int i = 0; i < 3; i++) groups.push_back(group_index(i));
+    core_period = period_ns * percent / 100.0;
+    note($sformatf("underrun: core_clk period %0.3f ns", core_period));
+    u_monitor.allow_underrun = 1'b1;
+    rx_idle(4);
+    foreach (groups[i]) begin
+      send_group(groups[i]);
+      rx_idle(3000 - GROUP_TRANSFERS);
+    end
+    wait_quiet();
+    if (u_monitor.underrun_groups == 0)
+      fail($sformatf("no group underran at a core_clk period of %0.3f ns, so the rule went unchecked",
+                     core_period));
+    check_counters(expected_counters(), "underrun");
+    u_host.check(REG_INT_STATUS, INT_GROUP_SENT | INT_UNDERRUN, "underrun");
+    u_host.write(REG_INT_ENABLE, INT_UNDERRUN);
+    check_irq(1'b1, "UNDERRUN enabled");
+    u_host.write(REG_INT_STATUS, INT_UNDERRUN);
+    u_host.check(REG_INT_STATUS, INT_GROUP_SENT, "UNDERRUN cleared");
+    check_irq(1'b0, "UNDERRUN cleared");
+
+    // back at speed every group leaves whole
+    core_period = period_ns;
+    u_monitor.allow_underrun = 1'b0;
+    #200.0;
+    send_group(group_index(3));
+    send_group(group_index(4));
+    rx_idle(2);
+    wait_quiet();
+    check_counters(expected_counters(), "after underrun");
+    u_monitor.print_latency();
+  endtask
+
+  // RUN
+  string test;
+  string set_name;
+  int percent = 125;
+  real watchdog_us = 1000.0;
+
+  task automatic finish_bench();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", errors, test);
+    $finish;
+  endtask
+
+  initial begin
+    rx_data = 16'h0;
+    rx_valid = 1'b0;
+    rx_sog = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    rst_n = 1'b1;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      fail("+period_ns is missing");
+      period_ns = 7.299;
+    end
+    if (!$value$plusargs("core_percent=%d", percent))
+      percent = 125;
+    case (test)
+      "workload", "framing", "reset_hard", "reset_soft", "reset_spi", "spi": set_name = "workload";
+      "bursts": set_name = "bursts";
+      "fallback": set_name = "fallback";
+      "underrun": set_name = "clean";
+      default: begin
+        fail($sformatf("unknown test %s", test));
+        finish_bench();
+      end
+    endcase
+    void'($value$plusargs("set=%s", set_name));
+    load_cases(set_name);
+    if (case_groups == 0)
+      finish_bench();
+
+    case (test)
+      "spi": watchdog_us = 1500.0;
+      "framing": watchdog_us = 800.0;
+      default: watchdog_us = 40.0 * (case_groups + 10);
+    endcase
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: test %s still running after %0.0f us", test, watchdog_us));
+        finish_bench();
+      end
+    join_none
+
+    core_period = period_ns;
+    note($sformatf("test %s, core_clk period %0.3f ns", test, period_ns));
+    clocks_running = 1'b1;
+    #1.0;
+    assert_reset(1'b0);
+    #50.0;
+    check_outputs_idle("end of the power-on reset");
+    u_monitor.armed = 1'b1;
+    release_reset();
+    u_monitor.checking_edges = 1'b1;
+    repeat (10) @(posedge rx_clk);
+
+    case (test)
+      "workload": test_set(1'b1);
+      "bursts", "fallback": test_set(1'b0);
+      "framing": test_framing();
+      "reset_hard": test_reset_hard();
+      "reset_soft": test_reset_soft();
+      "reset_spi": test_reset_spi();
+      "spi": test_spi();
+      "underrun": test_underrun(percent);
+      default: ;
+    endcase
+    finish_bench();
+  end
+
+endmodule
