@@ -1,0 +1,185 @@
+TOP := rsd_chip
+RUN ?= main
+BUILD := build/flow
+OUT := $(BUILD)/$(RUN)
+STAMPS := $(OUT)/stamps
+LOGS := $(OUT)/logs
+
+RTL := rtl/rsd_gf_pkg.sv $(filter-out rtl/rsd_gf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC ?= $(firstword $(wildcard constraints/flow.sdc) constraints/func.sdc)
+SYNTH_SDC ?= $(SDC)
+SDC_FILES := $(wildcard constraints/*.sdc) $(SDC)
+SETTINGS := flow/settings.tcl
+NETLIST := $(OUT)/1_synth/$(TOP).v
+EQ_STAGE ?= 3_3_place
+FLOW_CHECKS ?= fail
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan global-place stitch place eqcheck eq-job early check-floorplan check-flow-faults check-eq-fault ci-flow clean FORCE
+all: place
+
+# INPUT STAMPS
+# Each stage's stamp holds a digest of what it reads: files, its own sections
+# of the settings and its command line. The stamp's date moves only when
+# that digest changes.
+stamp = scripts/stamp.py $(STAMPS)/$(1).stamp --settings $(SETTINGS) --sections=$(2) \
+  --files $(3) --text '$(4)'
+synthesis_command = $(value synthesis) $(SLOW_LIBS) $(TECH_LEF) $(SYNTH_DONT_USE) $(THREADS)
+layout_command = $(value layout) $(THREADS)
+
+$(STAMPS)/synth.stamp: FORCE
+	@$(call stamp,synth,,$(RTL) $(SYNTH_SDC) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT),$(synthesis_command))
+
+$(STAMPS)/2_1_floorplan.stamp: FORCE | $(NETLIST)
+	@$(call stamp,2_1_floorplan,KIT$(comma)FLOORPLAN$(comma)PADS$(comma)MACROS,$(NETLIST) $(SDC_FILES) flow/load.tcl flow/floorplan.tcl flow/pads.tcl flow/macros.tcl,$(layout_command))
+
+$(STAMPS)/2_2_scan.stamp: FORCE | $(OUT)/2_1_floorplan.odb
+	@$(call stamp,2_2_scan,KIT$(comma)FLOORPLAN$(comma)SCAN,$(OUT)/2_1_floorplan.def $(SDC_FILES) flow/load.tcl flow/scan_swap.tcl,$(layout_command))
+
+$(STAMPS)/2_3_pdn.stamp: FORCE | $(OUT)/2_2_scan.odb
+	@$(call stamp,2_3_pdn,KIT$(comma)PADS$(comma)GRID,$(OUT)/2_2_scan.def $(SDC_FILES) flow/load.tcl flow/pdn.tcl,$(layout_command))
+
+$(STAMPS)/3_1_gpl.stamp: FORCE | $(OUT)/2_3_pdn.odb
+	@$(call stamp,3_1_gpl,KIT$(comma)PLACE,$(OUT)/2_3_pdn.def $(SDC_FILES) flow/load.tcl flow/global_place.tcl,$(layout_command))
+
+$(STAMPS)/3_2_stitch.stamp: FORCE | $(OUT)/3_1_gpl.odb
+	@$(call stamp,3_2_stitch,KIT$(comma)SCAN,$(OUT)/3_1_gpl.def $(SDC_FILES) flow/load.tcl flow/scan_stitch.tcl,$(layout_command))
+
+$(STAMPS)/3_3_place.stamp: FORCE | $(OUT)/3_2_stitch.odb
+	@$(call stamp,3_3_place,KIT$(comma)SCAN$(comma)PLACE,$(OUT)/3_2_stitch.def $(SDC_FILES) flow/load.tcl flow/detail_place.tcl,$(layout_command))
+
+# SYNTHESIS
+synth: $(NETLIST)
+$(NETLIST): $(STAMPS)/synth.stamp
+	@mkdir -p $(OUT)/1_synth $(LOGS)
+	@echo "synthesis: $(TOP)"
+	@$(call synthesis,$(OUT)/1_synth) > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
+	@grep -h "cells, .* registers" $(LOGS)/1_synth.log || true
+
+# LAYOUT STAGES
+# Each stage reads the checkpoint of the one before and writes its own
+# database, DEF and netlist.
+define layout_stage
+$(OUT)/$(1).odb: $(STAMPS)/$(1).stamp
+	@mkdir -p $(LOGS)
+	@echo "layout: $(1)"
+	@start=$$$$(date +%s); \
+	  $$(call layout,flow/$(2).tcl) > $(LOGS)/$(1).log 2>&1 || (tail -20 $(LOGS)/$(1).log; exit 1); \
+	  echo "$(1) $$$$(( $$$$(date +%s) - start ))" >> $(LOGS)/times.txt
+endef
+$(eval $(call layout_stage,2_1_floorplan,floorplan))
+$(eval $(call layout_stage,2_2_scan,scan_swap))
+$(eval $(call layout_stage,2_3_pdn,pdn))
+$(eval $(call layout_stage,3_1_gpl,global_place))
+$(eval $(call layout_stage,3_2_stitch,scan_stitch))
+$(eval $(call layout_stage,3_3_place,detail_place))
+
+floorplan: $(OUT)/2_3_pdn.odb
+global-place: $(OUT)/3_1_gpl.odb
+stitch: $(OUT)/3_2_stitch.checks
+place: $(OUT)/3_3_place.report
+
+# CHECKS AND REPORTS
+$(OUT)/3_2_stitch.checks: $(OUT)/3_2_stitch.odb flow/checks.tcl
+	@echo "checks: 3_2_stitch"
+	@$(call layout,flow/checks.tcl,3_2_stitch) > $(LOGS)/3_2_stitch.checks.log 2>&1; status=$$?; \
+	  grep -h "CHECK FAILED\|Error" $(LOGS)/3_2_stitch.checks.log; exit $$status
+	@touch $@
+
+$(OUT)/3_3_place.report: $(OUT)/3_3_place.odb $(OUT)/3_2_stitch.checks flow/report.tcl
+	@echo "report: 3_3_place"
+	@$(call layout,flow/report.tcl,3_3_place) > $(LOGS)/3_3_place.report.log 2>&1 || (tail -20 $(LOGS)/3_3_place.report.log; exit 1)
+	@cat $(OUT)/3_3_place.metrics
+	@touch $@
+
+check-floorplan: $(OUT)/3_3_place.odb
+	python3 scripts/check_floorplan.py --def $(OUT)/3_3_place.def --settings $(SETTINGS) \
+	  --chains $(OUT)/scan_chains.tsv --report $(OUT)/3_3_place.floorplan.rpt
+
+# EQUIVALENCE
+# The last netlist of the flow, scan chains stitched, against the RTL.
+eqcheck: $(OUT)/$(EQ_STAGE).odb
+	@echo "equivalence: $(EQ_STAGE)"
+	$(call equivalence,$(realpath $(OUT))/eq_$(EQ_STAGE),$(OUT)/$(EQ_STAGE).v,$(OUT)/1_synth/stages)
+
+# The same proof on a netlist that tests/cases/eq_*.v.sed damages must find
+# the difference.
+EQ_FAULT := tests/cases/eq_scan_select_tied.v.sed
+check-eq-fault: $(OUT)/3_2_stitch.odb
+	@mkdir -p $(FAULTS)/eq
+	@sed -f $(EQ_FAULT) $(OUT)/3_2_stitch.v > $(FAULTS)/eq/netlist.v
+	@if $(MAKE) --no-print-directory eq-job EQ_NETLIST=$(FAULTS)/eq/netlist.v EQ_DIR=$(realpath $(OUT))/eq_fault > /dev/null 2>&1; then \
+	  echo "$(notdir $(EQ_FAULT)): MISSED, the proof passed"; exit 1; \
+	elif grep -q "$$(sed -n 's/^# expect: //p' $(EQ_FAULT))" $(OUT)/eq_fault/eqcheck.log; then \
+	  echo "$(notdir $(EQ_FAULT)): caught (NOT-EQUIVALENT)"; \
+	else echo "$(notdir $(EQ_FAULT)): failed without a difference"; exit 1; fi
+
+eq-job:
+	$(call equivalence,$(EQ_DIR),$(EQ_NETLIST),$(OUT)/1_synth/stages)
+
+# SIGN-OFF, EARLY
+early: $(OUT)/3_3_place.odb
+	@test -f $(SIGNOFF_CONFIG) || (echo "early: $(SIGNOFF_CONFIG) is missing"; exit 1)
+	$(PIN) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(OUT)/3_3_place.def --out $(OUT)/signoff_early
+
+# CI
+# Synthesis to global placement and stitching with their checks, then the
+# proof of the stitched netlist, the floorplan targets and the checks on bad
+# inputs.
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory stitch FLOW_CHECKS=fail && \
+	$(MAKE) --no-print-directory eqcheck EQ_STAGE=3_2_stitch && \
+	python3 scripts/check_floorplan.py --def $(OUT)/3_2_stitch.def --settings $(SETTINGS) \
+	  --chains $(OUT)/scan_chains.tsv --report $(OUT)/3_2_stitch.floorplan.rpt --global && \
+	$(MAKE) --no-print-directory check-flow-faults && \
+	$(MAKE) --no-print-directory check-eq-fault && \
+	echo "ci-flow: $$(( $$(date +%s) - start )) s"
+
+# CHECKS ON BAD INPUTS
+# Each case in tests/cases names, on its first line, the failure that it
+# must give. flow_*.sdc replace the constraints, flow_*.tcl damage a copy of
+# the stitched database, and floorplan_*.sed change a copy of its DEF or of
+# the chain table. A case that passes its check fails this target.
+FAULTS := $(OUT)/faults
+check-flow-faults: $(OUT)/3_2_stitch.odb
+	@failed=0; \
+	for input in tests/cases/flow_*.sdc tests/cases/flow_*.tcl; do \
+	  name=$$(basename $$input); dir=$(FAULTS)/$$name; sdc=$(SDC); \
+	  rm -rf $$dir; mkdir -p $$dir; cp $(OUT)/3_2_stitch.odb $$dir/; \
+	  expect=$$(sed -n 's/^# expect: //p' $$input); \
+	  case $$input in \
+	    *.sdc) sdc=$$input ;; \
+	    *.tcl) $(call layout,$$input,,$$dir) > $$dir/damage.log 2>&1 || { echo "$$name: damage failed"; failed=1; continue; } ;; \
+	  esac; \
+	  if $(call layout,flow/checks.tcl,3_2_stitch,$$dir,$$sdc) > $$dir/checks.log 2>&1; then \
+	    echo "$$name: MISSED, the checks passed"; failed=1; \
+	  elif grep -q "$$expect" $$dir/checks.log; then echo "$$name: caught ($$expect)"; \
+	  else echo "$$name: failed without '$$expect'"; failed=1; fi; \
+	done; \
+	for input in tests/cases/floorplan_*.sed; do \
+	  name=$$(basename $$input); dir=$(FAULTS)/$$name; rm -rf $$dir; mkdir -p $$dir; \
+	  expect=$$(sed -n 's/^# expect: //p' $$input); \
+	  cp $(OUT)/3_2_stitch.def $(OUT)/scan_chains.tsv $$dir/; \
+	  case $$input in \
+	    *.def.sed) sed -f $$input $(OUT)/3_2_stitch.def > $$dir/3_2_stitch.def ;; \
+	    *.chains.sed) sed -f $$input $(OUT)/scan_chains.tsv > $$dir/scan_chains.tsv ;; \
+	  esac; \
+	  if python3 scripts/check_floorplan.py --def $$dir/3_2_stitch.def --settings $(SETTINGS) \
+	      --chains $$dir/scan_chains.tsv --global > $$dir/check.log 2>&1; then \
+	    echo "$$name: MISSED, the check passed"; failed=1; \
+	  elif grep -q "$$expect" $$dir/check.log; then echo "$$name: caught ($$expect)"; \
+	  else echo "$$name: failed without '$$expect'"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+clean:
+	rm -rf $(OUT)
+
+FORCE:
+
+# OTHER STAGES
+# The scan and reset checks and the back end read this flow's results.
+-include tools/checks.mk tools/backend.mk

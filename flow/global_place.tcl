@@ -1,0 +1,13 @@
+source [file join [file dirname [info script]] load.tcl]
+load_design 2_3_pdn
+
+set_dont_use $dont_use_cells
+
+# GLOBAL PLACEMENT
+set options [list -density $place_density -pad_left 1 -pad_right 1]
+if {$place_timing_driven} {
+  lappend options -timing_driven
+}
+global_placement {*}$options
+
+save_stage 3_1_gpl

@@ -1,0 +1,106 @@
+# KIT
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lefs [list \
+  $platform_dir/lef/sg13g2_stdcell.lef \
+  $platform_dir/lef/sg13g2_io.lef \
+  $platform_dir/lef/bondpad_70x70.lef \
+  $kit_dir/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef]
+set slow_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+set rc_script $platform_dir/setRC.tcl
+set design_top rsd_chip
+set core_site CoreSite
+set core_volts 1.2
+set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set supply_pad_master(VDD) sg13g2_IOPadVdd
+set supply_pad_master(VSS) sg13g2_IOPadVss
+set supply_pad_master(VDDIO) sg13g2_IOPadIOVdd
+set supply_pad_master(VSSIO) sg13g2_IOPadIOVss
+set pad_corner sg13g2_Corner
+set pad_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set bondpad_master bondpad_70x70
+
+# FLOORPLAN
+# The outline is set at RTL freeze from the measured cell area with scan flops.
+set die_width 1870.0
+set die_height 2500.0
+set seal_ring_offset 70.0
+set bondpad_size 70.0
+set pad_depth 180.0
+set ring_space 35.0
+set utilization_target 52.0
+set utilization_max 60.0
+set signal_layers Metal1-Metal5
+set clock_layers Metal3-Metal5
+
+# PADS
+# North and south run west to east, west and east run north to south.
+set pad_order(west) {
+  rx_data[15] rx_data[14] rx_data[13] rx_data[12] rx_data[11] rx_data[10] rx_data[9] rx_data[8]
+  rx_sog rx_valid VDDIO rx_clk VSSIO scan_en
+  rx_data[7] rx_data[6] rx_data[5] rx_data[4] rx_data[3] rx_data[2] rx_data[1] rx_data[0]
+}
+set pad_order(east) {
+  tx_data[15] tx_data[14] tx_data[13] tx_data[12] tx_data[11] tx_data[10] tx_data[9] tx_data[8]
+  tx_sog tx_valid VDDIO tx_clk VSSIO tx_uncorrectable
+  tx_data[7] tx_data[6] tx_data[5] tx_data[4] tx_data[3] tx_data[2] tx_data[1] tx_data[0]
+}
+set pad_order(north) {test_mode VDD VSS VDDIO core_clk rst_n VSSIO VDD VSS irq}
+set pad_order(south) {spi_sclk VDD VSS VDDIO spi_cs_n spi_mosi VSSIO VDD VSS spi_miso}
+set pad_width 80.0
+set bondpad_offset {5.0 -70.0}
+
+# MACROS
+# Six SRAMs in one column, north to south: A0 B0, A1 B1, A2 B2. Each A faces
+# its B across the buffer's channel, pins down (R0) and up (MX).
+set column_offset {-60.0 -150.0}
+set buffer_channel 80.0
+set buffer_gap 30.0
+set macro_halo 10.0
+set channel_fence 1
+set channel_net_fanout 16
+
+# BANDS
+set band_density_max 60.0
+
+# GRID
+set grid_ring_width 10.0
+set grid_ring_spacing 2.0
+set grid_ring_offset 4.5
+set grid_rail_width 0.44
+set grid_tm1_width 6.0
+set grid_tm1_pitch 37.8
+set grid_tm1_offset 13.6
+set grid_tm2_width 6.0
+set grid_tm2_pitch 75.6
+set grid_tm2_offset 13.6
+set grid_m5_width 2.0
+set grid_m5_pitch 10.0
+set grid_m5_offset 2.0
+set grid_feed_width 10.0
+
+# SCAN
+set scan_chains 8
+set scan_swap {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_enable_port scan_en
+set scan_in_ports {rx_data[0] rx_data[1] rx_data[2] rx_data[3] rx_data[4] rx_data[5] rx_data[6] rx_data[7]}
+set scan_out_ports {tx_data[0] tx_data[1] tx_data[2] tx_data[3] tx_data[4] tx_data[5] tx_data[6] tx_data[7]}
+set scan_out_mux_master sg13g2_mux2_*
+set scan_out_mux_pin A1
+set scan_sync_first_stage {sync[^.]*\.stage\M}
+set scan_rows_per_chain 5
+set scan_enable_max_fanout 16
+
+# PLACE
+set dont_use_cells {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set place_density 0.60
+set place_timing_driven 1
