@@ -17,7 +17,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan global-place stitch place eqcheck eq-job early check-floorplan check-flow-faults check-eq-fault ci-flow clean FORCE
+.PHONY: all synth floorplan global-place stitch place eqcheck eq-job early check-floorplan check-flow-faults check-eq-fault ci ci-model ci-function ci-flow ci-early ci-checks ci-bench-gf bench-gf clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -174,6 +174,62 @@ check-flow-faults: $(OUT)/3_2_stitch.odb
 	  else echo "$$name: failed without '$$expect'"; failed=1; fi; \
 	done; \
 	exit $$failed
+
+# WHOLE CI
+# The README's test command. Each step runs even when an earlier one fails,
+# and the last line counts them.
+CI_STEPS := ci-model ci-function ci-flow ci-early ci-checks ci-bench-gf
+SIGNOFF_OUT := build/signoff
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); result=FAILED; fi; \
+	  echo "ci step $$step: $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
+
+ci-early: $(OUT)/3_2_stitch.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/3_2_stitch.def --out $(SIGNOFF_OUT)/ci_early
+
+ci-checks: $(OUT)/3_2_stitch.odb
+	$(MAKE) --no-print-directory check-reset-x-rtl check-scan check-scan-faults CHECK_STAGE=3_2_stitch
+
+# BENCH AT BOTH MULTIPLIER COUNTS
+# Sign-off runs the bench at the default GF_MULTS only; the workload run at
+# 16 and at 32 prints the solve figure for each.
+BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+
+ci-bench-gf: bench-gf
+
+bench-gf:
+	@for count in 16 32; do \
+	  dir=build/bench_gf/$$count; mkdir -p $$dir; \
+	  verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -DFUNCTIONAL -DRSD_GF_MULTS=$$count --top-module rsd_tb -Mdir $$dir/obj \
+	    $(foreach model,$(KIT_MODELS),-v $(model)) $(BENCH_FILES) > $$dir/build.log 2>&1 \
+	    || { tail -20 $$dir/build.log; exit 1; }; \
+	  $$dir/obj/Vrsd_tb +test=workload +period_ns=7.299 > $$dir/workload.log 2>&1 \
+	    || { tail -20 $$dir/workload.log; exit 1; }; \
+	  grep -q "^BENCH PASS" $$dir/workload.log && ! grep -q "BENCH FAIL" $$dir/workload.log \
+	    || { tail -20 $$dir/workload.log; exit 1; }; \
+	  echo "GF_MULTS=$$count: $$(grep '^FIGURE solve_cycles' $$dir/workload.log)"; \
+	done
 
 clean:
 	rm -rf $(OUT)
