@@ -1,0 +1,85 @@
+# BACK END
+# The detailed placement of a flow run is copied into build/backend/RUN and
+# taken through the clock tree, global and detailed routing, an ECO round and
+# the final outputs, then streamed to GDS and sealed and filled.
+BACKEND := build/backend/$(RUN)
+BACKEND_LOGS := $(BACKEND)/logs
+BACKEND_THREADS := 6
+BACKEND_CPUS ?= 1-6
+BACKEND_PIN := taskset -c $(BACKEND_CPUS)
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+BACKEND_INPUTS := flow/corners.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc
+
+# Each stage's wall time (s) and peak memory (kB) go to times.txt.
+timed = /usr/bin/time -a -o $(BACKEND_LOGS)/times.txt -f "$(1) %e %M" $(BACKEND_PIN)
+
+backend_layout = BACKEND_BUILD=$(abspath $(BACKEND)) BACKEND_FUNC_SDC=$(abspath $(FUNC_SDC)) \
+  BACKEND_SHIFT_SDC=$(abspath $(SHIFT_SDC)) BACKEND_THREADS=$(BACKEND_THREADS) \
+  $(call timed,$(2)) laypnr -exit $(1)
+
+.PHONY: backend backend-cts backend-grt backend-route backend-eco backend-final backend-gds \
+  backend-fill backend-picture backend-clean
+
+backend: backend-fill backend-picture
+backend-cts: $(BACKEND)/4_1_cts.odb
+backend-grt: $(BACKEND)/5_1_grt.odb
+backend-route: $(BACKEND)/5_2_route.odb
+backend-eco: $(BACKEND)/5_3_eco.odb
+backend-final: $(BACKEND)/6_final.odb
+backend-gds: $(BACKEND)/6_final.gds
+backend-fill: $(BACKEND)/$(TOP).gds
+backend-picture: $(BACKEND)/$(TOP).png
+
+# START
+# The flow's build folder is only read.
+$(BACKEND)/3_3_place.odb: $(OUT)/3_3_place.odb
+	@mkdir -p $(BACKEND_LOGS)
+	cp $(OUT)/3_3_place.odb $(OUT)/3_3_place.def $(BACKEND)/
+
+# LAYOUT STAGES
+define backend_stage
+$(BACKEND)/$(1).odb: $(BACKEND)/$(3).odb flow/$(2).tcl $(BACKEND_INPUTS)
+	@mkdir -p $(BACKEND_LOGS)
+	@echo "back end: $(1)"
+	@$$(call backend_layout,flow/$(2).tcl,$(1)) > $(BACKEND_LOGS)/$(1).log 2>&1 \
+	  || (tail -20 $(BACKEND_LOGS)/$(1).log; exit 1)
+	@cat $(BACKEND)/$(1).rpt
+endef
+$(eval $(call backend_stage,4_1_cts,cts,3_3_place))
+$(eval $(call backend_stage,5_1_grt,global_route,4_1_cts))
+$(eval $(call backend_stage,5_2_route,detail_route,5_1_grt))
+$(eval $(call backend_stage,5_3_eco,eco,5_2_route))
+$(eval $(call backend_stage,6_final,finish,5_3_eco))
+
+# GDS
+# The LEF and GDS of every cell kind: standard cells, pads, bond pads and
+# the SRAM.
+BACKEND_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM)/lef/sg13g2_io.lef $(PLATFORM)/lef/bondpad_70x70.lef \
+  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+BACKEND_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds \
+  $(PLATFORM)/gds/bondpad_70x70.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+
+$(BACKEND)/6_final.gds: $(BACKEND)/6_final.odb flow/gds.py
+	@echo "back end: gds"
+	@$(call timed,gds) klayout -zz -r flow/gds.py -rd design=$(BACKEND)/6_final.def \
+	  -rd lefs="$(BACKEND_LEFS)" -rd cells="$(BACKEND_GDS)" -rd layer_map=$(PLATFORM)/sg13g2.map \
+	  -rd out=$@ > $(BACKEND_LOGS)/gds.log 2>&1 || (tail -20 $(BACKEND_LOGS)/gds.log; exit 1)
+	@tail -1 $(BACKEND_LOGS)/gds.log
+
+# SEAL RING AND FILL
+$(BACKEND)/$(TOP).gds: $(BACKEND)/6_final.gds flow/sealring_fill.sh flow/tile_fill.py
+	@echo "back end: seal ring and fill"
+	@$(call timed,sealring_fill) flow/sealring_fill.sh $< $@ $(BACKEND) \
+	  > $(BACKEND_LOGS)/sealring_fill.log 2>&1 || (tail -20 $(BACKEND_LOGS)/sealring_fill.log; exit 1)
+	@tail -3 $(BACKEND_LOGS)/sealring_fill.log
+
+# PICTURE
+$(BACKEND)/$(TOP).png: $(BACKEND)/6_final.odb flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(BACKEND)/6_final.def) PICTURE_PNG=$(abspath $@) \
+	  $(call timed,picture) openroad -exit -no_init flow/picture.tcl > $(BACKEND_LOGS)/picture.log 2>&1 \
+	  || (tail -20 $(BACKEND_LOGS)/picture.log; exit 1)
+
+backend-clean:
+	rm -rf $(BACKEND)
