@@ -102,7 +102,7 @@ module rsd_async_fifo #(
   );
 
   // ASSERTIONS
-  always_ff @(posedge write_clk or negedge write_reset_n) begin
+  always @(posedge write_clk) begin
     if (write_reset_n) begin
       no_overflow: assert (!(write_en && write_free == 4'd0));
     end

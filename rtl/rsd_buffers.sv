@@ -161,7 +161,7 @@ module rsd_buffers (
   // A fill write and a drain read never meet on one SRAM. A read never
   // targets the buffer being filled before its group is committed, so it
   // never reads a column that the fill has yet to write.
-  always_ff @(posedge clk or negedge reset_n) begin
+  always @(posedge clk) begin
     if (reset_n) begin
       write_read_apart: assert (((write_a | write_b) & read_hit) == '0);
       read_after_commit: assert (!rd_en || pending != 2'd0);

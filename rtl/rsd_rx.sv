@@ -230,7 +230,7 @@ module rsd_rx (
   end
 
   // ASSERTIONS
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  always @(posedge core_clk) begin
     if (reset_n) begin
       last_in_place: assert (!(take && entry_last) || (column == 8'd254 && quarter == 2'd3));
     end

@@ -250,7 +250,7 @@ module rsd_tx (
   end
 
   // ASSERTIONS
-  always_ff @(posedge rx_clk or negedge rx_reset_n) begin
+  always @(posedge rx_clk) begin
     if (rx_reset_n) begin
       timer_available: assert (!slot_claim || timer_free != '0);
       slots_apart: assert (!(slot_begin && sending) || last_transfer);
