@@ -378,8 +378,14 @@ keeps the worst case far below it.
 Solver schedule
 ~~~~~~~~~~~~~~~
 
-The solver has GF_MULTS general GF(2^8) multipliers (16 to 32, default
-16), shared by the recursion and the evaluators. A solve takes exactly
+GF_MULTS (16 to 32, default 16) is the budget of general GF(2^8)
+multipliers for the recursion and the evaluators. The discrepancy needs 14
+of them (Lambda_0 is always 1), and so do the update and the scaled copy
+of the old locator. Below 30 the solver builds 14 multipliers and a length
+change takes one more cycle; from 30 on it builds 28 and the update and the
+scaled copy share a cycle. Multipliers beyond these would have nothing to
+do in any cycle of the schedule, so they are not built. A solve takes
+exactly
 
    T = 2 + J + Rj + F + Rf + V + 28
 
