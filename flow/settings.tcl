@@ -25,9 +25,11 @@ set pad_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_F
 set bondpad_master bondpad_70x70
 
 # FLOORPLAN
-# The outline is set at RTL freeze from the measured cell area with scan flops.
-set die_width 1870.0
-set die_height 2500.0
+# Outline at RTL freeze: cells with scan flops and repair buffers, placed in
+# run r04 at the first outline, with the SRAMs: 1,199,183 um2, which the
+# core of 1,224 x 1,888 um holds at 52%.
+set die_width 1934.0
+set die_height 2598.0
 set seal_ring_offset 70.0
 set bondpad_size 70.0
 set pad_depth 180.0

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/main/1_synth/rsd_chip.v"
-def = "build/flow/main/6_final.def"
-gds = "build/flow/main/6_final.gds"
+def = "build/backend/main/6_final.def"
+gds = "build/backend/main/rsd_chip.gds"
 
 # PLATFORM
 # The kit's views with the pad library added, which the layout places
