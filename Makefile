@@ -17,7 +17,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan global-place stitch place eqcheck eq-job early check-floorplan check-flow-faults check-eq-fault ci ci-model ci-function ci-flow ci-early ci-checks ci-bench-gf bench-gf clean FORCE
+.PHONY: all synth floorplan global-place stitch place eqcheck eq-job early check-floorplan check-flow-faults check-eq-fault ci ci-model ci-function ci-flow ci-early ci-checks ci-bench-gf bench-gf signoff clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -230,6 +230,20 @@ bench-gf:
 	    || { tail -20 $$dir/workload.log; exit 1; }; \
 	  echo "GF_MULTS=$$count: $$(grep '^FIGURE solve_cycles' $$dir/workload.log)"; \
 	done
+
+# FULL SIGN-OFF
+# From a clean checkout: the flow, the back end to a sealed and filled GDS,
+# the whole sign-off, and the project's own checks on the final netlist.
+# Every part runs, and the target fails if any of them failed.
+FINAL_NETLIST = $(abspath build/backend/$(RUN)/6_final.v)
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory place backend || exit 1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
+	$(MAKE) --no-print-directory check-scan check-reset-x CHECK_STAGE=6_final CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan bench-gf || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(OUT)
