@@ -38,6 +38,10 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # netlist instance.
 [[macro]]
 name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", fast = "views/bondpad_70x70.lib" }
+model = ["views/bondpad_70x70.v"]
 
 # MODES
 [[mode]]
