@@ -42,7 +42,7 @@ $(STAMPS)/2_3_pdn.stamp: FORCE | $(OUT)/2_2_scan.odb
 	@$(call stamp,2_3_pdn,KIT$(comma)PADS$(comma)GRID,$(OUT)/2_2_scan.def $(SDC_FILES) flow/load.tcl flow/pdn.tcl,$(layout_command))
 
 $(STAMPS)/3_1_gpl.stamp: FORCE | $(OUT)/2_3_pdn.odb
-	@$(call stamp,3_1_gpl,KIT$(comma)PLACE,$(OUT)/2_3_pdn.def $(SDC_FILES) flow/load.tcl flow/global_place.tcl,$(layout_command))
+	@$(call stamp,3_1_gpl,'KIT$(comma)PAD REGISTERS$(comma)PLACE',$(OUT)/2_3_pdn.def $(SDC_FILES) flow/load.tcl flow/global_place.tcl flow/pad_registers.tcl,$(layout_command))
 
 $(STAMPS)/3_2_stitch.stamp: FORCE | $(OUT)/3_1_gpl.odb
 	@$(call stamp,3_2_stitch,KIT$(comma)SCAN,$(OUT)/3_1_gpl.def $(SDC_FILES) flow/load.tcl flow/scan_stitch.tcl,$(layout_command))

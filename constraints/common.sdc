@@ -15,11 +15,15 @@ set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # BOARD
-# Every input is driven through its own pad, whose delay barely depends on
-# the board's edge rate.
+# The board's edges of 0.2 to 0.8 ns are times from 10% to 90% at the pads,
+# which is how the pad library measures its slews. The timer reads the
+# values below in the core library's thresholds, 20% to 80%, and converts
+# them at the pad pins, so each is three quarters of the board's figure.
+# The board's 0.8 ns given here unconverted would reach the pads as 1.07 ns,
+# over the 1.0 ns limit.
 set_load 8.0 [all_outputs]
-set_input_transition -max 0.8 [all_inputs]
-set_input_transition -min 0.2 [all_inputs]
+set_input_transition -max 0.6 [all_inputs]
+set_input_transition -min 0.15 [all_inputs]
 
 # ASYNCHRONOUS INPUTS
 # The zero input delays against core_clk only mark the pins where the bounds

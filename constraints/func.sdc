@@ -21,6 +21,17 @@ set rx_inputs [get_ports {rx_data[*] rx_valid rx_sog}]
 set_input_delay -clock rx_clk -max 4.5 $rx_inputs
 set_input_delay -clock rx_clk -min 1.0 $rx_inputs
 
+# rx_data[7:0] also carry scan_in, so each reaches the scan input (SCD) of
+# its chain's head, a falling-edge tx register. The kit's scan flops keep
+# their SCD setup and hold checks without a condition on SCE, so the case
+# analysis on scan_en cannot remove them, although with SCE at 0 the flop
+# takes D and never reads SCD. The equivalence proof of the stitched netlist
+# holds scan_en at 0 and finds it equal to the RTL, where rx_data reaches no
+# tx register. Those inputs reach no other falling-edge register of rx_clk,
+# so the cut below holds exactly these eight paths.
+set_false_path -from [get_ports {rx_data[0] rx_data[1] rx_data[2] rx_data[3] rx_data[4] rx_data[5] rx_data[6] rx_data[7]}] \
+  -fall_to [get_clocks rx_clk]
+
 # TRANSMIT PORT
 # The tx pad registers launch on the falling edge of rx_clk. rx_clk may run
 # at a duty cycle of 45% to 55%, which moves that edge by 0.5 ns either way,

@@ -38,6 +38,23 @@ proc new_cell {master name location} {
   return $inst
 }
 
+# The cell that drives a net, looked for behind buffers.
+proc source_cell {net} {
+  while {$net != "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 # Takes a buffer out again and joins its loads to its input net.
 proc drop_buffer {inst} {
   set input [[$inst findITerm A] getNet]
@@ -151,35 +168,123 @@ while {[llength [$net getITerms]] == 1 && [$net getBTerms] == ""} {
 }
 
 # RX CLOCK TRUNK
-# The rx_clk mux sits at the west end of channel 1. It drives one buffer for
-# the registers west of the SRAM column, and one at the channel's east end
-# for those east of it and for the tx_clk forward point.
+# The rx_clk mux sits at the west end of channel 1. The receive unit's
+# registers (framing, the input FIFO's write side) take the west branch and
+# the transmit unit's (slot timers, the output FIFO's read side) the east
+# branch, wherever the placer put them, and the rx pad registers a branch of
+# their own beside the west one. Other registers take the side of the column
+# they stand on, and a clock inverter or buffer takes the branch of most of
+# what it drives. These three branches hang on one trunk buffer. The
+# inverter that clocks the tx registers has its own buffer at the channel's
+# east end, straight from the mux, because the falling edge that they launch
+# on already leaves the rx_clk pad later than the rising one.
 set trunk_y [expr {[channel_middle 1] - 1.89}]
 set core_west [microns [[$block getCoreArea] xMin]]
 place_inst -name [$rx_mux getName] -location [list [expr {$core_west + 20.0}] $trunk_y]
 
-set loads(west) {}
-set loads(east) {}
+set tx_registers {}
+foreach port [get_ports {tx_data* tx_valid tx_sog tx_uncorrectable}] {
+  set mux [source_cell [[pad_pin [get_full_name $port] c2p] getNet]]
+  lappend tx_registers [source_cell [[$mux findITerm A0] getNet]]
+}
+set tx_inverters {}
+foreach register $tx_registers {
+  set inverter [source_cell [[$register findITerm CLK] getNet]]
+  if {$inverter == "" || ![string match sg13g2_inv_* [[$inverter getMaster] getName]]} {
+    error "tx register [$register getName] is not clocked through an inverter"
+  }
+  lappend tx_inverters $inverter
+}
+set tx_inverters [lsort -unique $tx_inverters]
+if {[llength $tx_inverters] != 1} {
+  error "the tx registers are clocked from [llength $tx_inverters] inverters, not one"
+}
+
+# A pad register takes its D pin from an input pad, maybe through buffers
+# and pairs of inverters that repair put in.
+proc is_pad_register {inst} {
+  set data [$inst findITerm D]
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || $data == "NULL"} {
+    return 0
+  }
+  set net [$data getNet]
+  while {$net != "NULL"} {
+    set source [source_cell $net]
+    if {$source == ""} {
+      return 0
+    }
+    set master [[$source getMaster] getName]
+    if {![string match sg13g2_inv_* $master]} {
+      return [expr {$master == "sg13g2_IOPadIn"}]
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return 0
+}
+
+set rx_west_cells {u_core.u_rx.*}
+set rx_east_cells {u_core.u_tx.*}
+proc rx_side {inst} {
+  global rx_west_cells rx_east_cells column_middle tx_inverters tx_registers
+  if {$inst in $tx_inverters || $inst in $tx_registers} {
+    return tx
+  }
+  if {[is_pad_register $inst]} {
+    return pads
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  foreach pattern $rx_west_cells {
+    if {[string match $pattern $name]} {
+      return west
+    }
+  }
+  foreach pattern $rx_east_cells {
+    if {[string match $pattern $name]} {
+      return east
+    }
+  }
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+    set output [$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
+    set count [dict create tx 0 pads 0 west 0 east 0]
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        dict incr count [rx_side [$iterm getInst]]
+      }
+    }
+    set most [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
+    if {[dict get $count $most] > 0} {
+      return $most
+    }
+  }
+  return [expr {[microns [lindex [$inst getLocation] 0]] > $column_middle ? "east" : "west"}]
+}
+
+set branches {tx pads west east}
+foreach side $branches {
+  set loads($side) {}
+}
 foreach iterm [$rx_root getITerms] {
   if {![$iterm isOutputSignal]} {
-    lassign [$iterm getAvgXY] found x y
-    lappend loads([expr {[microns $x] > $column_middle ? "east" : "west"}]) [sta_pin $iterm]
+    lappend loads([rx_side [$iterm getInst]]) [sta_pin $iterm]
   }
 }
+set trunk_x(tx) [expr {$column_east + 25.0}]
+set trunk_x(pads) [expr {$core_west + 60.0}]
 set trunk_x(west) [expr {$core_west + 40.0}]
 set trunk_x(east) [expr {$column_east + 15.0}]
-foreach side {west east} {
-  set rx_buffer($side) ""
-  if {$loads($side) != {}} {
-    set inst [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads($side) \
-      -location [list $trunk_x($side) $trunk_y] -buffer_name rx_clk_$side -net_name rx_clk_$side]
-    set rx_buffer($side) [$block findInst [get_full_name $inst]]
+foreach side $branches {
+  if {$loads($side) == {}} {
+    error "no rx_clk register is on the $side branch"
   }
+  set inst [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads($side) \
+    -location [list $trunk_x($side) $trunk_y] -buffer_name rx_clk_$side -net_name rx_clk_$side]
+  set rx_buffer($side) [$block findInst [get_full_name $inst]]
 }
-if {$rx_buffer(east) == ""} {
-  error "no rx_clk register lies east of the SRAM column"
-}
-set rx_east [[$rx_buffer(east) findITerm X] getNet]
+set inst [insert_buffer -buffer_cell sg13g2_buf_16 \
+  -load_pins [lmap side {pads west east} {sta_pin [$rx_buffer($side) findITerm A]}] \
+  -location [list [expr {$core_west + 30.0}] $trunk_y] -buffer_name rx_clk_trunk -net_name rx_clk_trunk]
+set rx_trunk [$block findInst [get_full_name $inst]]
 
 # TREES
 # Given a list of nets, the tree builder leaves the nets behind gates,
@@ -257,23 +362,51 @@ read_modes
 estimate_parasitics -placement
 
 # BRANCH BALANCE
-# Delay cells go in front of whichever side is early. The rx_clk branches
-# east and west of the column meet at the slow corner.
-set rx_east_pins {}
-set rx_west_pins {}
+# Delay cells go in front of whichever side is early. The west and east
+# rx_clk branches meet at the slow corner.
+foreach side $branches {
+  set rx_${side}_pins {}
+}
 foreach pin $rx_pins {
-  set inst [$block findInst [get_full_name [get_property $pin instance]]]
-  if {[microns [lindex [$inst getLocation] 0]] > $column_middle} {
-    lappend rx_east_pins $pin
-  } else {
-    lappend rx_west_pins $pin
-  }
+  lappend rx_[rx_side [$block findInst [get_full_name [get_property $pin instance]]]]_pins $pin
 }
 set added {}
-if {$rx_buffer(west) != ""} {
-  set gap {expr {[mean_arrival $rx_east_pins slow] - [mean_arrival $rx_west_pins slow]}}
-  lappend added {*}[balance [sta_pin [$rx_buffer(west) findITerm A]] [sta_pin [$rx_buffer(east) findITerm A]] rx_clk $gap]
+set gap {expr {[mean_arrival $rx_east_pins slow] - [mean_arrival $rx_west_pins slow]}}
+lappend added {*}[balance [sta_pin [$rx_buffer(west) findITerm A]] [sta_pin [$rx_buffer(east) findITerm A]] rx_clk $gap]
+
+# PORT REGISTERS
+# The registers on rx_clk's port paths, the rx pad registers and the tx
+# registers, must stay near the mean arrival of all its registers at every
+# corner. The tx registers launch on the falling edge, whose delay through
+# the rx_clk pad grows with the board's edge (0.68 to 1.14 ns at the slow
+# corner, against 0.14 ns for the rising edge). The trunk of the other
+# branches is delayed until the tx registers meet their mean at the slow
+# corner, and then the pad registers' branch until they meet it too. The
+# pad's difference shrinks less than a delay cell towards the fast corner,
+# so the tx registers end a little late there.
+set tx_clock_pins [lmap register $tx_registers {sta_pin [$register findITerm CLK]}]
+set rx_rest_pins [concat $rx_west_pins $rx_east_pins]
+
+# Mean arrival of the launching falling edge at pins that see the clock
+# inverted, counted from that edge.
+proc falling_arrival {pins scene} {
+  set half [expr {[get_property [get_clocks rx_clk] period] / 2.0}]
+  set times {}
+  foreach pin $pins {
+    with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+    if {[regexp -line {^\(rx_clk v\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+      lappend times [expr {($early + $late) / 2.0 - $half}]
+    }
+  }
+  if {$times == {}} {
+    error "no falling rx_clk edge reaches [llength $pins] pins in $scene"
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
+set gap {expr {[falling_arrival $tx_clock_pins slow] - [mean_arrival $rx_rest_pins slow]}}
+lappend added {*}[balance [sta_pin [$rx_trunk findITerm A]] [sta_pin [$rx_buffer(tx) findITerm A]] rx_clk_trunk $gap]
+set gap {expr {[mean_arrival $rx_rest_pins slow] - [mean_arrival $rx_pads_pins slow]}}
+lappend added {*}[balance [sta_pin [$rx_buffer(pads) findITerm A]] [sta_pin [$rx_trunk findITerm A]] rx_clk_pads $gap]
 
 # The SRAMs lead the registers' mean by a set time at the slow corner, which
 # widens their read paths and covers their address hold.
@@ -297,10 +430,14 @@ foreach clock {rx spi} mux [list $rx_mux $spi_mux] {
 }
 
 # TX CLOCK
-# tx_clk leaves the east branch through delay cells and a buffer that drives
-# the pad. Setup and hold of the tx outputs pull against each other, so the
-# chain ends where the worse of them, over both corners, is best.
+# tx_clk leaves the tx branch at the input of the inverter that clocks the
+# tx registers, so that it shares their clock path that far, and runs
+# through delay cells and a buffer to the pad. Setup and hold of the tx
+# outputs pull against each other, so the chain ends where the worse of
+# them, over both corners, is best.
 set tx_ports [get_ports {tx_data* tx_valid tx_sog tx_uncorrectable}]
+set tx_launch_net [[[lindex $tx_inverters 0] findITerm A] getNet]
+
 proc tx_gap {} {
   global tx_ports
   set setup {}
@@ -316,22 +453,65 @@ set tx_pad_y [microns [[[$tx_pad_input getInst] getBBox] yCenter]]
 set core_east [microns [[$block getCoreArea] xMax]]
 set tx_driver [new_cell sg13g2_buf_8 tx_clk_drive [list [expr {$core_east - 20.0}] $tx_pad_y]]
 set tx_net [odb::dbNet_create $block tx_clk_forward]
-[$tx_driver findITerm A] connect $rx_east
+[$tx_driver findITerm A] connect $tx_launch_net
 [$tx_driver findITerm X] connect $tx_net
 $tx_pad_input connect $tx_net
 estimate_parasitics -placement
 lappend added {*}[add_delay [sta_pin [$tx_driver findITerm A]] tx_clk_delay {tx_gap}]
+
+# Early and late arrival of a rising or falling edge at a pin, over all
+# clock edges that reach it.
+proc edge_arrivals {pin scene edge} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+  set early {}
+  set late {}
+  foreach line [split $text "\n"] {
+    if {[regexp "$edge (-?\[0-9.\]+):(-?\[0-9.\]+)" $line -> first last]} {
+      lappend early $first
+      lappend late $last
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+}
+
+# The window: when the outputs change, counted from tx_clk's rising edge at
+# its pin, from the earliest data and latest clock to the latest data and
+# earliest clock. The spread is that of the outputs' late arrivals, edge by
+# edge.
+proc tx_window {scene} {
+  global tx_ports
+  lassign [edge_arrivals [get_ports tx_clk] $scene r] clock_early clock_late
+  set data_early {}
+  set data_late {}
+  set spread 0.0
+  foreach edge {r f} {
+    set edge_late {}
+    foreach port $tx_ports {
+      lassign [edge_arrivals $port $scene $edge] early late
+      lappend data_early $early
+      lappend edge_late $late
+    }
+    set spread [expr {max($spread, [tcl::mathfunc::max {*}$edge_late] - [tcl::mathfunc::min {*}$edge_late])}]
+    lappend data_late {*}$edge_late
+  }
+  return [format "tx_clk at its pin %.3f to %.3f ns, outputs change %.3f to %.3f ns after it, spread %.3f ns" \
+    $clock_early $clock_late [expr {[tcl::mathfunc::min {*}$data_early] - $clock_late}] \
+    [expr {[tcl::mathfunc::max {*}$data_late] - $clock_early}] $spread]
+}
 
 # BRANCH REPORT
 set report [open $build_dir/4_1_cts.clocks.rpt w]
 foreach scene {slow fast} {
   set lines [list \
     [format "rx_clk %s: west %.3f ns, east %.3f ns" $scene \
-      [expr {$rx_west_pins == {} ? 0.0 : [mean_arrival $rx_west_pins $scene]}] [mean_arrival $rx_east_pins $scene]] \
+      [mean_arrival $rx_west_pins $scene] [mean_arrival $rx_east_pins $scene]] \
+    [format "rx_clk port registers %s: rx pad registers %.3f ns, tx registers %.3f ns, other registers %.3f ns" $scene \
+      [mean_arrival $rx_pads_pins $scene] [falling_arrival $tx_clock_pins $scene] [mean_arrival $rx_rest_pins $scene]] \
     [format "core_clk %s: registers %.3f ns, SRAMs %.3f ns" $scene \
       [mean_arrival $core_pins $scene] [mean_arrival $sram_pins $scene]] \
     [format "tx outputs %s: setup %.3f ns, hold %.3f ns" $scene \
-      [worst_slack_to $tx_ports $scene max] [worst_slack_to $tx_ports $scene min]]]
+      [worst_slack_to $tx_ports $scene max] [worst_slack_to $tx_ports $scene min]] \
+    "tx window $scene: [tx_window $scene]"]
   foreach line $lines {
     puts $line
     puts $report $line
@@ -346,11 +526,8 @@ foreach scene {shift_slow shift_fast} {
 close $report
 
 # Repair leaves the hand-built cells alone.
-foreach inst [concat $added [list $sram_head $test_head $tx_driver $rx_buffer(east)]] {
+foreach inst [concat $added [list $sram_head $test_head $tx_driver $rx_trunk] [lmap side $branches {set rx_buffer($side)}]] {
   set_dont_touch [get_cells [$inst getName]]
-}
-if {$rx_buffer(west) != ""} {
-  set_dont_touch [get_cells [$rx_buffer(west) getName]]
 }
 report_stage 4_1_tree
 

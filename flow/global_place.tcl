@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 load_design 2_3_pdn
 
 set_dont_use $dont_use_cells
+source [file join [file dirname [info script]] pad_registers.tcl]
 
 # GLOBAL PLACEMENT
 set options [list -density $place_density -pad_left 1 -pad_right 1]

@@ -102,6 +102,18 @@ set scan_sync_first_stage {sync[^.]*\.stage\M}
 set scan_rows_per_chain 5
 set scan_enable_max_fanout 16
 
+# PAD REGISTERS
+# Each signal pad of the receive and transmit ports gets its own register,
+# and each transmit pad its test mux, in the row beside the pad's core pin.
+# They are fixed before global placement, so that every output sees the same
+# short path to its pad.
+set pad_register_inputs {rx_data[*] rx_valid rx_sog}
+set pad_register_outputs {tx_data[*] tx_valid tx_sog tx_uncorrectable}
+set pad_register_masters sg13g2_sdf*
+set pad_register_mux_master sg13g2_mux2_*
+set pad_register_edge_space 2.0   ;# um from the core edge
+set pad_register_cell_space 1.92  ;# um between a mux and its register
+
 # PLACE
 set dont_use_cells {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set place_density 0.60

@@ -5,3 +5,9 @@ r02_grid_pitch_50,3_3_place,-5.739,-128.336,-0.442,,0,902082
 r02_grid_pitch_38,3_3_place,-5.739,-128.336,-0.442,,0,902082
 r03_channel_fence,3_3_place,-5.679,-128.246,-0.430,,0,
 r04_flow_constraints,3_3_place,-2.536,-19.768,-0.454,0.098,0,902252
+r06_iface_baseline,3_3_place,-2.713,-22.507,-0.443,,0,901584
+r06_iface_baseline,6_final,-0.477,-9.025,-0.916,,,
+r07_pad_registers,3_3_place,0.256,0.000,-0.550,,0,902454
+r07_pad_registers,4_1_cts,-0.391,-6.619,-0.604,,,
+r08_rx_tree_tx_window,3_3_place,0.303,0.000,-0.541,0.099,0,903105
+r08_rx_tree_tx_window,6_final,-0.219,-3.729,-0.590,,0,989543
