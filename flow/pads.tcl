@@ -94,3 +94,28 @@ foreach inst [[ord::get_db_block] getInsts] {
 place_bondpad -bond $bondpad_master -offset $bondpad_offset $bonded
 remove_io_rows
 global_connect
+
+# SIGNAL PORT PINS
+# place_bondpad puts each port's pin on the bond pad's TopMetal2. The bond
+# pad carries metal from Metal2 to TopMetal2, so a signal port's pin is drawn
+# on Metal5 over the same square, to keep every signal net at Metal5 and
+# below; supply ports stay on TopMetal2.
+set port_layer [[ord::get_db_tech] findLayer $signal_port_layer]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set shapes {}
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set moved [odb::dbBPin_create $bterm]
+    foreach shape $shapes {
+      odb::dbBox_create $moved $port_layer {*}$shape
+    }
+    $moved setPlacementStatus $status
+  }
+}

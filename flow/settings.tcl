@@ -55,6 +55,7 @@ set pad_order(north) {test_mode VDD VSS VDDIO core_clk rst_n VSSIO VDD VSS irq}
 set pad_order(south) {spi_sclk VDD VSS VDDIO spi_cs_n spi_mosi VSSIO VDD VSS spi_miso}
 set pad_width 80.0
 set bondpad_offset {5.0 -70.0}
+set signal_port_layer Metal5
 
 # MACROS
 # Six SRAMs in one column, north to south: A0 B0, A1 B1, A2 B2. Each A faces

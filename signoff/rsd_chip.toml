@@ -55,7 +55,6 @@ sdc = ["constraints/shift.sdc"]
 # DESIGN RULES
 [timing]
 max_fanout = 8
-max_slew_ns = 1.0
 
 # SHIFT MODE PORTS
 # The tester drives and strobes the other ports against core_clk too.
