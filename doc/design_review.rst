@@ -59,8 +59,10 @@ whether that test or run has passed yet.
        chain holds across corners.
      - serious
      - Falling-edge launch, forwarded clock delayed about 2 ns.
-     - signed-off tx_data output slack at the slow and fast corners (the
-       first routed sign-off, not run yet)
+     - signed-off tx output slack at the slow and fast corners; the routed
+       layout of run r08 still misses by 0.525 ns of hold at the slow
+       corner and 0.204 ns of setup at the fast (``timing.rst``), listed in
+       signoff/pending
    * - R6
      - Back-to-back groups start at 0, 1,020 and 2,040 and group 0's slot
        is at 2,056. A single timer reloaded by rx_sog never reaches it.

@@ -77,6 +77,16 @@ band and the search's east band have room.
 - The write bus enters each channel from the west and the read bus leaves
   to the east, on Metal3 in the channel.
 
+Pad registers
+-------------
+
+Every rx and tx signal pad has its own register in the row beside the
+pad's core pin, and every tx pad its test mux next to that register
+(``flow/pad_registers.tcl``). They are fixed before global placement, so
+the rx inputs and the tx outputs each see the same short path to their
+pads. The outputs then differ from each other by 0.13 ns at the slow
+corner (run r07).
+
 Bands
 -----
 
@@ -148,10 +158,12 @@ Clock trees
   clock pins get their own branch, planned 1.0 ns ahead of the mean
   register arrival at the slow corner (about 0.45 ns at the fast), which
   widens the read path and covers the SRAM's address hold of 1.02 ns.
-- rx_clk enters at the west centre. Its west branch clocks the pad
-  registers and the input FIFO's write side. A trunk crosses the column in
-  channel 1 to the east branch, which clocks the output FIFO's read side,
-  the tx registers and the tx_clk forward point.
+- rx_clk enters at the west centre. Its tree is built in four branches by
+  unit: the rx pad registers along the west pads, the rest of the west
+  side (input FIFO write side), the east side (output FIFO read side), and
+  the tx registers with the tx_clk forward point. The trunk to the east
+  crosses the column at channel 1, and a trunk delay keeps the port
+  registers within 0.5 ns of the clock's mean arrival (run r08).
 - tx_clk is rx_clk forwarded through a delay aimed at 2.8 ns at the slow
   corner (``timing.rst``).
 - spi_sclk gets its own tree from the south.

@@ -313,18 +313,34 @@ Macro views
 The SRAM's fast Liberty is characterized at -55 C. The sign-off takes a kit
 macro's Liberty by the corner's role, so the -40 C fast corner uses it.
 
+Routed result of the transmit window
+------------------------------------
+
+The routed layout of run r08 (``runs/r08_rx_tree_tx_window.rst``) has every
+tx register and test mux fixed beside its pad, so the outputs differ from
+each other by 0.13 ns at the slow corner and 0.06 ns at the fast. The
+window is still not met. Counting the 0.5 ns duty-cycle allowance and the
+uncertainty, the outputs must change 1.55 to 4.25 ns after tx_clk at the
+pins. Their early and late changes, with the 5% derates and the pads' rise
+and fall delays into 8 pF, span about 2.3 ns at the slow corner and 1.4 ns
+at the fast, and the forwarding delay shrinks by a factor of about 2.3 from
+slow to fast. In a sweep of the delay chain the slow corner passes only up
+to 7 delay cells and the fast corner needs 10. Pads of 30 mA moved the
+slacks by 0.03 ns, because their delay into 8 pF is within 0.05 ns of the
+16 mA pad's. Sign-off's figures on that layout are -0.525 ns of output hold
+at the slow corner (tx_sog) and -0.204 ns of output setup at the fast
+corner (tx_data[1]).
+
+The window would close with an rx_clk duty cycle of 50% within 1.5%, or
+with 0.5 ns less setup at the formatter (4.5 ns in place of 5.0 ns). Both
+change the customer's interface and are not made here. The miss stands in
+``signoff/pending``.
+
 Open items
 ----------
 
-These were found on the first synthesized and placed netlists, and stand
-until the design changes.
-
-- In shift mode tx_data[15:8], tx_valid, tx_sog and tx_uncorrectable come
-  from the tx pad registers, which launch on the falling edge of core_clk.
-  With 20 ns left to the next rising edge, less 16 ns of budget, they miss
-  by 0.8 ns with ideal clocks and by the clock insertion more.
-- The reset bypass muxes (test_mode ? rst_n : synchronized reset) are built
-  of gates, so rst_n reaches the registers of every domain structurally in
-  func mode, and the crossing check of the reset fails.
-- The transmit window leaves about 0.3 ns of forwarding delay at the slow
-  corner once both corners are counted.
+- The transmit window above.
+- The kit's Liberty gives the scan flops' SCD checks no scan-enable
+  condition, so the timer keeps them in functional mode although scan_en is
+  0. ``func.sdc`` cuts the eight paths from rx_data[7:0] to the chain heads'
+  falling-edge flops in that mode, with the reason beside the command.
