@@ -570,3 +570,43 @@ tx_data[15:8], tx_valid, tx_sog and tx_uncorrectable are held low by their
 test muxes, because the falling-edge tx registers would miss the shift
 mode's output budget. Falling-edge flip-flops stand at the start of the
 chains, so that every chain ends on a rising-edge flip-flop.
+
+RTL freeze
+----------
+
+The RTL is frozen. It passes the bench's nine runs, 90% line and branch
+coverage, and the layout's equivalence proof, and the outline is set from
+its measured area (``floorplan.rst``). A later change of the RTL needs a
+reason from a report, a review or a failing test, and the same review as
+the plan.
+
+Cell count
+~~~~~~~~~~
+
+Synthesis gives 36,973 cells with 9,034 registers at GF_MULTS = 16 (run
+r04), against the plan's estimate of 31,000. At 32 the solver builds 14
+more multipliers and about 2,500 more cells, so 16 comes nearest the
+estimate. The units measured in their first syntheses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - plan
+     - measured
+   * - solver
+     - 11,000
+     - 16,518 (18,992 at GF_MULTS = 32)
+   * - syndrome array
+     - 4,500
+     - 2,952
+   * - search
+     - 9,500
+     - 8,904
+   * - correction
+     - part of 2,500
+     - 568
+
+The solver is over its estimate in its syndrome windows (about 4,500 cells
+for 1,024 flip-flops with their rotation muxes), the auxiliary read and
+shift (about 1,900) and the root counts (about 3,000).
