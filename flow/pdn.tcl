@@ -77,24 +77,86 @@ proc pin_toward_core {iterm layer north} {
   return $best
 }
 
+# Shapes of the other net keep the given space. Shapes of the same net must
+# overlap the wire or keep the layer's own spacing, so that no notch is left.
 proc clear_of {net layer x0 y0 x1 y1 space} {
-  global block
+  global block tech
+  set same_space [[$tech findLayer $layer] getSpacing]
   foreach name {VDD VSS} {
-    if {$name == [$net getName]} {
-      continue
-    }
+    set same [expr {$name == [$net getName]}]
     foreach swire [[$block findNet $name] getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia] || [[$box getTechLayer] getName] != $layer} {
           continue
         }
-        if {[$box xMax] + $space > $x0 && [$box xMin] - $space < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        if {[$box yMax] <= $y0 || [$box yMin] >= $y1} {
+          continue
+        }
+        set gap [expr {max([$box xMin] - $x1, $x0 - [$box xMax])}]
+        if {$same ? ($gap > 0 && $gap < $same_space) : ($gap < $space)} {
           return 0
         }
       }
     }
   }
   return 1
+}
+
+proc cut_extent {box layer} {
+  set extent ""
+  foreach shape [$box getViaBoxes] {
+    if {[[$shape getTechLayer] getName] != $layer} {
+      continue
+    }
+    set corners [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    if {$extent == ""} {
+      set extent $corners
+    } else {
+      lassign $extent x0 y0 x1 y1
+      set extent [list [expr {min($x0, [lindex $corners 0])}] [expr {min($y0, [lindex $corners 1])}] \
+        [expr {max($x1, [lindex $corners 2])}] [expr {max($y1, [lindex $corners 3])}]]
+    }
+  }
+  return $extent
+}
+
+# A strap that crosses the ring under a feed wire has its own TopVia2 array
+# there, on a cut grid of its own. TV2.a allows only single 0.9 um cuts and
+# TV2.b asks 1.06 um between them, so two such arrays can't share the ring.
+# The strap's array is removed: the strap meets the feed wire on TopMetal1
+# and takes the feed's array.
+proc replace_cuts {via} {
+  global block tech
+  set space [[$tech findLayer TopVia2] getSpacing]
+  set net [[$via getSWire] getNet]
+  lassign [cut_extent $via TopVia2] x0 y0 x1 y1
+  set removed 0
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] || $box == $via} {
+          continue
+        }
+        if {[$box xMax] + $space <= $x0 || [$box xMin] - $space >= $x1 || [$box yMax] + $space <= $y0 || [$box yMin] - $space >= $y1} {
+          continue
+        }
+        set extent [cut_extent $box TopVia2]
+        if {$extent == ""} {
+          continue
+        }
+        lassign $extent bx0 by0 bx1 by1
+        if {$bx1 + $space <= $x0 || $bx0 - $space >= $x1 || $by1 + $space <= $y0 || $by0 - $space >= $y1} {
+          continue
+        }
+        if {$name != [$net getName]} {
+          error "a $name TopVia2 array stands within [expr {$space / 1000.0}] um of the feed array at [$via getViaXY]"
+        }
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+  return $removed
 }
 
 set feed_via ""
@@ -111,6 +173,7 @@ if {$feed_via == ""} {
 }
 
 set feeds 0
+set replaced 0
 array unset feed_points
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -154,7 +217,8 @@ foreach inst [$block getInsts] {
       set swire [odb::dbSWire_create $net ROUTED]
       odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 STRIPE
       if {$layer == "TopMetal1"} {
-        odb::dbSBox_create $swire $feed_via $x [expr {([$ring yMin] + [$ring yMax]) / 2}] STRIPE
+        set via [odb::dbSBox_create $swire $feed_via $x [expr {([$ring yMin] + [$ring yMax]) / 2}] STRIPE]
+        incr replaced [replace_cuts $via]
       }
       lappend feed_points([$net getName]) [list [expr {$x / double($dbu)}] \
         [expr {([$ring yMin] + [$ring yMax]) / 2.0 / $dbu}]]
@@ -170,7 +234,7 @@ foreach inst [$block getInsts] {
   }
   incr feeds
 }
-puts "pad feeds: $feeds"
+puts "pad feeds: $feeds, strap TopVia2 arrays replaced: $replaced"
 
 # The feed points are the IR analysis' sources.
 foreach {name volts} [list VDD $core_volts VSS 0.0] {
