@@ -19,7 +19,7 @@ backend_layout = BACKEND_BUILD=$(abspath $(BACKEND)) BACKEND_FUNC_SDC=$(abspath 
   $(call timed,$(2)) laypnr -exit $(1)
 
 .PHONY: backend backend-cts backend-grt backend-route backend-eco backend-final backend-gds \
-  backend-fill backend-picture backend-clean
+  backend-fill backend-picture backend-density backend-drc backend-clean
 
 backend: backend-fill backend-picture
 backend-cts: $(BACKEND)/4_1_cts.odb
@@ -74,6 +74,35 @@ $(BACKEND)/$(TOP).gds: $(BACKEND)/6_final.gds flow/sealring_fill.sh flow/tile_fi
 	@$(call timed,sealring_fill) flow/sealring_fill.sh $< $@ $(BACKEND) \
 	  > $(BACKEND_LOGS)/sealring_fill.log 2>&1 || (tail -20 $(BACKEND_LOGS)/sealring_fill.log; exit 1)
 	@tail -3 $(BACKEND_LOGS)/sealring_fill.log
+
+# DENSITY AND DRC
+# The kit's deck on the sealed and filled GDS, with its density rules alone
+# or in full. The deck runs one table in each worker, so each worker gets one
+# thread. The first full runs leave the extra rules out (DRC_OPTIONS). Each
+# run prints every rule that fires with its count of markers, and fails on
+# any marker, on a worker that stopped or on a missing report.
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DRC_OPTIONS ?= --disable_extra_rules
+drc_rules = python3 -c 'import collections, glob, sys, xml.etree.ElementTree as tree; \
+  reports = glob.glob(sys.argv[1] + "/*.lyrdb"); reports or sys.exit("no report in " + sys.argv[1]); \
+  counts = collections.Counter(item.findtext("category").strip("\x27") for report in reports \
+    for item in tree.parse(report).getroot().iter("item")); \
+  print("\n".join(f"{rule} {count}" for rule, count in sorted(counts.items())) or "no markers")'
+
+define kit_drc
+	@echo "back end: $(1)"
+	@rm -rf $(BACKEND)/$(1) && mkdir -p $(BACKEND)/$(1)
+	@$(call timed,$(1)) $(PYTHON_EXE) $(KIT_DRC) --path=$(abspath $(BACKEND)/$(TOP).gds) --topcell=$(TOP) \
+	  --run_dir=$(abspath $(BACKEND)/$(1)) $(2) > $(BACKEND_LOGS)/$(1).log 2>&1; status=$$?; \
+	  $(drc_rules) $(BACKEND)/$(1) > $(BACKEND)/$(1)/rules.txt; listed=$$?; cat $(BACKEND)/$(1)/rules.txt; \
+	  test $$listed -eq 0 && ! grep -q "generated an exception" $(BACKEND_LOGS)/$(1).log && test $$status -eq 0
+endef
+
+backend-density: $(BACKEND)/$(TOP).gds
+	$(call kit_drc,density,--density_only --density_thr=$(BACKEND_THREADS))
+
+backend-drc: $(BACKEND)/$(TOP).gds
+	$(call kit_drc,drc,--mp=$(BACKEND_THREADS) --density_thr=1 $(DRC_OPTIONS))
 
 # PICTURE
 $(BACKEND)/$(TOP).png: $(BACKEND)/6_final.odb flow/picture.tcl
