@@ -72,7 +72,9 @@
    "+test=reset_soft",
    "+test=reset_spi",
    "+test=spi",
-   "+test=underrun +core_percent=125"
+   "+test=underrun +core_percent=125",
+   "+test=test_mode",
+   "+test=soft_reset_disabled"
   ]
  },
  "spec": "doc/specification.rst",

@@ -59,13 +59,16 @@ module rsd_tb;
     .tx_data          (tx_data),
     .tx_valid         (tx_valid),
     .tx_sog           (tx_sog),
-    .tx_uncorrectable (tx_uncorrectable)
+    .tx_uncorrectable (tx_uncorrectable),
+    .test_mode        (test_mode)
   );
 
   // CLOCKS
   real period_ns = 0.0;                         // core_clk period from +period_ns
-  real core_period = 7.299;                     // the period in force, changed by the underrun test
+  real core_period = 7.299;                     // the period in force, changed by the underrun and test mode tests
   bit  clocks_running = 1'b0;
+  bit  core_hold = 1'b0;                        // stops core_clk low after its next falling edge
+  bit  core_stopped = 1'b0;
 
   initial begin
     rx_clk = 1'b0;
@@ -80,8 +83,22 @@ module rsd_tb;
     forever begin
       #(core_period / 2.0);
       core_clk = ~core_clk;
+      if (!core_clk && core_hold) begin
+        core_stopped = 1'b1;
+        wait (!core_hold);
+        core_stopped = 1'b0;
+      end
     end
   end
+
+  task automatic stop_core_clk();
+    core_hold = 1'b1;
+    wait (core_stopped);
+  endtask
+
+  task automatic start_core_clk();
+    core_hold = 1'b0;
+  endtask
 
   // Every output must be known once reset has acted.
   bit irq_unknown_seen = 1'b0;
@@ -100,8 +117,13 @@ module rsd_tb;
   counters_t counter_base = '{default: 0};      // carried across a soft reset
 
   // RESET
+  // tx_data[7:0] carry scan_out in test mode.
+  function automatic logic [15:0] held_data_bits();
+    return test_mode ? 16'hFF00 : 16'hFFFF;
+  endfunction
+
   task automatic check_outputs_idle(input string context_text);
-    if ({tx_valid, tx_sog, tx_uncorrectable, tx_data, irq} !== '0)
+    if ({tx_valid, tx_sog, tx_uncorrectable, tx_data & held_data_bits(), irq} !== '0)
       fail($sformatf("%s: tx_valid %b tx_sog %b tx_uncorrectable %b tx_data 0x%04h irq %b", context_text,
                      tx_valid, tx_sog, tx_uncorrectable, tx_data, irq));
   endtask
@@ -723,6 +745,7 @@ module rsd_tb;
     bit stream_done = 1'b0;
     int reads = 0;
     int between = 0;
+    real eighth_edge = 25.0 + 7 * 50.0;        // from the fall of spi_cs_n
 
     // reset values and reads of unlisted addresses
     for (int a = 0; a < 128; a++)
@@ -860,6 +883,26 @@ module rsd_tb;
       fail("no read of BYTES_CORRECTED fell while it counted, so the torn-read check did not run");
     check_counters(expected_counters(), "after counting");
     u_host.check(REG_INT_STATUS, result_interrupts(groups) | INT_GROUP_SENT, "after counting");
+
+    // The read word is copied after the 8th edge, so a group whose rx_sog
+    // is sampled 175 ns after that edge is not yet receiving in it, although
+    // it is by the 16th edge. send_group samples its first transfer one to
+    // two rx_clk periods after the call.
+    rx_idle(4);
+    fork
+      begin
+        read_value(REG_STATUS, value);
+        if (value[1] !== 1'b0)
+          fail($sformatf("STATUS read 0x%08h: RECEIVING set by a group that began after the 8th edge", value));
+      end
+      begin
+        #(eighth_edge + 175.0 - RX_PERIOD);
+        send_group(group_index(1));
+        rx_idle(2);
+      end
+    join
+    wait_quiet();
+    check_counters(expected_counters(), "after the read that a group followed");
     u_monitor.print_latency();
   endtask
 
@@ -891,8 +934,11 @@ module rsd_tb;
   // that is slower than the tx port takes columns, while the core still
   // takes one input transfer a cycle below 10 ns, so a period in between
   // underruns every group without overrunning the input.
+  localparam real PAUSE_NS = 100.0;             // core_clk stop in mid-slot, 10 transfers
+
   task automatic test_underrun(input int percent);
     int groups[$];
+    int sog_edge;
 
     for (int i = 0; i < 3; i++) groups.push_back(group_index(i));
     core_period = period_ns * percent / 100.0;
@@ -924,7 +970,271 @@ module rsd_tb;
     rx_idle(2);
     wait_quiet();
     check_counters(expected_counters(), "after underrun");
+
+    // At speed the drain leads the slot by about 28 transfers, and a column
+    // reaches the pins some 13 rx cycles after the search restarts, so
+    // core_clk may stop for 100 ns in the middle of a slot.
+    fork
+      begin
+        send_group(group_index(4));
+        rx_idle(2);
+      end
+      begin
+        wait_next_sog(sog_edge);
+        wait_edge(sog_edge + LATENCY + GROUP_TRANSFERS / 2);
+        stop_core_clk();
+        #(PAUSE_NS);
+        start_core_clk();
+      end
+    join
+    wait_quiet();
+    check_counters(expected_counters(), "after core_clk stopped for 100 ns in a slot");
+
+    // The drain fills the output FIFO before the slot begins, so with
+    // core_clk stopped from then on the group leaves exactly its 8 columns.
+    u_monitor.allow_underrun = 1'b1;
+    fork
+      begin
+        send_group(group_index(5));
+        rx_idle(2);
+      end
+      begin
+        wait_next_sog(sog_edge);
+        wait_edge(sog_edge + LATENCY - 56);
+        stop_core_clk();
+        wait_edge(sog_edge + LATENCY + 60);
+        start_core_clk();
+      end
+    join
+    wait_quiet();
+    if (u_monitor.underrun_transfers.size() == 0 || u_monitor.underrun_transfers[$] != FIFO_TRANSFERS)
+      fail($sformatf("core_clk stopped before the slot: underrun at transfer %0d, expected %0d",
+                     u_monitor.underrun_transfers.size() ? u_monitor.underrun_transfers[$] : -1,
+                     FIFO_TRANSFERS));
+    check_counters(expected_counters(), "after core_clk stopped before a slot");
     u_monitor.print_latency();
+  endtask
+
+  // TEST: TEST MODE
+  // The bench assumes the following of test mode. core_clk drives the rx_clk
+  // and spi_sclk roots, and tx_clk forwards the rx_clk root, so it follows
+  // core_clk. tx_data[7:0] carry scan_out, which the layout's chains drive,
+  // so they are not judged. The other tx outputs are held low. rst_n reaches
+  // every register directly, so a pulse with core_clk stopped, followed by a
+  // few capture cycles, leaves the chip as a full reset does.
+  localparam real SHIFT_PERIOD = 40.0;          // core_clk in shift mode
+  localparam int  CAPTURE_EDGES = 4;            // lets the reset synchronizers release
+  localparam int  SNAP_FIRST = 3;               // core_clk edges from the last transfer
+  localparam int  SNAP_LAST = 10;
+  localparam int  STEP_FIRST = 13;              // core_clk edges from the last transfer, past T
+  localparam int  STEP_LAST = 20;
+  localparam int  PEAK_READ = 880;              // rx cycles from rx_sog, so the copy precedes the last transfer
+
+  // Mode pins change with rx_clk and core_clk both low, so that the clock
+  // muxes put no edge on the roots. core_clk must be stopped by the caller.
+  task automatic set_mode(input logic mode, input logic shift);
+    @(negedge rx_clk);
+    #0.5;
+    test_mode = mode;
+    scan_en = shift;
+  endtask
+
+  task automatic check_shift_pins(input int edges, input string context_text);
+    bit clock_reported = 1'b0;
+    bit output_reported = 1'b0;
+    repeat (edges) begin
+      @(core_clk);
+      #1.0;
+      if (tx_clk !== core_clk && !clock_reported) begin
+        fail($sformatf("%s: tx_clk %b does not follow core_clk %b", context_text, tx_clk, core_clk));
+        clock_reported = 1'b1;
+      end
+      if ({tx_valid, tx_sog, tx_uncorrectable, tx_data[15:8]} !== '0 && !output_reported) begin
+        fail($sformatf("%s: tx_valid %b tx_sog %b tx_uncorrectable %b tx_data 0x%04h", context_text,
+                       tx_valid, tx_sog, tx_uncorrectable, tx_data));
+        output_reported = 1'b1;
+      end
+    end
+  endtask
+
+  // rst_n pulse in test mode with core_clk stopped, then the capture cycles
+  // and back to functional mode.
+  task automatic reset_in_test_mode();
+    set_mode(1'b1, 1'b0);
+    assert_reset();
+    #20.0;
+    if (spi_miso !== 1'b0)
+      fail($sformatf("rst_n in test mode: spi_miso %b", spi_miso));
+    rst_n = 1'b1;
+    rx_abort = 1'b0;
+    #20.0;
+    start_core_clk();
+    repeat (CAPTURE_EDGES) @(posedge core_clk);
+    stop_core_clk();
+    set_mode(1'b0, 1'b0);
+    start_core_clk();
+  endtask
+
+  // Sends a group that a reset will cut, and stops core_clk `edges` rising
+  // edges after the rx_clk edge that samples its last transfer.
+  task automatic send_and_stop(input int group, input int edges);
+    int sog_edge;
+    fork
+      begin
+        send_group(group, 1'b0);
+        rx_idle(1);
+      end
+      begin
+        wait_next_sog(sog_edge);
+        wait_edge(sog_edge + GROUP_TRANSFERS - 1);
+        repeat (edges) @(posedge core_clk);
+        core_hold = 1'b1;
+      end
+    join
+    wait (core_stopped);
+  endtask
+
+  // SOLVE_PEAK read while the next group arrives, before its own solve.
+  task automatic check_peak_early(input string context_text);
+    int sog_edge;
+    wait_next_sog(sog_edge);
+    wait_edge(sog_edge + PEAK_READ);
+    u_host.check(REG_SOLVE_PEAK, 32'(expected_counters().solve_peak), context_text);
+  endtask
+
+  task automatic test_test_mode();
+    int sog_edge;
+    int later[$];
+    int targets[$];
+    int victim;
+    int checked;
+
+    // shift mode starts while a group leaves
+    u_host.write(REG_INT_ENABLE, INT_GROUP_SENT);
+    rx_idle(4);
+    fork
+      begin
+        send_group(group_index(0));
+        send_group(group_index(1));
+        rx_idle(2);
+      end
+      begin
+        wait_next_sog(sog_edge);
+        wait_edge(sog_edge + LATENCY + GROUP_TRANSFERS + 300);
+      end
+    join
+    check_irq(1'b1, "group sent before shift mode");
+    stop_core_clk();
+    set_mode(1'b1, 1'b1);
+    #0.1;
+    if ({tx_valid, tx_sog, tx_uncorrectable, tx_data[15:8]} !== '0)
+      fail($sformatf("shift mode entered: tx_valid %b tx_sog %b tx_uncorrectable %b tx_data 0x%04h",
+                     tx_valid, tx_sog, tx_uncorrectable, tx_data));
+    core_period = SHIFT_PERIOD;
+    start_core_clk();
+    check_shift_pins(200, "shift mode");
+
+    // rst_n with core_clk stopped, released before functional mode
+    stop_core_clk();
+    assert_reset();
+    #20.0;
+    if (spi_miso !== 1'b0)
+      fail($sformatf("rst_n in shift mode: spi_miso %b", spi_miso));
+    rst_n = 1'b1;
+    rx_abort = 1'b0;
+    #20.0;
+    set_mode(1'b0, 1'b0);
+    core_period = period_ns;
+    start_core_clk();
+
+    for (int i = 2; i < 5; i++) later.push_back(group_index(i));
+    rx_idle(10);
+    fork
+      begin
+        send_stream(later);
+        rx_idle(2);
+      end
+      begin
+        u_host.check(REG_GROUPS_SENT, 32'h0, "after shift mode");
+        u_host.check(REG_SOLVE_PEAK, 32'h0, "after shift mode");
+        u_host.check(REG_INT_STATUS, 32'h0, "after shift mode");
+        u_host.check(REG_INT_ENABLE, 32'h0, "after shift mode");
+        check_irq(1'b0, "after shift mode");
+      end
+    join
+    wait_quiet();
+    check_counters(expected_counters(), "after shift mode");
+    check_last_result(later[$], "after shift mode");
+
+    // rst_n in test mode in the cycle of a snapshot or of a column step.
+    // The snapshot follows the last transfer by a few core_clk edges. The
+    // drain begins a few edges after the solve, and while it fills the
+    // output FIFO it steps a column every five edges. Each window is swept
+    // edge by edge with a margin on both sides. A stale snapshot would show
+    // in SOLVE_PEAK, a stale step in the next group's output.
+    victim = group_index(1);
+    checked = group_index(2);
+    for (int k = SNAP_FIRST; k <= SNAP_LAST; k++)
+      targets.push_back(k);
+    for (int k = STEP_FIRST; k <= STEP_LAST; k++)
+      targets.push_back(case_solve_cycles(victim) + k);
+    rx_idle(4);
+    foreach (targets[i]) begin
+      fork
+        send_and_stop(victim, targets[i]);
+        check_peak_early(i == 0 ? "before rst_n in test mode"
+                                : $sformatf("after rst_n in test mode %0d core_clk edges past the last transfer",
+                                            targets[i - 1]));
+      join
+      reset_in_test_mode();
+      rx_idle(10);
+
+      // the next victim follows once this group leaves, so that its drain
+      // starts on an empty output FIFO
+      if (targets[i] > SNAP_LAST) begin
+        fork
+          begin
+            send_group(checked);
+            rx_idle(2);
+          end
+          begin
+            wait_next_sog(sog_edge);
+            wait_edge(sog_edge + LATENCY + 32);
+          end
+        join
+      end
+    end
+    fork
+      begin
+        send_stream(later);
+        rx_idle(2);
+      end
+      check_peak_early("after the last rst_n in test mode");
+    join
+    wait_quiet();
+    check_counters(expected_counters(), "after rst_n in test mode");
+    check_last_result(later[$], "after rst_n in test mode");
+    u_monitor.print_latency();
+  endtask
+
+  // TEST: SOFT RESET CLEARED WITH ENABLE LOW
+  // rx_sog comes with every transfer from before the frame that clears soft
+  // reset, with CONTROL.ENABLE low, until well after it, and must be ignored.
+  task automatic test_soft_reset_disabled();
+    u_host.write(REG_CONTROL, 32'h2);
+    rx_idle(20);
+    fork
+      u_host.write(REG_CONTROL, 32'h0);
+      begin
+        #(25.0 + 30 * 50.0);
+        repeat (200) rx_cycle(1'b1, 1'b1, 16'($urandom));
+        rx_idle(5);
+      end
+    join
+    rx_idle(20);
+    u_host.check(REG_FRAMING_ERRORS, 32'h0, "rx_sog with ENABLE low around the end of soft reset");
+    u_host.check(REG_GROUPS_RECEIVED, 32'h0, "rx_sog with ENABLE low around the end of soft reset");
+    u_host.check(REG_INT_STATUS, 32'h0, "rx_sog with ENABLE low around the end of soft reset");
   endtask
 
   // RUN
@@ -958,7 +1268,8 @@ module rsd_tb;
     if (!$value$plusargs("core_percent=%d", percent))
       percent = 125;
     case (test)
-      "workload", "framing", "reset_hard", "reset_soft", "reset_spi", "spi": set_name = "workload";
+      "workload", "framing", "reset_hard", "reset_soft", "reset_spi", "spi", "test_mode",
+      "soft_reset_disabled": set_name = "workload";
       "bursts": set_name = "bursts";
       "fallback": set_name = "fallback";
       "underrun": set_name = "clean";
@@ -975,6 +1286,7 @@ module rsd_tb;
     case (test)
       "spi": watchdog_us = 1500.0;
       "framing": watchdog_us = 800.0;
+      "test_mode": watchdog_us = 1500.0;
       default: watchdog_us = 40.0 * (case_groups + 10);
     endcase
     fork
@@ -1006,6 +1318,8 @@ module rsd_tb;
       "reset_spi": test_reset_spi();
       "spi": test_spi();
       "underrun": test_underrun(percent);
+      "test_mode": test_test_mode();
+      "soft_reset_disabled": test_soft_reset_disabled();
       default: ;
     endcase
     finish_bench();

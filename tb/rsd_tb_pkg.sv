@@ -6,6 +6,7 @@ package rsd_tb_pkg;
   localparam int GROUP_BYTES = 2040;
   localparam int GROUP_TRANSFERS = 1020;
   localparam int LATENCY = 2056;
+  localparam int FIFO_TRANSFERS = 32;           // output FIFO, 8 columns
   localparam int MAX_GROUPS = 128;
   localparam int META_WORDS = 8;
   localparam real RX_PERIOD = 10.0;

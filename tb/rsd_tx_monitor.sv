@@ -7,7 +7,8 @@ module rsd_tx_monitor (
   input logic [15:0] tx_data,
   input logic        tx_valid,
   input logic        tx_sog,
-  input logic        tx_uncorrectable
+  input logic        tx_uncorrectable,
+  input logic        test_mode
 );
 
   import rsd_tb_pkg::*;
@@ -37,6 +38,7 @@ module rsd_tx_monitor (
   // RESULTS
   int sent_groups[$];                           // drained and seen complete, in order
   int underrun_groups = 0;
+  int underrun_transfers[$];                    // transfer at which each underrun began
   int latency_min = 1 << 30;
   int latency_max = -1;
   int latency_count = 0;
@@ -74,6 +76,7 @@ module rsd_tx_monitor (
   function automatic void clear_results();
     sent_groups.delete();
     underrun_groups = 0;
+    underrun_transfers.delete();
   endfunction
 
   function automatic bit idle();
@@ -120,6 +123,7 @@ module rsd_tx_monitor (
   function automatic void enter_underrun();
     in_underrun = 1'b1;
     underrun_groups++;
+    underrun_transfers.push_back(transfer);
     note($sformatf("group %0d of %s underran at transfer %0d", current.group, case_set, transfer));
   endfunction
 
@@ -198,7 +202,9 @@ module rsd_tx_monitor (
       in_slot = 1'b0;
       queue.delete();
     end
-    if (!armed)
+    // In test mode tx_data[7:0] carry scan_out, so the bench checks the
+    // other pins itself.
+    if (!armed || test_mode)
       ;
     else if (in_slot)
       check_transfer();
@@ -209,15 +215,15 @@ module rsd_tx_monitor (
   // OUTPUT LAUNCH AND CLOCK FORWARDING
   // The tx outputs change on the falling edge of rx_clk. A reset may clear
   // them at any time, so the check pauses while rst_n is low and while a soft
-  // reset is on its way.
+  // reset is on its way. In test mode the bench checks these pins itself.
   always @(tx_data or tx_valid or tx_sog or tx_uncorrectable) begin
-    if (checking_edges && rst_n && rx_clk && rx_edge > cut_until + 2)
+    if (checking_edges && rst_n && !test_mode && rx_clk && rx_edge > cut_until + 2)
       fail($sformatf("tx outputs changed while rx_clk was high (edge %0d)", rx_edge));
   end
 
   always @(rx_clk) begin
     #1.0;
-    if (checking_edges && rst_n && tx_clk !== rx_clk)
+    if (checking_edges && rst_n && !test_mode && tx_clk !== rx_clk)
       fail($sformatf("tx_clk %b does not follow rx_clk %b", tx_clk, rx_clk));
   end
 
