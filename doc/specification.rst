@@ -574,11 +574,26 @@ chains, so that every chain ends on a rising-edge flip-flop.
 RTL freeze
 ----------
 
-The RTL is frozen. It passes the bench's nine runs, 90% line and branch
+The RTL is frozen. It passes the bench's eleven runs, 90% line and branch
 coverage, and the layout's equivalence proof, and the outline is set from
 its measured area (``floorplan.rst``). A later change of the RTL needs a
 reason from a report, a review or a failing test, and the same review as
 the plan.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - the receive port's CONTROL.ENABLE synchronizer resets to 0, not 1
+     - bench run ``test=soft_reset_disabled`` failed: with soft reset
+       cleared while ENABLE was low, the synchronizer left reset at 1 and
+       the port took an rx_sog in its first rx_clk cycles, counting a
+       framing error. At reset 0, ENABLE (reset value 1) still arrives by
+       the fourth rx_clk edge after rst_n, the first at which a group is
+       accepted, and the run passes (sign-off run fn_a).
 
 Cell count
 ~~~~~~~~~~

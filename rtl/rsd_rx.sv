@@ -57,9 +57,13 @@ module rsd_rx (
   logic       group_continue;
   logic       group_end;
 
+  // The synchronizer leaves reset disabled, so that rx_sog counts only once
+  // CONTROL.ENABLE has been seen high: a soft reset cleared with ENABLE low
+  // then starts no group. After rst_n, ENABLE (reset value 1) arrives with
+  // the fourth rx_clk edge, the first at which a group is accepted.
   rsd_sync #(
     .WIDTH       (1),
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b0)
   ) u_enable_sync (
     .clk     (rx_clk),
     .reset_n (rx_reset_n),
