@@ -21,7 +21,8 @@ CHECK_MODELS := +define+FUNCTIONAL \
   -v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   -v $(CHECK_KIT)/sg13g2_io/verilog/sg13g2_io.v \
   -v $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  -v $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+  -v $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  -v $(CHECKS_ROOT)/views/bondpad_70x70.v
 CHECK_RTL := $(CHECKS_ROOT)/rtl/rsd_gf_pkg.sv \
   $(filter-out %/rsd_gf_pkg.sv,$(sort $(wildcard $(CHECKS_ROOT)/rtl/*.sv)))
 SCAN_BENCH := $(CHECKS_ROOT)/tests/scan/tb_scan_shift.sv
