@@ -74,6 +74,32 @@ proc repair {setup_margin} {
   unset_path_exceptions -to $tx_ports
 }
 
+# PARASITICS
+# Sign-off times the slow corner with 1.12 times the extracted capacitance
+# and the fast corner with 0.88 times, so each corner reads its own copy of
+# the extraction with the capacitance unit scaled.
+set capacitance_scales {slow 1.12 fast 0.88}
+
+proc extract_corners {} {
+  global build_dir platform_dir capacitance_scales
+  set extracted $build_dir/extracted.spef
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $extracted
+  set text [read [set in [open $extracted]]]
+  close $in
+  foreach {corner scale} $capacitance_scales {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+      error "no *C_UNIT 1 PF line in $extracted"
+    }
+    set out [open $build_dir/$corner.spef w]
+    puts -nonewline $out $scaled
+    close $out
+    foreach scene [list $corner shift_$corner] {
+      read_spef -corner $scene $build_dir/$corner.spef
+    }
+  }
+}
+
 proc save_stage {stage} {
   global build_dir
   write_db $build_dir/$stage.odb

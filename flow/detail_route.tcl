@@ -18,5 +18,5 @@ save_stage 5_2_route
 # TIMING
 # Extraction comes after the database is written, as it drops the router's
 # patches.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corners
 report_stage 5_2_route

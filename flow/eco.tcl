@@ -14,7 +14,7 @@ proc violations {} {
   return [expr {$count + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 }
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corners
 report_stage 5_3_eco_before
 if {[violations] == 0} {
   puts "eco: nothing to repair"
@@ -94,5 +94,5 @@ global_connect
 check_antennas -report_file $build_dir/5_3_eco.antenna.rpt
 
 save_stage 5_3_eco
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corners
 report_stage 5_3_eco

@@ -22,7 +22,7 @@ set fillers [lsort -unique [lmap inst [$block getInsts] {
 write_verilog -remove_cells $fillers $build_dir/6_final.v
 
 # TIMING
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corners
 report_stage 6_final
 set paths $build_dir/6_final.paths.rpt
 file delete $paths
