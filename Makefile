@@ -17,7 +17,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan global-place stitch place eqcheck eq-job early check-floorplan check-flow-faults check-eq-fault ci ci-model ci-function ci-flow ci-early ci-checks ci-bench-gf bench-gf signoff clean FORCE
+.PHONY: all synth floorplan global-place stitch place eqcheck eq-job early check-floorplan check-flow-faults check-eq-fault ci ci-model ci-function ci-flow ci-early ci-checks ci-bench-gf bench-gf signoff bus-plan clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -243,7 +243,39 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory check-scan check-reset-x CHECK_STAGE=6_final CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan bench-gf || status=1; \
+	$(MAKE) --no-print-directory bus-plan handoff || status=1; \
 	exit $$status
+
+# BUS PLAN
+# The bus table at the slow and fast corners, from the routed DEF and the
+# extraction of a sign-off run. The run's report must name this DEF with the
+# same digest, so that its SPEF belongs to the layout.
+BUS_PLAN_RUN ?= $(SIGNOFF_OUT)/$(TOP)
+BUS_PLAN_DEF := build/backend/$(RUN)/6_final.def
+BUS_PLAN := build/reports/bus_plan.txt
+
+bus-plan:
+	@mkdir -p $(dir $(BUS_PLAN))
+	@rm -f $(BUS_PLAN) $(BUS_PLAN).part
+	@test -f $(BUS_PLAN_DEF) || { echo "bus-plan: $(BUS_PLAN_DEF) is missing"; exit 1; }
+	@test -f $(BUS_PLAN_RUN)/report.json || { echo "bus-plan: $(BUS_PLAN_RUN)/report.json is missing"; exit 1; }
+	@python3 -c "import hashlib, json, sys; \
+	  inputs = json.load(open(sys.argv[1])).get('inputs', {}); \
+	  digest = hashlib.sha256(open(sys.argv[2], 'rb').read()).hexdigest(); \
+	  sys.exit(0 if inputs.get(sys.argv[2]) == digest else 'bus-plan: ' + sys.argv[1] + ' was not run on ' + sys.argv[2])" \
+	  $(BUS_PLAN_RUN)/report.json $(BUS_PLAN_DEF)
+	@for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  role=$${corner%%:*}; spef=$$(find $(BUS_PLAN_RUN) -name "$${corner#*:}.spef"); \
+	  if [ -z "$$spef" ] || [ $$(echo "$$spef" | wc -l) -ne 1 ]; then \
+	    echo "bus-plan: no single $${corner#*:}.spef under $(BUS_PLAN_RUN)"; exit 1; fi; \
+	  echo "bus plan: $$role on $$spef"; \
+	  BUS_CORNER=$$role BUS_DEF=$(BUS_PLAN_DEF) BUS_SPEF=$$spef \
+	    $(PIN) openroad -no_splash -threads $(THREADS) -exit scripts/bus_plan.tcl > $(BUS_PLAN:.txt=.$$role.log) 2>&1 \
+	    || { grep -h "Error" $(BUS_PLAN:.txt=.$$role.log); exit 1; }; \
+	  grep -E '^corner | [|] ' $(BUS_PLAN:.txt=.$$role.log) >> $(BUS_PLAN).part; echo >> $(BUS_PLAN).part; \
+	done
+	@mv $(BUS_PLAN).part $(BUS_PLAN)
+	@cat $(BUS_PLAN)
 
 clean:
 	rm -rf $(OUT)

@@ -183,3 +183,201 @@ that every chain ends on a rising-edge flip-flop, and no chain ends on the
 first stage of a synchronizer. scan_en is buffered to a fanout of 8. The
 chain order is written to ``scan_chains.tsv`` in the flow's build folder,
 which the scan shift check reads.
+
+Bus plan
+--------
+
+The table lists every bus whose routed span is over 500 um in the layout of
+run ``main`` (``build/backend/main/6_final.def``). ``scripts/bus_plan.tcl``
+finds each bus by the names of its registers, follows it through the logic
+between them, and reads the placed pins, the routed wires and the timing.
+``make bus-plan`` runs it once at the slow corner and once at the fast, on
+the SPEFs of sign-off run rsd_chip unless ``BUS_PLAN_RUN`` names another
+run folder, and writes ``build/reports/bus_plan.txt``. The slacks below
+come from sign-off run bus_par, which ran the sign-off's parasitics step
+alone, with the SPEFs
+``build/signoff/bus_par/parasitics/slow_1p08V_125C.spef`` (setup) and
+``fast_1p32V_m40C.spef`` (hold). That run is no sign-off, but its report
+names the same DEF with the same digest. Everything else in the table comes
+from the DEF.
+
+The span is the half perimeter of the box round every pin on the bus. The
+route gives the boxes of the source and the sink as placed, in um. The
+SRAM column stands at x 699 to 1,116 and y 639 to 1,653, with channel 0 at
+y 1,453 to 1,535, channel 1 at y 1,105 to 1,187 and channel 2 at y 758 to
+839. The layers are the shares of routed wire length on the bus's nets.
+Repeaters are the buffers and inverters that the layout put on the bus, of
+which the hold buffers are counted apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - width
+     - route
+     - layers
+     - stations
+     - repeaters
+     - worst setup slack slow (ns)
+     - worst hold slack fast (ns)
+   * - rx input
+     - 18
+     - west pads (x 314, y 375 to 2,223) to the input FIFO at x 982 to
+       1,112, y 1,767 to 2,055, north of the column. Span 2,677 um,
+       longest net 1,334 um
+     - Metal5 34%, Metal2 25%, Metal3 21%, Metal4 17%, Metal1 3%
+     - pad registers (18) beside the pads at x 360
+     - 259, of which 162 hold
+     - 0.277 (est.)
+     - 0.227 (est.)
+   * - write bus
+     - 42 (32 data, 8 address, 2 control)
+     - deinterleaver at x 667 to 1,155, y 1,329 to 1,699, to the six
+       SRAMs. Span 1,599 um, longest net 1,024 um
+     - Metal3 28%, Metal4 20%, Metal5 18%, Metal2 17%, Metal1 17%
+     - write stations (162 flops, 54 a buffer) along the channels, x 701
+       to 1,113
+     - 291, of which 182 hold
+     - 0.298 (est.)
+     - 0.070 (est.)
+   * - read bus
+     - 3 x 64 to 64
+     - SRAM outputs to the correction at x 1,172 to 1,394, y 743 to 1,000.
+       Span 1,515 um, longest net 812 um
+     - Metal4 28%, Metal3 27%, Metal2 25%, Metal5 13%, Metal1 8%
+     - capture flops (192) in the channels, merge station (64) at x 1,129
+       to 1,193, y 883 to 1,090
+     - 1
+     - 1.953 (est.)
+     - 0.279 (est.)
+   * - syndrome handoff
+     - 1,024
+     - syndrome array at x 356 to 981, y 1,548 to 2,236, to the solver at
+       x 358 to 1,003, y 1,204 to 2,239. Span 1,683 um, longest net 824 um
+     - Metal3 45%, Metal2 40%, Metal4 8%, Metal1 5%, Metal5 2%
+     - none (one-cycle copy)
+     - 6
+     - 3.940 (est.)
+     - 0.153 (est.)
+   * - error-value path
+     - 72 (64 data, 5 index, 3 flags)
+     - solver handoff registers at x 452 to 1,179, y 634 to 1,888, to the
+       search at x 1,064 to 1,564, y 848 to 2,236. Span 2,714 um, longest
+       net 857 um
+     - Metal3 36%, Metal4 25%, Metal2 19%, Metal5 18%, Metal1 2%
+     - none
+     - 267
+     - 2.735 (est.)
+     - 0.171 (est.)
+   * - tx output
+     - 19 (tx_clk apart)
+     - output FIFO at x 1,203 to 1,575, y 649 to 1,007, to the east pads
+       (x 1,617, y 375 to 2,223). Span 2,265 um, longest net 1,212 um
+     - Metal2 36%, Metal3 34%, Metal4 24%, Metal1 4%, Metal5 2%
+     - column register (49), stage register (19), pad registers (19)
+       beside the pads at x 1,555
+     - 203, of which 189 hold
+     - 0.329 (est.)
+     - 0.609 (est.)
+   * - rx_clk trunk
+     - clock
+     - rx_clk pad (x 314, y 1,255) across the column in channel 1 to the
+       east branch root at x 1,562, y 864. Span 1,645 um, longest net
+       705 um
+     - Metal5 63%, Metal4 28%, Metal3 9%, Metal2 1%
+     - none
+     - 9
+     - 0.329 (est.), registers on the east branch
+     - 0.177 (est.), registers on the east branch
+   * - status
+     - 57
+     - unit registers at x 1,125 to 1,518, y 407 to 1,382, to the register
+       file at x 1,163 to 1,490, y 357 to 674. Span 1,418 um, longest net
+       835 um
+     - Metal2 40%, Metal3 38%, Metal4 12%, Metal1 8%, Metal5 3%
+     - none
+     - 18
+     - 0.947 (est.)
+     - 0.203 (est.)
+   * - register port
+     - 19
+     - SPI port at x 1,209 to 1,329, y 599 to 659, to the register file.
+       Span 557 um, longest net 215 um
+     - Metal3 60%, Metal2 27%, Metal4 7%, Metal1 4%, Metal5 2%
+     - none
+     - 24
+     - 3.613 (est.)
+     - cut (spi_sclk to core_clk)
+   * - transfer bus
+     - 21
+     - deinterleaver at x 813 to 1,130, y 1,503 to 1,907, to the syndrome
+       array at x 359 to 967, y 1,291 to 2,236. Span 1,715 um, longest net
+       808 um
+     - Metal3 42%, Metal2 24%, Metal5 16%, Metal4 14%, Metal1 3%
+     - none
+     - 361
+     - 0.634 (est.)
+     - 0.272 (est.)
+   * - read request
+     - 9
+     - correction at x 1,136 to 1,153, y 770 to 838, to the read stations
+       at x 874 to 1,157, y 773 to 1,521. Span 1,562 um, longest net
+       1,128 um
+     - Metal3 37%, Metal4 22%, Metal5 20%, Metal2 11%, Metal1 10%
+     - none
+     - 9
+     - 1.972 (est.)
+     - 0.296 (est.)
+   * - error values
+     - 67
+     - search at x 1,156 to 1,362, y 848 to 1,095, to the correction at
+       x 1,129 to 1,496, y 565 to 1,000. Span 905 um, longest net 444 um
+     - Metal3 33%, Metal2 31%, Metal4 28%, Metal5 4%, Metal1 4%
+     - none
+     - 13
+     - 1.387 (est.)
+     - 0.315 (est.)
+   * - output FIFO write
+     - 67
+     - correction at x 1,158 to 1,451, y 641 to 999, to the output FIFO at
+       x 1,201 to 1,561, y 591 to 1,007. Span 819 um, longest net 415 um
+     - Metal3 42%, Metal2 27%, Metal4 17%, Metal5 10%, Metal1 4%
+     - none
+     - 290
+     - 2.225 (est.)
+     - 0.250 (est.)
+
+Every slack is an estimate. The kit's extraction rules for the router's
+extractor hold one typical corner, and the sign-off writes the slow and fast
+SPEFs from that one extraction, with the capacitance scaled by 1.12 and 0.88
+and the resistance unscaled. The SRAM's fast view is characterized at
+-55 C and stands in for the -40 C corner. The bond pad view is the same at
+every corner, but it has no arcs and no load. Widths, routes, layers,
+stations and repeaters come from the DEF and are not estimates.
+
+The register read bus (register file to SPI port) spans 373 um and is left
+out. Shift mode is not timed here.
+
+Notes on the buses as built:
+
+- The input FIFO was placed north of the column, about 650 um east of the
+  pads, where the plan had it in the west band. The rx input therefore
+  runs most of the core's width, a third of it on Metal5, and carries 162
+  hold buffers.
+- The write stations spread along each channel instead of standing at its
+  west mouth. Each buffer's 54 station flops run the whole length of its
+  channel.
+- The merge station stands east of the column between channels 1 and 2,
+  by their east mouths as planned, and the read bus has a single repeater.
+- The rx_clk trunk crosses the column in channel 1 as planned, but on
+  Metal5 (at y 1,146 to 1,155), not on Metal3.
+- The tx output meets its setup at slow and its hold at fast, but at the
+  other two checks it misses the tx window by the same margins as the
+  layout's own report (``6_final.rpt`` of run main, -0.520 ns hold at slow
+  and -0.250 ns setup at fast). From bus_par's SPEFs the script finds
+  -0.456 ns hold at slow and -0.233 ns setup at fast.
+- The register port's hold is cut by the constraints, since the SPI
+  registers cross from spi_sclk to core_clk behind a synchronized toggle.
+- The scan inputs on rx_data[7:0] run from the west pads to the chain
+  heads among the tx registers at the east edge. They are not a functional
+  bus and are not in the table.
