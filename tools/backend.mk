@@ -110,5 +110,48 @@ $(BACKEND)/$(TOP).png: $(BACKEND)/6_final.odb flow/picture.tcl
 	  $(call timed,picture) openroad -exit -no_init flow/picture.tcl > $(BACKEND_LOGS)/picture.log 2>&1 \
 	  || (tail -20 $(BACKEND_LOGS)/picture.log; exit 1)
 
+# HAND-OFF VIEWS
+# The views of a finished back end go to build/handoff/RUN. The back end's
+# folder is only read, so no stage is rebuilt or awaited. Each corner's
+# Liberty and SPEF come from a session with only that corner's libraries:
+# with several read, the fast view takes some slow-corner figures. A
+# driving cell in the constraints would enter every arc of the views, so it
+# stops the target, and so does a constraint that names no object.
+.PHONY: handoff
+HANDOFF := build/handoff/$(RUN)
+HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_func.sdc $(TOP)_shift.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef)
+
+handoff_timed = /usr/bin/time -a -o $(HANDOFF_LOGS)/times.txt -f "$(1) %e %M" $(BACKEND_PIN)
+handoff_session = BACKEND_BUILD=$(abspath $(BACKEND)) HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_PART=$(1) \
+  BACKEND_FUNC_SDC=$(abspath $(FUNC_SDC)) BACKEND_SHIFT_SDC=$(abspath $(SHIFT_SDC)) \
+  BACKEND_THREADS=$(BACKEND_THREADS) $(call handoff_timed,$(1)) laypnr -exit flow/handoff.tcl
+
+handoff:
+	@test -s $(BACKEND)/6_final.odb || (echo "handoff: $(BACKEND)/6_final.odb is missing"; exit 1)
+	@test -s $(BACKEND)/$(TOP).gds || (echo "handoff: $(BACKEND)/$(TOP).gds is missing"; exit 1)
+	@test $(BACKEND)/$(TOP).gds -nt $(BACKEND)/6_final.odb \
+	  || (echo "handoff: $(BACKEND)/$(TOP).gds is older than 6_final.odb"; exit 1)
+	@! grep -Hn '^[^#]*set_driving_cell' $(FUNC_SDC) constraints/common.sdc \
+	  || (echo "handoff: the timing views need constraints without set_driving_cell"; exit 1)
+	@mkdir -p $(HANDOFF) && rm -f $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) && rm -rf $(HANDOFF_LOGS)
+	@mkdir -p $(HANDOFF_LOGS)
+	@echo "handoff: gds"
+	@$(call handoff_timed,gds) cp $(BACKEND)/$(TOP).gds $(HANDOFF)/$(TOP).gds
+	@for part in layout $(HANDOFF_CORNERS); do \
+	  echo "handoff: $$part"; \
+	  $(call handoff_session,$$part) > $(HANDOFF_LOGS)/$$part.log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/$$part.log; exit 1; }; \
+	  ! grep -H '^\[ERROR\|^Error\|^\[WARNING STA-.* not found' $(HANDOFF_LOGS)/$$part.log || exit 1; \
+	  grep -h "^$$part setup" $(HANDOFF_LOGS)/$$part.log || true; \
+	done
+	@cd $(HANDOFF) && status=0; for view in $(HANDOFF_VIEWS); do \
+	  if test -s $$view; then printf '%12d  %s\n' $$(stat -c %s $$view) $$view; \
+	  else echo "handoff: $$view is missing or empty"; status=1; fi; \
+	done; exit $$status
+	@cat $(HANDOFF_LOGS)/times.txt
+
 backend-clean:
 	rm -rf $(BACKEND)
