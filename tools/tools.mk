@@ -76,6 +76,6 @@ define equivalence
 	  "budget_wall_s: $(EQ_BUDGET_S)" \
 	  "report_json: report.json" \
 	  > $(1)/job.yaml
-	cd $(1) && $(PIN) eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
-	  tail -5 eqcheck.log; test $$status -eq 0
+	cd $(1) && $(PIN) eqcheck --config job.yaml > proof.log 2>&1; status=$$?; \
+	  tail -5 proof.log; test $$status -eq 0
 endef
