@@ -17,7 +17,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan global-place stitch place eqcheck eq-job early check-floorplan check-flow-faults check-eq-fault ci ci-model ci-function ci-flow ci-early ci-checks ci-bench-gf bench-gf signoff bus-plan clean FORCE
+.PHONY: all synth floorplan global-place stitch place equivalence-proof eq-job early check-floorplan check-flow-faults check-eq-fault ci ci-model ci-function ci-flow ci-early ci-checks ci-bench-gf bench-gf signoff bus-plan clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -100,7 +100,7 @@ check-floorplan: $(OUT)/3_3_place.odb
 
 # EQUIVALENCE
 # The last netlist of the flow, scan chains stitched, against the RTL.
-eqcheck: $(OUT)/$(EQ_STAGE).odb
+equivalence-proof: $(OUT)/$(EQ_STAGE).odb
 	@echo "equivalence: $(EQ_STAGE)"
 	$(call equivalence,$(realpath $(OUT))/eq_$(EQ_STAGE),$(OUT)/$(EQ_STAGE).v,$(OUT)/1_synth/stages)
 
@@ -112,7 +112,7 @@ check-eq-fault: $(OUT)/3_2_stitch.odb
 	@sed -f $(EQ_FAULT) $(OUT)/3_2_stitch.v > $(FAULTS)/eq/netlist.v
 	@if $(MAKE) --no-print-directory eq-job EQ_NETLIST=$(FAULTS)/eq/netlist.v EQ_DIR=$(realpath $(OUT))/eq_fault > /dev/null 2>&1; then \
 	  echo "$(notdir $(EQ_FAULT)): MISSED, the proof passed"; exit 1; \
-	elif grep -q "$$(sed -n 's/^# expect: //p' $(EQ_FAULT))" $(OUT)/eq_fault/eqcheck.log; then \
+	elif grep -q "$$(sed -n 's/^# expect: //p' $(EQ_FAULT))" $(OUT)/eq_fault/proof.log; then \
 	  echo "$(notdir $(EQ_FAULT)): caught (NOT-EQUIVALENT)"; \
 	else echo "$(notdir $(EQ_FAULT)): failed without a difference"; exit 1; fi
 
@@ -131,7 +131,7 @@ early: $(OUT)/3_3_place.odb
 ci-flow:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory stitch FLOW_CHECKS=fail && \
-	$(MAKE) --no-print-directory eqcheck EQ_STAGE=3_2_stitch && \
+	$(MAKE) --no-print-directory equivalence-proof EQ_STAGE=3_2_stitch && \
 	python3 scripts/check_floorplan.py --def $(OUT)/3_2_stitch.def --settings $(SETTINGS) \
 	  --chains $(OUT)/scan_chains.tsv --report $(OUT)/3_2_stitch.floorplan.rpt --global && \
 	$(MAKE) --no-print-directory check-flow-faults && \
