@@ -51,6 +51,10 @@ ADDED_CELLS = re.compile(r"^(sealring|rsd_fill_)|_FILL_CELL$")
 # Cells keep their own layout: the fill keeps this far from their outlines,
 # which covers the fill rules' spaces to Activ, GatPoly, Cont and NWell.
 KEEP_OUT = 1.2
+DRAWING_GRID = 0.005
+
+# The seal ring's own Activ and GatPoly reach past its EdgeSeal boundary.
+SEAL_SPACE = 3.0
 
 
 # KLayout ends with status 0 on SystemExit with a message, so every failure
@@ -82,17 +86,17 @@ def tile_cell(layout, name, shapes):
     return cell
 
 
-# Free area: inside the seal ring and outside every cell.
+# Free area: inside the seal ring and outside every cell, clear of both.
 def free_area(layout, top):
     seal = region(layout, top, EDGE_SEAL)
     if seal.is_empty():
         fail("no seal ring (39/0) in the layout")
-    inside = seal.holes().merged()
+    keep = round(KEEP_OUT / layout.dbu)
+    inside = seal.holes().merged().sized(-round(SEAL_SPACE / layout.dbu))
     outlines = db.Region()
     for instance in top.each_inst():
         if not ADDED_CELLS.search(instance.cell.name):
             outlines.insert(instance.bbox())
-    keep = round(KEEP_OUT / layout.dbu)
     return (inside - outlines.sized(keep)).merged()
 
 
@@ -111,7 +115,22 @@ def fill(layout, top, free, tile, step, space):
     left = db.Region()
     top.fill_region(free.sized(half_x, half_y), tile.cell_index(), footprint, db.Vector(step_x, 0), db.Vector(0, step_y),
                     None, left, db.Vector(), None)
+    snap(layout, top, tile)
     return left.sized(-half_x, -half_y)
+
+
+# The fill places each part's tiles from an origin of its own, which need not
+# lie on the 5 nm drawing grid. Each tile moves to the nearest grid point, by
+# at most 2.5 nm, which the spaces above leave room for.
+def snap(layout, top, tile):
+    grid = round(DRAWING_GRID / layout.dbu)
+    for instance in top.each_inst():
+        if instance.cell_index != tile.cell_index():
+            continue
+        offset = instance.trans.disp
+        move = db.Vector(grid * round(offset.x / grid) - offset.x, grid * round(offset.y / grid) - offset.y)
+        if move != db.Vector():
+            instance.transform(db.Trans(move))
 
 
 def square(size):
