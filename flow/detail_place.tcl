@@ -24,6 +24,31 @@ if {$scan_enable_fanout > $scan_enable_max_fanout} {
   error "scan_en reaches $scan_enable_fanout flops from one net, over $scan_enable_max_fanout"
 }
 
+# FENCE MEMBERS
+# Buffers that placement and repair put inside a channel join no group, and
+# legalization would push them out of the exclusive fence, by up to 240 um.
+# Each one whose place lies in a channel joins that channel's group.
+set joined 0
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if {$region == "NULL"} {
+    continue
+  }
+  foreach box [$region getBoundaries] {
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] != "NULL" || [$inst isFixed] || [[$inst getMaster] getType] != "CORE"} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        incr joined
+      }
+    }
+  }
+}
+puts "fence members added: $joined"
+
 # LEGALIZATION
 detailed_placement
 optimize_mirroring
