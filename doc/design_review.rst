@@ -59,10 +59,10 @@ whether that test or run has passed yet.
        chain holds across corners.
      - serious
      - Falling-edge launch, forwarded clock delayed about 2 ns.
-     - signed-off tx output slack at the slow and fast corners; the routed
-       layout of run r08 still misses by 0.525 ns of hold at the slow
-       corner and 0.204 ns of setup at the fast (``timing.rst``), listed in
-       signoff/pending
+     - signed-off tx output slack at the slow and fast corners (sign-off
+       of run r24). It still fails, by 0.574 ns of hold at the slow corner
+       and 0.192 ns of setup at the fast (``timing.rst``), and is listed
+       in signoff/pending
    * - R6
      - Back-to-back groups start at 0, 1,020 and 2,040 and group 0's slot
        is at 2,056. A single timer reloaded by rx_sog never reaches it.
@@ -101,7 +101,10 @@ whether that test or run has passed yet.
      - moderate
      - SRAM branch planned 1.0 ns early at the slow corner.
      - signed-off hold slack into the SRAMs and the count of hold buffers
-       on their inputs (the first routed sign-off, not run yet)
+       on their inputs. Sign-off of run r24 passed, at +0.376 ns into the
+       SRAM inputs at the slow corner and +0.134 ns at the fast, with 139
+       hold buffers on those inputs and the SRAM branch 0.97 ns ahead of
+       the registers at the slow corner
    * - S1
      - A dropped group never frees its slot timer. Three truncated groups
        occupy all three timers and the next good group gets no slot; a

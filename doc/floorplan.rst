@@ -15,9 +15,9 @@ Outline
    * - item
      - figure
    * - die
-     - 1,870 x 2,500 um (first outline, before RTL freeze)
+     - 1,934 x 2,598 um (5.025 mm2), the outline at RTL freeze
    * - core
-     - 1,159.68 x 1,787.94 um, 355 um inside each die edge
+     - about 1,224 x 1,888 um, 355 um inside each die edge
    * - ring depth
      - 70 um seal-ring offset, 70 um bond pad, 180 um pad, 35 um to the core
    * - pads
@@ -25,10 +25,12 @@ Outline
    * - signal routing
      - Metal1 to Metal5; TopMetal1 and TopMetal2 carry the grid and the ring
 
-The core ring needs 14.5 um of each 35 um margin. The first outline gives
-57.8% utilization at placement (run r04). The measured area with scan flops
-and SRAMs, 1,147,034 um2, gives a die of 1,906 x 2,554 um for the target of
-52%, which the outline takes at RTL freeze.
+The core ring needs 14.5 um of each 35 um margin. The first outline, a die
+of 1,870 x 2,500 um, gave 57.8% utilization at placement (run r04). At RTL
+freeze the core was sized from the area that run r04 placed with scan flops,
+repair buffers and the SRAMs, 1,199,183 um2, for 52%, and the die follows
+from the pad ring around it. Placement at this outline reads 51.6% (run
+r24).
 
 Pad list
 --------

@@ -8,7 +8,9 @@ budget below counts from the clock edge at the pin, and the pad delays and
 the clock insertion inside the chip are part of the chip's share. The
 constraints are in ``constraints/``: ``func.sdc`` and ``shift.sdc`` for the
 two modes, ``common.sdc`` for what both share, and ``flow.sdc`` for the
-layout.
+layout. The chip is one flat level, so sign-off times the whole netlist with
+its extracted parasitics at once, and no flat timing across partitions is
+needed.
 
 Clocks
 ------
@@ -327,9 +329,12 @@ at the fast, and the forwarding delay shrinks by a factor of about 2.3 from
 slow to fast. In a sweep of the delay chain the slow corner passes only up
 to 7 delay cells and the fast corner needs 10. Pads of 30 mA moved the
 slacks by 0.03 ns, because their delay into 8 pF is within 0.05 ns of the
-16 mA pad's. Sign-off's figures on that layout are -0.525 ns of output hold
+16 mA pad's. Sign-off's figures on that layout were -0.525 ns of output hold
 at the slow corner (tx_sog) and -0.204 ns of output setup at the fast
-corner (tx_data[1]).
+corner (tx_data[1]). On the RTL-freeze outline (run r24) they are -0.574 ns
+of output hold at the slow corner (tx_data[6]) and -0.192 ns of output
+setup at the fast corner (tx_data[15]), with 19 of the 21 tx outputs short
+at each.
 
 The window would close with an rx_clk duty cycle of 50% within 1.5%, or
 with 0.5 ns less setup at the formatter (4.5 ns in place of 5.0 ns). Both
