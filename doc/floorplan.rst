@@ -17,7 +17,7 @@ Outline
    * - die
      - 1,934 x 2,598 um (5.025 mm2), the outline at RTL freeze
    * - core
-     - about 1,224 x 1,888 um, 355 um inside each die edge
+     - 1,223.52 x 1,886.22 um, 355 um inside each die edge
    * - ring depth
      - 70 um seal-ring offset, 70 um bond pad, 180 um pad, 35 um to the core
    * - pads
@@ -72,7 +72,9 @@ the column is 1,014.6 um tall (y 589.68 to 1,604.32 um). Its centre lies
 band and the search's east band have room.
 
 - Each channel is an exclusive fence for its buffer's write station and
-  read capture flops (118 cells, 29% full in run r04). The capture flops
+  read capture flops (118 cells, 29% full in run r04). Buffers that
+  placement puts inside a channel join its fence before legalization, so
+  each channel holds about 380 cells, 37% full (run r24). The capture flops
   sit under the SRAM pins, since nothing may stand between the SRAM's
   outputs (5.3 ns clock-to-output at the slow corner) and them.
 - The gaps are hard placement blockages and the macros have 10 um halos.
@@ -102,18 +104,25 @@ each band's cell density against the 60% ceiling.
    * - band
      - holds
      - density, run r04
+     - density, run r24
    * - west
      - rx pad registers, input FIFO, deinterleaver, syndrome array
      - 53.3%
+     - 46.4%
    * - north
      - solver
      - 54.8%
+     - 44.7%
    * - east
      - search, correction, output FIFO, tx pad registers
      - 54.3%
+     - 47.3%
    * - south
      - SPI port and registers
      - 54.3%
+     - 46.8%
+
+Run r04 had the first outline, run r24 the outline at RTL freeze.
 
 Power grid
 ----------

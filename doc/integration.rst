@@ -89,15 +89,12 @@ checks of rx_data[7:0] against the falling edge of rx_clk, which
 ``func.sdc`` cuts because they reach only the scan inputs of the chain
 heads (see ``doc/timing.rst``).
 
-Run on main
------------
+Run r24
+-------
 
-The call below ran on the back end of RUN=main (``6_final.odb`` with SHA-256
-864d5c1da2943cc5..., ``rsd_chip.gds`` a3bfc8e594852470...).
-
-.. code-block:: sh
-
-   make handoff RUN=main BACKEND_CPUS=11-14 BACKEND_THREADS=4
+``make signoff`` ran ``make handoff`` on the back end of run r24
+(``6_final.odb`` with SHA-256 ad16e215c3af9dcc..., ``rsd_chip.gds``
+1fcca95e9f7c6d56...). The views, in bytes:
 
 .. list-table::
    :header-rows: 1
@@ -105,31 +102,22 @@ The call below ran on the back end of RUN=main (``6_final.odb`` with SHA-256
    * - file
      - bytes
    * - ``rsd_chip.gds``
-     - 125,982,780
+     - 124,234,038
    * - ``rsd_chip.lef``
      - 25,691
    * - ``rsd_chip.v``
-     - 7,036,202
-   * - ``rsd_chip_func.sdc``
-     - 15,374
-   * - ``rsd_chip_shift.sdc``
-     - 14,078
-   * - ``rsd_chip_slow_1p08V_125C.lib``
-     - 140,193
-   * - ``rsd_chip_slow_1p08V_125C.spef``
-     - 59,672,442
-   * - ``rsd_chip_typ_1p20V_25C.lib``
-     - 136,134
-   * - ``rsd_chip_typ_1p20V_25C.spef``
-     - 59,672,557
-   * - ``rsd_chip_fast_1p32V_m40C.lib``
-     - 139,262
-   * - ``rsd_chip_fast_1p32V_m40C.spef``
-     - 59,672,690
+     - 7,039,664
+   * - ``rsd_chip_func.sdc``, ``rsd_chip_shift.sdc``
+     - 15,374 and 14,078
+   * - ``rsd_chip_slow_1p08V_125C.lib`` and ``.spef``
+     - 140,499 and 57,890,359
+   * - ``rsd_chip_typ_1p20V_25C.lib`` and ``.spef``
+     - 136,298 and 57,890,316
+   * - ``rsd_chip_fast_1p32V_m40C.lib`` and ``.spef``
+     - 139,548 and 57,890,401
 
 Each session logs the worst slack that its view was written from, in ns.
-These equal the slow and fast figures of ``6_final.rpt``, which the back end
-times with both corners in one session.
+The slow and fast figures equal those of the back end's ``6_final.rpt``.
 
 .. list-table::
    :header-rows: 1
@@ -138,38 +126,24 @@ times with both corners in one session.
      - setup
      - hold
      - wall time (s)
-     - peak memory (MB)
-   * - layout (abstract, netlist, constraints)
-     - n/a
-     - n/a
-     - 1.2
-     - 300
    * - slow_1p08V_125C
-     - 0.137
-     - -0.520
-     - 14.6
-     - 751
+     - 0.210
+     - -0.651
+     - 17.5
    * - typ_1p20V_25C
-     - 0.127
      - 0.193
-     - 13.8
-     - 748
+     - 0.186
+     - 13.6
    * - fast_1p32V_m40C
-     - -0.253
-     - 0.103
-     - 15.1
-     - 748
+     - -0.200
+     - 0.100
+     - 13.7
 
-The whole call took 45 s. An earlier call on the same database took 28.8
-to 31.9 s a corner, so the times depend on what else runs on those cores. The failing slacks are the tx outputs' hold at the slow corner and
-their setup at the fast one (``6_final.rpt``), and the views carry them as
-they stand.
-
-In this run the netlist was byte for byte the back end's ``6_final.v``, and
-the GDS the back end's ``rsd_chip.gds``. The abstract has the 48 signal pins
-on Metal5 over the bond pads, and VDD, VSS, IOVDD and IOVSS on TopMetal2.
-Its blockages cover the die on every layer, on Metal5 up to the seal-ring
-offset.
+The failing slacks are the tx outputs' hold at the slow corner and their
+setup at the fast one, and the views carry them as they stand. The
+abstract has the 48 signal pins on Metal5 over the bond pads, and VDD, VSS,
+IOVDD and IOVSS on TopMetal2. Its blockages cover the die on every layer,
+on Metal5 up to the seal-ring offset.
 
 Not checked
 -----------
