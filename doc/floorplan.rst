@@ -199,7 +199,8 @@ Bus plan
 --------
 
 The table lists every bus whose routed span is over 500 um in the layout of
-run ``main`` (``build/backend/main/6_final.def``). ``scripts/bus_plan.tcl``
+run r23 (layout run ``main``, before the fence change of run r24), so its
+figures are not yet those of run r24. ``scripts/bus_plan.tcl``
 finds each bus by the names of its registers, follows it through the logic
 between them, and reads the placed pins, the routed wires and the timing.
 ``make bus-plan`` runs it once at the slow corner and once at the fast, on
