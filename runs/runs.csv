@@ -11,3 +11,8 @@ r07_pad_registers,3_3_place,0.256,0.000,-0.550,,0,902454
 r07_pad_registers,4_1_cts,-0.391,-6.619,-0.604,,,
 r08_rx_tree_tx_window,3_3_place,0.303,0.000,-0.541,0.099,0,903105
 r08_rx_tree_tx_window,6_final,-0.219,-3.729,-0.590,,0,989543
+r23_first_signoff,3_3_place,-0.903,-8.753,-0.450,,0,894886
+r23_first_signoff,6_final,-0.253,-4.328,-0.520,0,0,
+r23_first_signoff_eco,6_final,-0.242,-4.151,-0.524,0,0,
+r24_release,3_3_place,-0.300,-6.584,-0.447,,0,894886
+r24_release,6_final,-0.200,-3.374,-0.651,0,0,983809
