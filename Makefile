@@ -48,7 +48,7 @@ $(STAMPS)/3_2_stitch.stamp: FORCE | $(OUT)/3_1_gpl.odb
 	@$(call stamp,3_2_stitch,KIT$(comma)SCAN,$(OUT)/3_1_gpl.def $(SDC_FILES) flow/load.tcl flow/scan_stitch.tcl,$(layout_command))
 
 $(STAMPS)/3_3_place.stamp: FORCE | $(OUT)/3_2_stitch.odb
-	@$(call stamp,3_3_place,KIT$(comma)SCAN$(comma)PLACE,$(OUT)/3_2_stitch.def $(SDC_FILES) flow/load.tcl flow/detail_place.tcl,$(layout_command))
+	@$(call stamp,3_3_place,KIT$(comma)SCAN$(comma)PLACE,$(OUT)/3_2_stitch.def $(SDC_FILES) flow/load.tcl flow/detail_place.tcl flow/scan_enable_tree.tcl,$(layout_command))
 
 # SYNTHESIS
 synth: $(NETLIST)

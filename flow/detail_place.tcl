@@ -8,12 +8,14 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 repair_design
 
-# SCAN ENABLE TREE
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
+
+# SCAN ENABLE FANOUT
 set scan_enable_fanout 0
 foreach net [$block getNets] {
   set sinks 0
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] == "SCE" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+    if {[[$iterm getMTerm] getName] == "SCE"} {
       incr sinks
     }
   }

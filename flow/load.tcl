@@ -50,6 +50,21 @@ proc read_constraints {file} {
   }
 }
 
+# The core side of an input pad.
+proc core_net_of_port {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+      set core [$inst findITerm p2c]
+      if {$core != "NULL" && [$core getNet] != "NULL"} {
+        return [$core getNet]
+      }
+    }
+  }
+  error "no core-side net on input pad $port"
+}
+
 # The netlist leaves out the cells that carry no logic: bond pads, corners
 # and I/O fillers.
 proc save_stage {stage} {

@@ -5,21 +5,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 array set twin $scan_swap
 
-# SCAN ENABLE NET
-# The core side of the scan_en pad.
-proc core_net_of_port {port} {
-  set bterm [[ord::get_db_block] findBTerm $port]
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
-      set core [$inst findITerm p2c]
-      if {$core != "NULL" && [$core getNet] != "NULL"} {
-        return [$core getNet]
-      }
-    }
-  }
-  error "no core-side net on input pad $port"
-}
 set scan_enable [core_net_of_port $scan_enable_port]
 
 # SWAP

@@ -101,7 +101,7 @@ set scan_out_mux_master sg13g2_mux2_*
 set scan_out_mux_pin A1
 set scan_sync_first_stage {sync[^.]*\.stage\M}
 set scan_rows_per_chain 5
-set scan_enable_max_fanout 16
+set scan_enable_max_fanout 8
 
 # PAD REGISTERS
 # Each signal pad of the receive and transmit ports gets its own register,
