@@ -55,18 +55,20 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # uncertainty on their clock pins and taken off again for the reports. The
 # tx outputs are left out: the tx_clk delay chain sets their window, whose
 # width no change of the data path alters, so repair would only trade one
-# corner against the other.
+# corner against the other. Slew and capacitance keep 10% of their limits in
+# hand, since sign-off reads its own extraction.
 set setup_margin 0.05
 set hold_margin 0.05
 set sram_hold_margin 0.1
 set hold_uncertainty 0.05
+set design_rule_margin 10
 
 proc repair {setup_margin} {
-  global sram_master hold_margin sram_hold_margin hold_uncertainty
+  global sram_master hold_margin sram_hold_margin hold_uncertainty design_rule_margin
   set tx_ports [get_ports {tx_data* tx_valid tx_sog tx_uncorrectable}]
   set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "name == A_CLK"]
   set_false_path -to $tx_ports
-  repair_design
+  repair_design -slew_margin $design_rule_margin -cap_margin $design_rule_margin
   repair_timing -setup -setup_margin $setup_margin
   set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin - $hold_margin}] $sram_clocks
   repair_timing -hold -hold_margin $hold_margin
