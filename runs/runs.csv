@@ -16,3 +16,5 @@ r23_first_signoff,6_final,-0.253,-4.328,-0.520,0,0,
 r23_first_signoff_eco,6_final,-0.242,-4.151,-0.524,0,0,
 r24_release,3_3_place,-0.300,-6.584,-0.447,,0,894886
 r24_release,6_final,-0.200,-3.374,-0.651,0,0,983809
+r25_scan_enable_tree,3_3_place,-0.301,-6.737,-0.451,,0,895920
+r25_scan_enable_tree,6_final,-0.211,-3.544,-0.618,0,0,
