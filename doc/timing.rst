@@ -130,56 +130,350 @@ for rx_data and tx_data. We hold the other ports to the same budget in
 Transmit window
 ---------------
 
-The tx pad registers launch on the falling edge of rx_clk and the formatter
-samples on the next rising edge of tx_clk. The data must change between 1.0
-and 5.0 ns after that edge at the pins. Let A be the delay from the falling
-edge at the tx registers to the data pin, P the tx_clk pad delay and F the
-forwarding delay, from the tx registers' clock pin to the tx_clk pad input.
-With the duty cycle d,
+The formatter samples tx_data[15:0], tx_valid, tx_sog and tx_uncorrectable
+on the rising edge of tx_clk, which the chip forwards from rx_clk through
+a pad of its own. Every output drives its sg13g2_IOPadOut16mA into the
+board's 8 pF and must change between 1.0 and 5.0 ns after that edge at the
+pins. Less the uncertainty, an output may change from 1.05 to 4.75 ns after
+tx_clk. Where launch and capture come from opposite edges of rx_clk, the
+duty cycle of 45% to 55% moves the launch by 0.5 ns either way, and the
+window shrinks to 1.55 to 4.25 ns. The SDC carries that as 0.5 ns more
+uncertainty on the falling-to-rising paths (0.75 ns setup, 0.55 ns hold).
 
-- setup: 10 d + A + 0.25 <= 10 + F + P - 5.0,
-- hold: 10 d + A >= F + P + 1.0 + 0.05.
+In runs r08 to r24 the tx pad registers (sg13g2_sdfrbpq_1) launch on the
+falling edge of rx_clk through an inverter at the head of their branch.
+Every output passes a sg13g2_mux2_1 between register and pad: the scan-out
+select on tx_data[7:0] and the mux that holds the other outputs low in test
+mode. tx_clk leaves the tree at the input of that inverter and reaches its
+pad through eight sg13g2_dlygate4sd3_1, a dlygate4sd1_1, a buf_2 and a
+buf_8.
 
-The SDC takes the duty cycle as 50% and adds its 0.5 ns either way to the
-uncertainty of the falling-to-rising paths (0.75 ns setup, 0.55 ns hold), so
-setup is checked at 55% and hold at 45%. Note that at 55% the launch comes
-4.5 ns before the capturing edge, and at 45% 5.5 ns.
+Terms
+~~~~~
 
-The figures below come from the timing of the first synthesized netlist with
-ideal clocks (``func.sdc``, slow and fast Liberty), with P from the output
-pad's table at 8 pF, and derates applied as the sign-off applies them (data
-late and clock early for setup, the reverse for hold). They are estimates
-until the clock tree is built.
+The change of an output after tx_clk at the pins is the sum of these terms,
+each the data side's delay less the clock side's:
+
+- the launch edge, 5.0 ns where the falling edge launches and the rising
+  edge captures;
+- the common rx_clk path up to the tap where tx_clk leaves the tree. It
+  cancels for edges of one sense, where the timer credits it back as clock
+  reconvergence. For the falling launch it does not, because the rx_clk
+  pad's falling delay depends on the board's edge (0.15 to 0.6 ns);
+- the register branch after the tap against the tx_clk branch, its chain
+  and its driver;
+- the register's clock to output, rising or falling;
+- the cells between register and pad: the test mux today, a chain or a pad
+  driver in the candidates;
+- the two pads. Into 8 pF the pad falls 0.19 ns (slow) and 0.32 ns (fast)
+  sooner than it rises, so a falling output sets the earliest change. At
+  the slow corner its rising delay grows by about 0.4 ns per ns of input
+  slew, and the mux2_1's edge into the pad's 37 fF costs 0.13 ns (slow)
+  and 0.05 ns (fast);
+- the 5% derates. The two pads alone take 0.38 to 0.40 ns of them at the
+  slow corner and 0.15 to 0.17 ns at the fast, whatever the structure;
+- the duty cycle where the edges differ, and the uncertainty.
+
+Candidates
+~~~~~~~~~~
+
+- \(0) today's structure, with the chain on tx_clk swept from 4 to 12
+  dlygate4sd3_1.
+- \(b) the falling launch kept, and the output spread cut at its sources. No
+  mux sits between register and pad (the scan-out selection moves ahead of
+  the pad registers), every pad is driven by a buf_8 beside its register,
+  and tx_clk leaves its chain through the same buf_8 and pad.
+- \(a) launch and capture on edges of one sense, so that the duty cycle and
+  the half period drop out, with the offset built on the data side: a
+  rising launch and a chain on the tx registers' clock branch, a rising
+  launch and a chain on each data path ahead of its mux, or the falling
+  launch kept with tx_clk taken after the registers' inverter (a generated
+  clock with ``-invert``) and the chain on the branch below it.
+- \(a)+(b) a rising launch, no mux and buf_8 pad drivers, with the chain on
+  the register branch (tx_clk from the tap through a buf_8) or on each data
+  path between register and buf_8 (tx_clk from the buffer that feeds the tx
+  registers' leaves, through a leaf buffer and a buf_8). A variant of the
+  first has a sdfrbpq_2 driving its pad and a buf_2 on tx_clk.
+
+The offset chains are dlygate4sd3_1, with a dlygate4sd1_1 to trim (marked
+t). The Liberty gives them 2.32 to 2.38 times the delay at the slow corner
+that they have at the fast.
+
+``scripts/tx_window.tcl`` builds each candidate as a small netlist and
+times it with OpenROAD's timer at the slow and the fast corner, from the
+Liberty that sign-off reads (the flow's core library, and the pad library
+that ``signoff/rsd_chip.toml`` adds to each corner). Each netlist has its
+own copy of the rx_clk path from the pad to the tap, and its nets carry the
+loads of r24's routed tx paths: tx_data[6]'s for the early output,
+tx_data[1]'s for the late one. The constraints are those of ``func.sdc``
+and ``common.sdc``. The script splits the pad terms with the pad's own
+delay tables, checks that its terms add up to the timer's slack, and fails
+if a library, cell or arc that it needs is missing. It runs as
+``openroad -no_splash -exit scripts/tx_window.tcl``, writes its netlist to
+``build/tx_window`` (or ``TX_WINDOW_DIR``) and, with ``TX_WINDOW_SIGNOFF``
+naming sign-off's ``timing/func`` folder, compares (0) with sign-off's path
+reports.
+
+Results
+~~~~~~~
+
+Earliest (E) and latest (L) change after tx_clk at the pins, and the
+margins against the window, in ns, from the slow and fast Liberty by
+``scripts/tx_window.tcl``. Each candidate is shown at its best length of
+those built.
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
-     - A max / min, through the scan mux (tx_data[7:0])
-     - A max / min, direct
-     - P (rising)
-     - F at least (setup)
-     - F at most (hold)
-   * - slow
-     - 4.83 / 4.07
-     - 4.52 / 3.85
-     - 3.96
-     - 1.92
-     - 2.99
-   * - fast
-     - 2.05 / 1.51
-     - 1.92 / 1.41
-     - 1.72
-     - 1.23
-     - 2.91
+   * - candidate
+     - chain
+     - window
+     - slow E / L
+     - fast E / L
+     - slow hold / setup
+     - fast hold / setup
+   * - \(0) today
+     - 8 on tx_clk
+     - 1.55-4.25
+     - 0.955 / 3.144
+     - 3.068 / 4.406
+     - -0.595 / +1.106
+     - +1.518 / -0.156
+   * - \(0)
+     - 7 on tx_clk
+     - 1.55-4.25
+     - 1.561 / 3.693
+     - 3.328 / 4.641
+     - +0.011 / +0.557
+     - +1.778 / -0.391
+   * - \(b)
+     - 7 on tx_clk
+     - 1.55-4.25
+     - 1.638 / 3.490
+     - 3.349 / 4.568
+     - +0.088 / +0.760
+     - +1.799 / -0.318
+   * - \(a) register branch
+     - 5
+     - 1.05-4.75
+     - 3.094 / 4.741
+     - 1.093 / 1.994
+     - +2.044 / +0.009
+     - +0.043 / +2.756
+   * - \(a) each data path
+     - 5t
+     - 1.05-4.75
+     - 3.307 / 4.677
+     - 1.142 / 1.973
+     - +2.257 / +0.073
+     - +0.092 / +2.777
+   * - \(a) tx_clk after the inverter
+     - 5
+     - 1.05-4.75
+     - 3.094 / 4.741
+     - 1.093 / 1.994
+     - +2.044 / +0.009
+     - +0.043 / +2.756
+   * - \(a)+(b) register branch
+     - 5t
+     - 1.05-4.75
+     - 3.197 / 4.598
+     - 1.124 / 1.945
+     - +2.147 / +0.152
+     - +0.074 / +2.805
+   * - \(a)+(b) register branch, sdfrbpq_2
+     - 5t
+     - 1.05-4.75
+     - 3.025 / 4.529
+     - 1.061 / 1.921
+     - +1.975 / +0.221
+     - +0.011 / +2.829
+   * - \(a)+(b) each data path
+     - 6t
+     - 1.05-4.75
+     - 3.407 / 4.686
+     - 1.190 / 1.984
+     - +2.357 / +0.064
+     - +0.140 / +2.766
 
-A forwarding delay built of buffers or delay cells is about 2.2 times longer
-at the slow corner than at the fast one, so the fast setup check asks for
-about 2.7 ns at the slow corner and the slow hold check allows 3.0 ns. We
-aim F at 2.8 ns at the slow corner. A forwarding delay of 2 ns at the slow
-corner meets the slow corner but misses setup at the fast one by about
-0.3 ns. The scan mux on tx_data[7:0] skews the bus by 0.2 to 0.3 ns, which
-is taken from this window.
+Between the lengths built the margins are linear in the chain's delay. The
+chain delays (at the slow corner, and at the fast by the cells' ratio) that
+meet every check, and the best chain between them, from the same run. For
+(0) the chain includes the dlygate4sd1_1 that follows it today.
+
+.. list-table::
+   :header-rows: 1
+
+   * - candidate
+     - chain that meets every check, slow (fast)
+     - best chain, slow: worst margin
+   * - \(0)
+     - none: slow hold needs at most 4.26, fast setup at least 5.21
+     - 4.53: -0.279
+   * - \(b)
+     - none: slow hold needs at most 4.15, fast setup at least 4.85
+     - 4.35: -0.206
+   * - \(a) register branch
+     - 2.86-2.97 (1.23-1.28)
+     - 2.93: +0.033
+   * - \(a) each data path
+     - 2.97-3.28 (1.25-1.38)
+     - 3.19: +0.085
+   * - \(a) tx_clk after the inverter
+     - 2.86-2.97 (1.23-1.28)
+     - 2.94: +0.033
+   * - \(a)+(b) register branch
+     - 2.96-3.30 (1.27-1.42)
+     - 3.21: +0.096
+   * - \(a)+(b) register branch, sdfrbpq_2
+     - 3.13-3.37 (1.34-1.44)
+     - 3.30: +0.071
+   * - \(a)+(b) each data path
+     - 3.46-3.87 (1.46-1.63)
+     - 3.76: +0.119
+
+The terms of the limiting checks of (0) and of the best candidate, in ns,
+from the same run. The cells' delays are nominal, and the derates follow in
+two rows of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - \(0) today, slow E
+     - \(0) today, fast L
+     - \(a)+(b) each data path, slow L
+     - \(a)+(b) each data path, fast E
+   * - launch edge
+     - 5.000
+     - 5.000
+     -
+     -
+   * - common rx_clk path, less CRPR
+     - 0.687
+     - 0.636
+     -
+     -
+   * - register branch after the tap
+     - 0.565
+     - 0.229
+     - 0.147
+     - 0.055
+   * - register clock to output
+     - 0.346
+     - 0.164
+     - 0.309
+     - 0.127
+   * - test mux
+     - 0.356
+     - 0.157
+     -
+     -
+   * - offset chain on the data path
+     -
+     -
+     - 3.919
+     - 1.629
+   * - pad driver
+     -
+     -
+     - 0.142
+     - 0.058
+   * - pads, data edge against tx_clk rise
+     - -0.192
+     - 0.000
+     - -0.190
+     - -0.321
+   * - pads, input slew
+     - 0.008
+     - 0.053
+     - 0.000
+     - -0.001
+   * - tx_clk branch after the tap
+     - -0.250
+     - -0.103
+     - -0.264
+     - -0.107
+   * - delay chain on tx_clk
+     - -4.830
+     - -2.067
+     -
+     -
+   * - derates of the two pads
+     - -0.383
+     - +0.169
+     - +0.382
+     - -0.150
+   * - derates elsewhere, net of CRPR
+     - -0.352
+     - +0.168
+     - +0.239
+     - -0.099
+   * - change after tx_clk
+     - 0.955
+     - 4.406
+     - 4.686
+     - 1.190
+   * - window limit
+     - 1.550
+     - 4.250
+     - 4.750
+     - 1.050
+   * - margin
+     - -0.595
+     - -0.156
+     - +0.064
+     - +0.140
+
+In (0) the limit is the chain on tx_clk. It stands in for a fixed half
+period of 5.0 ns and shrinks 2.34 times from slow to fast, and the duty
+cycle takes 1.0 ns of the 4.0 ns window besides. Slow hold allows at most
+4.26 ns of chain and fast setup needs at least 5.21 ns, so no length meets
+both: the best trimmed chain still misses by 0.28 ns. The common rx_clk
+path moves E and L apart by another 0.26 ns (slow) and 0.31 ns (fast),
+because the falling launch takes the rx_clk pad's falling delay. (b)
+removes the mux and the slow edge into the pad, which cuts the spread
+between E and L by about 0.3 ns at the slow corner and 0.1 ns at the fast,
+and narrows the gap from 0.95 to 0.70 ns of chain. It still misses by
+0.21 ns at best.
+
+With edges of one sense the launch edge, the duty cycle and the common path
+drop out, and the offset left to build is about 3 ns at the slow corner.
+The window then has room for it, but little: the fast corner's earliest
+change is set by the data pad's fall against tx_clk's rise (-0.32 ns) and
+the derates, the slow corner's latest change by the derates (0.62 ns in
+all), the mux and the slow edge into the pad. Those leave an offset range
+of only 0.11 ns with the chain on the register branch, and 0.31 ns with it
+on each data path, where the chain's falling delay, a few percent longer
+than its rising one, makes up part of the pad's faster fall. Cutting the
+mux and the slow edge widens the range to 0.34 and 0.41 ns. A sdfrbpq_2
+that drives its pad directly has a slower edge and a longer clock to output
+than the sdfrbpq_1 and buf_8, and gives 0.24 ns.
+
+Sign-off also holds every port register within 0.5 ns of its clock's mean
+arrival (port_skew, 0.169 ns in r24 at the slow corner). A chain of about
+3 ns on the tx registers' clock branch would put them about 2.5 ns over
+that limit, so of the candidates that meet the window only those with the
+offset on each data path keep the tx registers at the clock's mean
+arrival.
+
+The table shows (a)+(b) with the offset on each data path best. The tx
+registers launch on the rising edge, and each drives six dlygate4sd3_1, a
+dlygate4sd1_1 and a buf_8 beside its pad, with no mux between register and
+pad (19 chains of eight cells). tx_clk leaves at the buffer that feeds the
+tx registers' leaves and reaches its pad through a leaf buffer and a buf_8.
+At that length the structure leaves +0.064 ns of slow setup and +0.140 ns
+of fast hold (+2.357 ns slow hold, +2.766 ns fast setup). With the chain
+trimmed to 3.76 ns at the slow corner (1.59 ns at the fast) both limiting
+checks keep about 0.12 ns. The register-branch version of (a)+(b) comes
+within 0.03 ns of it but fails the port-register rule. These are margins of
+0.1 ns against a model that sits 0.02 to 0.03 ns from sign-off (see
+below), and routing moved slow hold by 0.15 ns in r08, so the structure
+closes the window on paper, and only narrowly. With the scan-out selection
+ahead of the pad registers, each of tx_data[7:0] also shifts out through
+its pad register, one stage after its chain's last flop, which the scan
+tests would have to count. No change of the RTL, the flow or the
+constraints is made here.
 
 SPI timing
 ----------
@@ -320,21 +614,47 @@ Routed result of the transmit window
 
 The routed layout of run r08 (``runs/r08_rx_tree_tx_window.rst``) has every
 tx register and test mux fixed beside its pad, so the outputs differ from
-each other by 0.13 ns at the slow corner and 0.06 ns at the fast. The
-window is still not met. Counting the 0.5 ns duty-cycle allowance and the
-uncertainty, the outputs must change 1.55 to 4.25 ns after tx_clk at the
-pins. Their early and late changes, with the 5% derates and the pads' rise
-and fall delays into 8 pF, span about 2.3 ns at the slow corner and 1.4 ns
-at the fast, and the forwarding delay shrinks by a factor of about 2.3 from
-slow to fast. In a sweep of the delay chain the slow corner passes only up
-to 7 delay cells and the fast corner needs 10. Pads of 30 mA moved the
-slacks by 0.03 ns, because their delay into 8 pF is within 0.05 ns of the
-16 mA pad's. Sign-off's figures on that layout were -0.525 ns of output hold
-at the slow corner (tx_sog) and -0.204 ns of output setup at the fast
-corner (tx_data[1]). On the RTL-freeze outline (run r24) they are -0.574 ns
-of output hold at the slow corner (tx_data[6]) and -0.192 ns of output
-setup at the fast corner (tx_data[15]), with 19 of the 21 tx outputs short
-at each.
+each other by 0.13 ns at the slow corner and 0.06 ns at the fast. In r08's
+sweep of the chain on tx_clk (clock-tree database, placement parasitics)
+the slow corner passed up to 7 dlygate4sd3_1 and the fast corner needed 10.
+Pads of 30 mA moved the slacks by 0.03 ns, because their delay into 8 pF is
+within 0.05 ns of the 16 mA pad's. Sign-off's figures on that layout were
+-0.525 ns of output hold at the slow corner (tx_sog) and -0.204 ns of
+output setup at the fast corner (tx_data[1]). On the RTL-freeze outline
+(run r24) they are -0.574 ns of output hold at the slow corner (tx_data[6])
+and -0.192 ns of output setup at the fast corner (tx_data[15]), with 19 of
+21 endpoints short at each.
+
+``scripts/tx_window.tcl`` puts (0) with r24's loads within 0.03 ns of
+sign-off's path reports of r24:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check, output
+     - change after tx_clk, script / r24
+     - margin, script / r24
+   * - slow hold, tx_data[6]
+     - 0.955 / 0.976
+     - -0.595 / -0.574
+   * - slow setup, tx_data[1]
+     - 3.144 / 3.170
+     - +1.106 / +1.080
+   * - fast hold, tx_data[6]
+     - 3.068 / 3.089
+     - +1.518 / +1.540
+   * - fast setup, tx_data[1]
+     - 4.406 / 4.438
+     - -0.156 / -0.188
+
+The script's changes come 0.02 to 0.03 ns early at every check. Its nets
+carry r24's capacitance but not the wire resistance of the routed clock
+tree, which delays the tx registers' clock in r24. Its cells' delays along
+the data path, the chain and both pads agree with r24's within 0.01 ns.
+With the kit's own copy of the core library in ``libs.ref`` (revision
+0.1.4, against the 0.1.3 that the flow and sign-off read) every margin of
+the tables above is lower by 0.022 ns or less, and the best candidate's by
+0.011 ns or less.
 
 The window would close with an rx_clk duty cycle of 50% within 1.5%, or
 with 0.5 ns less setup at the formatter (4.5 ns in place of 5.0 ns). Both
