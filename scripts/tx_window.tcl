@@ -266,6 +266,23 @@ foreach n $offset_lengths {
     forward [list [list tree $cell(tree) leaf.early] [list driver $cell(driver) pad_drive]]
 }
 
+# (a) with the layout's parts of (b): the mux kept on each data path behind
+# its chain, a buf_8 beside every pad, and tx_clk from the leaf level as in
+# the last family.
+family a_data_driver {(a) rising launch, chain and mux on each data path, buf_8 pad drivers, tx_clk from the leaf level} data_chain
+foreach n $offset_lengths {
+  set data [delay_stages $n]
+  set register_load q*
+  if {[llength $data]} {
+    set register_load q_short
+  }
+  candidate a_data_driver $n \
+    tail $tx_tree leaf $leaf \
+    register [list register $cell(register) $register_load] \
+    data [concat $data [list [list mux $cell(test_mux) q_short] [list driver $cell(driver) pad_drive]]] \
+    forward [list [list tree $cell(tree) leaf.early] [list driver $cell(driver) pad_drive]]
+}
+
 # NETLIST
 # Every candidate has its own copy of the rx_clk path, so that no load of
 # one reaches another. Its two outputs take the early and late loads.
