@@ -176,18 +176,33 @@ check-flow-faults: $(OUT)/3_2_stitch.odb
 	exit $$failed
 
 # WHOLE CI
-# The README's test command. Each step runs even when an earlier one fails,
-# and the last line counts them.
-CI_STEPS := ci-model ci-function ci-flow ci-early ci-checks ci-bench-gf
+# The README's test command. The function checks and the flow run side by
+# side, each lane on cores of its own, and each step runs even when an
+# earlier one fails. Every step's log is printed when its lane ends, and the
+# last line counts the steps.
+CI_FUNCTION_STEPS := ci-model ci-function ci-bench-gf
+CI_FLOW_STEPS := ci-flow ci-early ci-checks
+CI_FUNCTION_CPUS := 0-6
+CI_LOGS := build/ci
 SIGNOFF_OUT := build/signoff
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
-	  else failed=$$((failed + 1)); result=FAILED; fi; \
-	  echo "ci step $$step: $$result in $$(( $$(date +%s) - start )) s"; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	lane() { cpus=$$1; shift; for step in "$$@"; do \
+	    start=$$(date +%s); \
+	    if taskset -c $$cpus $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then result=passed; \
+	    else result=FAILED; fi; \
+	    echo "ci step $$step: $$result in $$(( $$(date +%s) - start )) s" > $(CI_LOGS)/$$step.result; \
+	  done; }; \
+	lane $(CI_FUNCTION_CPUS) $(CI_FUNCTION_STEPS) & \
+	lane $(CPUS) $(CI_FLOW_STEPS) & \
+	wait; \
+	passed=0; failed=0; \
+	for step in $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS); do \
+	  echo "== $$step"; cat $(CI_LOGS)/$$step.log; \
+	  if [ ! -f $(CI_LOGS)/$$step.result ]; then echo "ci step $$step: FAILED, it left no result"; failed=$$((failed + 1)); \
+	  elif grep -q ": passed in" $(CI_LOGS)/$$step.result; then passed=$$((passed + 1)); cat $(CI_LOGS)/$$step.result; \
+	  else failed=$$((failed + 1)); cat $(CI_LOGS)/$$step.result; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -207,29 +222,40 @@ ci-checks: $(OUT)/3_2_stitch.odb
 
 # BENCH AT BOTH MULTIPLIER COUNTS
 # Sign-off runs the bench at the default GF_MULTS only; the workload run at
-# 16 and at 32 prints the solve figure for each.
+# 16 and at 32 prints the solve figure for each. Both builds run side by
+# side without C++ optimization, which builds in a fifth of the time and
+# runs the workload in seconds.
 BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
 KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+BENCH_GF_COUNTS := 16 32
+BENCH_CXX_FLAGS := OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
 
 ci-bench-gf: bench-gf
 
+BENCH_GF_RUNS := $(foreach count,$(BENCH_GF_COUNTS),bench-gf-$(count))
+.PHONY: $(BENCH_GF_RUNS)
 bench-gf:
-	@for count in 16 32; do \
-	  dir=build/bench_gf/$$count; mkdir -p $$dir; \
-	  verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	    -DFUNCTIONAL -DRSD_GF_MULTS=$$count --top-module rsd_tb -Mdir $$dir/obj \
-	    $(foreach model,$(KIT_MODELS),-v $(model)) $(BENCH_FILES) > $$dir/build.log 2>&1 \
-	    || { tail -20 $$dir/build.log; exit 1; }; \
-	  $$dir/obj/Vrsd_tb +test=workload +period_ns=7.299 > $$dir/workload.log 2>&1 \
-	    || { tail -20 $$dir/workload.log; exit 1; }; \
-	  grep -q "^BENCH PASS" $$dir/workload.log && ! grep -q "BENCH FAIL" $$dir/workload.log \
-	    || { tail -20 $$dir/workload.log; exit 1; }; \
-	  echo "GF_MULTS=$$count: $$(grep '^FIGURE solve_cycles' $$dir/workload.log)"; \
+	@$(MAKE) --no-print-directory -j $(words $(BENCH_GF_RUNS)) $(BENCH_GF_RUNS)
+	@for count in $(BENCH_GF_COUNTS); do \
+	  figure=$$(grep '^FIGURE solve_cycles' build/bench_gf/$$count/workload.log) \
+	    || { echo "GF_MULTS=$$count: the workload run printed no solve figure"; exit 1; }; \
+	  echo "GF_MULTS=$$count: $$figure"; \
 	done
+
+$(BENCH_GF_RUNS): bench-gf-%:
+	@dir=build/bench_gf/$*; rm -rf $$dir; mkdir -p $$dir; \
+	verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -DFUNCTIONAL -DRSD_GF_MULTS=$* --top-module rsd_tb -Mdir $$dir/obj -MAKEFLAGS "$(BENCH_CXX_FLAGS)" \
+	  $(foreach model,$(KIT_MODELS),-v $(model)) $(BENCH_FILES) > $$dir/build.log 2>&1 \
+	  || { tail -20 $$dir/build.log; exit 1; }; \
+	$$dir/obj/Vrsd_tb +test=workload +period_ns=7.299 > $$dir/workload.log 2>&1 \
+	  || { tail -20 $$dir/workload.log; exit 1; }; \
+	grep -q "^BENCH PASS" $$dir/workload.log && ! grep -q "BENCH FAIL" $$dir/workload.log \
+	  || { tail -20 $$dir/workload.log; exit 1; }
 
 # FULL SIGN-OFF
 # From a clean checkout: the flow, the back end to a sealed and filled GDS,
