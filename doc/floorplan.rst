@@ -35,31 +35,684 @@ r24).
 Pad list
 --------
 
-The pinout is kept from the previous board. West and east run north to
-south, north and south run west to east. Signal pad instances are
-``u_pad_<pin>`` (``u_pad_rx_data_7`` for rx_data[7]); supply pads are
-``u_pad_<supply>_<side>_<n>``.
+The pinout is kept from the previous board, whose side for each pin the
+interface gives. Leads are counted the usual way round the QFN, seen from
+the top with the die's north edge at the top: lead 1 is the northmost pad
+of the west side, and the count runs down the west side, east along the
+south side, up the east side and west along the north side. The order
+column counts along each side as ``flow/settings.tcl`` lists the pads and
+``flow/pads.tcl`` places them: west and east from the north, north and
+south from the west. The floorplan check (``scripts/check_floorplan.py``)
+reads this table and holds every pad instance of the DEF to its side and
+order, and the table to the settings.
+
+Inputs use sg13g2_IOPadIn and outputs sg13g2_IOPadOut16mA, which drives
+16 mA into the board's 8 pF. Every signal pad draws on both the 3.3 V
+IOVDD ring and the 1.2 V VDD ring, which the pads join by abutment. Each
+side has one VDDIO and one VSSIO pad for the ring. A signal pad's
+instance is ``u_pad_<pin>.u_pad`` (``u_pad_rx_data_7.u_pad`` for
+rx_data[7]), a supply pad's ``u_pad_<net>_<side>_<n>`` with the net in
+lower case (``u_pad_iovdd_west_0`` for the west VDDIO pad).
+
+In scan shift, test_mode and scan_en are high and core_clk clocks every
+register at 25 MHz through the clock muxes, which stop rx_clk and spi_sclk.
+Chain i shifts in on rx_data[i] and out on tx_data[i]. rst_n reaches the
+flops without its synchronizers and must stay high. The last column gives
+each pad's use in shift.
 
 .. list-table::
    :header-rows: 1
 
-   * - side
-     - pads in order
-   * - west (22)
-     - rx_data[15:8], rx_sog, rx_valid, VDDIO, rx_clk, VSSIO, scan_en,
-       rx_data[7:0]
-   * - east (22)
-     - tx_data[15:8], tx_sog, tx_valid, VDDIO, tx_clk, VSSIO,
-       tx_uncorrectable, tx_data[7:0]
-   * - north (10)
-     - test_mode, VDD, VSS, VDDIO, core_clk, rst_n, VSSIO, VDD, VSS, irq
-   * - south (10)
-     - spi_sclk, VDD, VSS, VDDIO, spi_cs_n, spi_mosi, VSSIO, VDD, VSS,
-       spi_miso
-
-Inputs use sg13g2_IOPadIn, outputs sg13g2_IOPadOut16mA, and the supplies
-sg13g2_IOPadVdd, sg13g2_IOPadVss, sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss.
-Every output drives 8 pF on the board.
+   * - lead
+     - side
+     - order
+     - pad
+     - instance
+     - cell
+     - direction
+     - drive
+     - supply
+     - scan shift
+   * - 1
+     - west
+     - 1
+     - rx_data[15]
+     - ``u_pad_rx_data_15.u_pad``
+     - sg13g2_IOPadIn
+     - in
+     -
+     - IOVDD and VDD
+     - not used
+   * - 2
+     - west
+     - 2
+     - rx_data[14]
+     - ``u_pad_rx_data_14.u_pad``
+     - sg13g2_IOPadIn
+     - in
+     -
+     - IOVDD and VDD
+     - not used
+   * - 3
+     - west
+     - 3
+     - rx_data[13]
+     - ``u_pad_rx_data_13.u_pad``
+     - sg13g2_IOPadIn
+     - in
+     -
+     - IOVDD and VDD
+     - not used
+   * - 4
+     - west
+     - 4
+     - rx_data[12]
+     - ``u_pad_rx_data_12.u_pad``
+     - sg13g2_IOPadIn
+     - in
+     -
+     - IOVDD and VDD
+     - not used
+   * - 5
+     - west
+     - 5
+     - rx_data[11]
+     - ``u_pad_rx_data_11.u_pad``
+     - sg13g2_IOPadIn
+     - in
+     -
+     - IOVDD and VDD
+     - not used
+   * - 6
+     - west
+     - 6
+     - rx_data[10]
+     - ``u_pad_rx_data_10.u_pad``
+     - sg13g2_IOPadIn
+     - in
+     -
+     - IOVDD and VDD
+     - not used
+   * - 7
+     - west
+     - 7
+     - rx_data[9]
+     - ``u_pad_rx_data_9.u_pad``
+     - sg13g2_IOPadIn
+     - in
+     -
+     - IOVDD and VDD
+     - not used
+   * - 8
+     - west
+     - 8
+     - rx_data[8]
+     - ``u_pad_rx_data_8.u_pad``
+     - sg13g2_IOPadIn
+     - in
+     -
+     - IOVDD and VDD
+     - not used
+   * - 9
+     - west
+     - 9
+     - rx_sog
+     - ``u_pad_rx_sog.u_pad``
+     - sg13g2_IOPadIn
+     - in
+     -
+     - IOVDD and VDD
+     - not used
+   * - 10
+     - west
+     - 10
+     - rx_valid
+     - ``u_pad_rx_valid.u_pad``
+     - sg13g2_IOPadIn
+     - in
+     -
+     - IOVDD and VDD
+     - not used
+   * - 11
+     - west
+     - 11
+     - VDDIO
+     - ``u_pad_iovdd_west_0``
+     - sg13g2_IOPadIOVdd
+     - supply
+     -
+     - ring IOVDD, 3.3 V
+     -
+   * - 12
+     - west
+     - 12
+     - rx_clk
+     - ``u_pad_rx_clk.u_pad``
+     - sg13g2_IOPadIn
+     - in
+     -
+     - IOVDD and VDD
+     - stopped at the clock mux
+   * - 13
+     - west
+     - 13
+     - VSSIO
+     - ``u_pad_iovss_west_0``
+     - sg13g2_IOPadIOVss
+     - supply
+     -
+     - ring IOVSS
+     -
+   * - 14
+     - west
+     - 14
+     - scan_en
+     - ``u_pad_scan_en.u_pad``
+     - sg13g2_IOPadIn
+     - in
+     -
+     - IOVDD and VDD
+     - scan enable, high
+   * - 15
+     - west
+     - 15
+     - rx_data[7]
+     - ``u_pad_rx_data_7.u_pad``
+     - sg13g2_IOPadIn
+     - in
+     -
+     - IOVDD and VDD
+     - scan_in[7], chain 7
+   * - 16
+     - west
+     - 16
+     - rx_data[6]
+     - ``u_pad_rx_data_6.u_pad``
+     - sg13g2_IOPadIn
+     - in
+     -
+     - IOVDD and VDD
+     - scan_in[6], chain 6
+   * - 17
+     - west
+     - 17
+     - rx_data[5]
+     - ``u_pad_rx_data_5.u_pad``
+     - sg13g2_IOPadIn
+     - in
+     -
+     - IOVDD and VDD
+     - scan_in[5], chain 5
+   * - 18
+     - west
+     - 18
+     - rx_data[4]
+     - ``u_pad_rx_data_4.u_pad``
+     - sg13g2_IOPadIn
+     - in
+     -
+     - IOVDD and VDD
+     - scan_in[4], chain 4
+   * - 19
+     - west
+     - 19
+     - rx_data[3]
+     - ``u_pad_rx_data_3.u_pad``
+     - sg13g2_IOPadIn
+     - in
+     -
+     - IOVDD and VDD
+     - scan_in[3], chain 3
+   * - 20
+     - west
+     - 20
+     - rx_data[2]
+     - ``u_pad_rx_data_2.u_pad``
+     - sg13g2_IOPadIn
+     - in
+     -
+     - IOVDD and VDD
+     - scan_in[2], chain 2
+   * - 21
+     - west
+     - 21
+     - rx_data[1]
+     - ``u_pad_rx_data_1.u_pad``
+     - sg13g2_IOPadIn
+     - in
+     -
+     - IOVDD and VDD
+     - scan_in[1], chain 1
+   * - 22
+     - west
+     - 22
+     - rx_data[0]
+     - ``u_pad_rx_data_0.u_pad``
+     - sg13g2_IOPadIn
+     - in
+     -
+     - IOVDD and VDD
+     - scan_in[0], chain 0
+   * - 23
+     - south
+     - 1
+     - spi_sclk
+     - ``u_pad_spi_sclk.u_pad``
+     - sg13g2_IOPadIn
+     - in
+     -
+     - IOVDD and VDD
+     - stopped at the clock mux
+   * - 24
+     - south
+     - 2
+     - VDD
+     - ``u_pad_vdd_south_0``
+     - sg13g2_IOPadVdd
+     - supply
+     -
+     - core VDD, 1.2 V
+     -
+   * - 25
+     - south
+     - 3
+     - VSS
+     - ``u_pad_vss_south_0``
+     - sg13g2_IOPadVss
+     - supply
+     -
+     - core VSS
+     -
+   * - 26
+     - south
+     - 4
+     - VDDIO
+     - ``u_pad_iovdd_south_0``
+     - sg13g2_IOPadIOVdd
+     - supply
+     -
+     - ring IOVDD, 3.3 V
+     -
+   * - 27
+     - south
+     - 5
+     - spi_cs_n
+     - ``u_pad_spi_cs_n.u_pad``
+     - sg13g2_IOPadIn
+     - in
+     -
+     - IOVDD and VDD
+     - not used
+   * - 28
+     - south
+     - 6
+     - spi_mosi
+     - ``u_pad_spi_mosi.u_pad``
+     - sg13g2_IOPadIn
+     - in
+     -
+     - IOVDD and VDD
+     - not used
+   * - 29
+     - south
+     - 7
+     - VSSIO
+     - ``u_pad_iovss_south_0``
+     - sg13g2_IOPadIOVss
+     - supply
+     -
+     - ring IOVSS
+     -
+   * - 30
+     - south
+     - 8
+     - VDD
+     - ``u_pad_vdd_south_1``
+     - sg13g2_IOPadVdd
+     - supply
+     -
+     - core VDD, 1.2 V
+     -
+   * - 31
+     - south
+     - 9
+     - VSS
+     - ``u_pad_vss_south_1``
+     - sg13g2_IOPadVss
+     - supply
+     -
+     - core VSS
+     -
+   * - 32
+     - south
+     - 10
+     - spi_miso
+     - ``u_pad_spi_miso.u_pad``
+     - sg13g2_IOPadOut16mA
+     - out
+     - 16 mA
+     - IOVDD and VDD
+     - follows a chain flop
+   * - 33
+     - east
+     - 22
+     - tx_data[0]
+     - ``u_pad_tx_data_0.u_pad``
+     - sg13g2_IOPadOut16mA
+     - out
+     - 16 mA
+     - IOVDD and VDD
+     - scan_out[0], chain 0
+   * - 34
+     - east
+     - 21
+     - tx_data[1]
+     - ``u_pad_tx_data_1.u_pad``
+     - sg13g2_IOPadOut16mA
+     - out
+     - 16 mA
+     - IOVDD and VDD
+     - scan_out[1], chain 1
+   * - 35
+     - east
+     - 20
+     - tx_data[2]
+     - ``u_pad_tx_data_2.u_pad``
+     - sg13g2_IOPadOut16mA
+     - out
+     - 16 mA
+     - IOVDD and VDD
+     - scan_out[2], chain 2
+   * - 36
+     - east
+     - 19
+     - tx_data[3]
+     - ``u_pad_tx_data_3.u_pad``
+     - sg13g2_IOPadOut16mA
+     - out
+     - 16 mA
+     - IOVDD and VDD
+     - scan_out[3], chain 3
+   * - 37
+     - east
+     - 18
+     - tx_data[4]
+     - ``u_pad_tx_data_4.u_pad``
+     - sg13g2_IOPadOut16mA
+     - out
+     - 16 mA
+     - IOVDD and VDD
+     - scan_out[4], chain 4
+   * - 38
+     - east
+     - 17
+     - tx_data[5]
+     - ``u_pad_tx_data_5.u_pad``
+     - sg13g2_IOPadOut16mA
+     - out
+     - 16 mA
+     - IOVDD and VDD
+     - scan_out[5], chain 5
+   * - 39
+     - east
+     - 16
+     - tx_data[6]
+     - ``u_pad_tx_data_6.u_pad``
+     - sg13g2_IOPadOut16mA
+     - out
+     - 16 mA
+     - IOVDD and VDD
+     - scan_out[6], chain 6
+   * - 40
+     - east
+     - 15
+     - tx_data[7]
+     - ``u_pad_tx_data_7.u_pad``
+     - sg13g2_IOPadOut16mA
+     - out
+     - 16 mA
+     - IOVDD and VDD
+     - scan_out[7], chain 7
+   * - 41
+     - east
+     - 14
+     - tx_uncorrectable
+     - ``u_pad_tx_uncorrectable.u_pad``
+     - sg13g2_IOPadOut16mA
+     - out
+     - 16 mA
+     - IOVDD and VDD
+     - held low
+   * - 42
+     - east
+     - 13
+     - VSSIO
+     - ``u_pad_iovss_east_0``
+     - sg13g2_IOPadIOVss
+     - supply
+     -
+     - ring IOVSS
+     -
+   * - 43
+     - east
+     - 12
+     - tx_clk
+     - ``u_pad_tx_clk.u_pad``
+     - sg13g2_IOPadOut16mA
+     - out
+     - 16 mA
+     - IOVDD and VDD
+     - core_clk forwarded
+   * - 44
+     - east
+     - 11
+     - VDDIO
+     - ``u_pad_iovdd_east_0``
+     - sg13g2_IOPadIOVdd
+     - supply
+     -
+     - ring IOVDD, 3.3 V
+     -
+   * - 45
+     - east
+     - 10
+     - tx_valid
+     - ``u_pad_tx_valid.u_pad``
+     - sg13g2_IOPadOut16mA
+     - out
+     - 16 mA
+     - IOVDD and VDD
+     - held low
+   * - 46
+     - east
+     - 9
+     - tx_sog
+     - ``u_pad_tx_sog.u_pad``
+     - sg13g2_IOPadOut16mA
+     - out
+     - 16 mA
+     - IOVDD and VDD
+     - held low
+   * - 47
+     - east
+     - 8
+     - tx_data[8]
+     - ``u_pad_tx_data_8.u_pad``
+     - sg13g2_IOPadOut16mA
+     - out
+     - 16 mA
+     - IOVDD and VDD
+     - held low
+   * - 48
+     - east
+     - 7
+     - tx_data[9]
+     - ``u_pad_tx_data_9.u_pad``
+     - sg13g2_IOPadOut16mA
+     - out
+     - 16 mA
+     - IOVDD and VDD
+     - held low
+   * - 49
+     - east
+     - 6
+     - tx_data[10]
+     - ``u_pad_tx_data_10.u_pad``
+     - sg13g2_IOPadOut16mA
+     - out
+     - 16 mA
+     - IOVDD and VDD
+     - held low
+   * - 50
+     - east
+     - 5
+     - tx_data[11]
+     - ``u_pad_tx_data_11.u_pad``
+     - sg13g2_IOPadOut16mA
+     - out
+     - 16 mA
+     - IOVDD and VDD
+     - held low
+   * - 51
+     - east
+     - 4
+     - tx_data[12]
+     - ``u_pad_tx_data_12.u_pad``
+     - sg13g2_IOPadOut16mA
+     - out
+     - 16 mA
+     - IOVDD and VDD
+     - held low
+   * - 52
+     - east
+     - 3
+     - tx_data[13]
+     - ``u_pad_tx_data_13.u_pad``
+     - sg13g2_IOPadOut16mA
+     - out
+     - 16 mA
+     - IOVDD and VDD
+     - held low
+   * - 53
+     - east
+     - 2
+     - tx_data[14]
+     - ``u_pad_tx_data_14.u_pad``
+     - sg13g2_IOPadOut16mA
+     - out
+     - 16 mA
+     - IOVDD and VDD
+     - held low
+   * - 54
+     - east
+     - 1
+     - tx_data[15]
+     - ``u_pad_tx_data_15.u_pad``
+     - sg13g2_IOPadOut16mA
+     - out
+     - 16 mA
+     - IOVDD and VDD
+     - held low
+   * - 55
+     - north
+     - 10
+     - irq
+     - ``u_pad_irq.u_pad``
+     - sg13g2_IOPadOut16mA
+     - out
+     - 16 mA
+     - IOVDD and VDD
+     - follows the chain contents
+   * - 56
+     - north
+     - 9
+     - VSS
+     - ``u_pad_vss_north_1``
+     - sg13g2_IOPadVss
+     - supply
+     -
+     - core VSS
+     -
+   * - 57
+     - north
+     - 8
+     - VDD
+     - ``u_pad_vdd_north_1``
+     - sg13g2_IOPadVdd
+     - supply
+     -
+     - core VDD, 1.2 V
+     -
+   * - 58
+     - north
+     - 7
+     - VSSIO
+     - ``u_pad_iovss_north_0``
+     - sg13g2_IOPadIOVss
+     - supply
+     -
+     - ring IOVSS
+     -
+   * - 59
+     - north
+     - 6
+     - rst_n
+     - ``u_pad_rst_n.u_pad``
+     - sg13g2_IOPadIn
+     - in
+     -
+     - IOVDD and VDD
+     - reset of every flop, held high
+   * - 60
+     - north
+     - 5
+     - core_clk
+     - ``u_pad_core_clk.u_pad``
+     - sg13g2_IOPadIn
+     - in
+     -
+     - IOVDD and VDD
+     - shift clock, 25 MHz
+   * - 61
+     - north
+     - 4
+     - VDDIO
+     - ``u_pad_iovdd_north_0``
+     - sg13g2_IOPadIOVdd
+     - supply
+     -
+     - ring IOVDD, 3.3 V
+     -
+   * - 62
+     - north
+     - 3
+     - VSS
+     - ``u_pad_vss_north_0``
+     - sg13g2_IOPadVss
+     - supply
+     -
+     - core VSS
+     -
+   * - 63
+     - north
+     - 2
+     - VDD
+     - ``u_pad_vdd_north_0``
+     - sg13g2_IOPadVdd
+     - supply
+     -
+     - core VDD, 1.2 V
+     -
+   * - 64
+     - north
+     - 1
+     - test_mode
+     - ``u_pad_test_mode.u_pad``
+     - sg13g2_IOPadIn
+     - in
+     -
+     - IOVDD and VDD
+     - shift mode, high
 
 SRAM column
 -----------

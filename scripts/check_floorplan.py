@@ -154,6 +154,72 @@ def read_def(path):
     return design
 
 
+# PAD LIST
+# The pinout is the list-table of the floorplan document's Pad list section,
+# one row for each package lead.
+PAD_LIST_COLUMNS = ["lead", "side", "order", "pad", "instance", "cell", "direction", "drive", "supply", "scan shift"]
+SIDES = ("west", "south", "east", "north")
+
+
+def read_pad_list(path):
+    rows, errors = [], []
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        return rows, [f"pad list: {error}"]
+    starts = [index for index in range(len(lines) - 1)
+              if lines[index] == "Pad list" and re.fullmatch(r"-{8,}", lines[index + 1])]
+    if len(starts) != 1:
+        return rows, [f"pad list: {path} has {len(starts)} Pad list sections"]
+    body = []
+    for index in range(starts[0] + 2, len(lines)):
+        if index + 1 < len(lines) and lines[index] and re.fullmatch(r"[-=~^]{3,}", lines[index + 1]):
+            break
+        body.append((index + 1, lines[index]))
+    tables = [position for position, (_, line) in enumerate(body) if line.strip() == ".. list-table::"]
+    if len(tables) != 1:
+        return rows, [f"pad list: the Pad list section of {path} has {len(tables)} list-tables"]
+
+    # Rows start with '* -', cells with '-', and longer lines continue a cell.
+    cells = []
+    position = tables[0] + 1
+    while position < len(body) and re.fullmatch(r"   :[\w-]+:.*", body[position][1]):
+        position += 1
+    for number, line in body[position:]:
+        if not line.strip():
+            continue
+        if not line.startswith(" "):
+            break
+        row = re.fullmatch(r"   \* -(?: (.*))?", line)
+        cell = re.fullmatch(r"     -(?: (.*))?", line)
+        more = re.fullmatch(r"       (\S.*)", line)
+        if row:
+            cells.append((number, [(row.group(1) or "").strip()]))
+        elif cell and cells:
+            cells[-1][1].append((cell.group(1) or "").strip())
+        elif more and cells:
+            cells[-1][1][-1] = (cells[-1][1][-1] + " " + more.group(1).strip()).strip()
+        else:
+            errors.append(f"pad list: {path}:{number} is not a table row: '{line.strip()}'")
+    if not cells or [cell.lower() for cell in cells[0][1]] != PAD_LIST_COLUMNS:
+        errors.append(f"pad list: the header is not {PAD_LIST_COLUMNS}")
+        return rows, errors
+    for number, values in cells[1:]:
+        if len(values) != len(PAD_LIST_COLUMNS):
+            errors.append(f"pad list: row at {path}:{number} has {len(values)} cells, expected {len(PAD_LIST_COLUMNS)}")
+            continue
+        row = dict(zip(PAD_LIST_COLUMNS, values))
+        row["instance"] = row["instance"].strip("`")
+        row["cell"] = row["cell"].strip("`")
+        if not (row["lead"].isdigit() and row["order"].isdigit() and row["side"] in SIDES
+                and re.fullmatch(r"[\w.\[\]]+", row["instance"]) and row["cell"] and row["pad"]):
+            errors.append(f"pad list: row at {path}:{number} is unparsed: {values[:6]}")
+            continue
+        row["lead"], row["order"] = int(row["lead"]), int(row["order"])
+        rows.append(row)
+    return rows, errors
+
+
 # CHECKS
 class Checker:
     def __init__(self):
@@ -184,6 +250,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--report")
+    parser.add_argument("--pad-list", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "doc", "floorplan.rst"),
+                        help="document whose Pad list section gives the pinout")
     parser.add_argument("--global", dest="global_placement", action="store_true",
                         help="the cells are globally placed, not legal yet")
     args = parser.parse_args()
@@ -360,6 +428,78 @@ def main():
                           and any(overlap(filler, between) > 0 for filler in fillers))
                 check.expect(filled, f"no I/O filler between {name_a} and {name_b}")
         check.note(f"{side} pads: {len(found)} in order")
+
+    # PAD LIST
+    # Leads run down the west side, east along the south, up the east and
+    # west along the north. The order on a side is that of the settings,
+    # west and east from the north, north and south from the west.
+    pad_list, errors = read_pad_list(args.pad_list)
+    for error in errors:
+        check.expect(False, error)
+    by_lead = {row["lead"]: row for row in pad_list}
+    check.expect(len(by_lead) == len(pad_list), "pad list: a lead stands in two rows")
+    check.expect(sorted(by_lead) == list(range(1, len(pads) + 1)),
+                 f"pad list: {len(pad_list)} rows do not number the leads 1 to {len(pads)}, one for each pad of the DEF")
+    side_count = {side: len(settings[f"pad_order({side})"]) for side in SIDES}
+    lead = 0
+    for side in SIDES:
+        positions = range(1, side_count[side] + 1)
+        for order in (positions if side in ("west", "south") else reversed(positions)):
+            lead += 1
+            row = by_lead.get(lead)
+            if row:
+                check.expect((row["side"], row["order"]) == (side, order),
+                             f"pad list: lead {lead} is {row['side']} {row['order']}, counting round the package gives {side} {order}")
+    listed = collections.Counter(row["instance"] for row in pad_list)
+    check.expect(all(count == 1 for count in listed.values()),
+                 f"pad list: instances in two rows: {[name for name, count in listed.items() if count > 1]}")
+    unlisted = sorted(set(pads) - set(listed))
+    check.expect(not unlisted, f"pad list: pads of the DEF in no row: {unlisted[:4]}")
+    for side in SIDES:
+        rows = sorted((row for row in pad_list if row["side"] == side), key=lambda row: row["order"])
+        check.expect([row["pad"] for row in rows] == list(settings[f"pad_order({side})"]),
+                     f"pad list: {side} side runs {[row['pad'] for row in rows]}, pad_order({side}) of the settings "
+                     f"{list(settings[f'pad_order({side})'])}")
+        placed = []
+        for row in rows:
+            name = row["instance"]
+            component = pads.get(name)
+            if not check.expect(component is not None, f"pad list: lead {row['lead']} {name} is no pad of the DEF"):
+                continue
+            check.expect(component["master"] == row["cell"],
+                         f"pad list: lead {row['lead']} {name} is a {component['master']}, the list has {row['cell']}")
+            token = pad_port.get(name) or supply.get(component["master"], "?")
+            check.expect(token == row["pad"], f"pad list: lead {row['lead']} {name} carries {token}, the list has {row['pad']}")
+            drive = re.search(r"Out(\d+)mA$", component["master"])
+            direction = "supply" if component["master"] in supply else "out" if drive else "in"
+            check.expect((row["direction"], row["drive"]) == (direction, f"{drive.group(1)} mA" if drive else ""),
+                         f"pad list: lead {row['lead']} {name} is {direction} {drive.group(1) + ' mA' if drive else ''}, "
+                         f"the list has {row['direction']} {row['drive']}")
+        for name, component in pads.items():
+            box = component_box(component, sizes, dbu)
+            centre_x, centre_y = (box.x0 + box.x1) / 2, (box.y0 + box.y1) / 2
+            distance = {"north": die.y1 - centre_y, "south": centre_y, "west": centre_x, "east": die.x1 - centre_x}
+            if min(distance, key=distance.get) == side:
+                placed.append((-centre_y if side in ("west", "east") else centre_x, name))
+        placed = [name for _, name in sorted(placed)]
+        for position, row in enumerate(rows):
+            found = placed[position] if position < len(placed) else "no pad"
+            if found != row["instance"]:
+                where = next((other["lead"] for other in pad_list if other["instance"] == found), None)
+                check.expect(False, f"pad list: lead {row['lead']} ({side} {row['order']}) holds {found}"
+                                    f"{f' of lead {where}' if where else ''}, the list has {row['instance']}")
+        for name in placed[len(rows):]:
+            check.expect(False, f"pad list: {name} stands on the {side} side, beyond its {len(rows)} leads")
+    scan_pads = {f"scan_in[{index}]": port for index, port in enumerate(settings["scan_in_ports"])}
+    scan_pads.update({f"scan_out[{index}]": port for index, port in enumerate(settings["scan_out_ports"])})
+    for row in pad_list:
+        roles = re.findall(r"scan_(?:in|out)\[\d+\]", row["scan shift"])
+        check.expect(all(scan_pads.get(role) == row["pad"] for role in roles),
+                     f"pad list: lead {row['lead']} {row['pad']} carries {roles} in shift, the settings put them elsewhere")
+        for role in roles:
+            scan_pads.pop(role, None)
+    check.expect(not scan_pads, f"pad list: no row carries {sorted(scan_pads)} in shift")
+    check.note(f"pad list: {len(pad_list)} leads from {os.path.relpath(args.pad_list)}, each checked against the DEF")
 
     # SCAN CHAINS
     chains = collections.defaultdict(list)
