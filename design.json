@@ -74,7 +74,8 @@
    "+test=spi",
    "+test=underrun +core_percent=125",
    "+test=test_mode",
-   "+test=soft_reset_disabled"
+   "+test=soft_reset_disabled",
+   "+test=reset_release"
   ]
  },
  "spec": "doc/specification.rst",

@@ -120,6 +120,11 @@ leaves its buffer to the next group.
 While CONTROL.ENABLE is low, an rx_sog is ignored and is not a framing
 error. A group already being received completes.
 
+The port leaves every reset disabled, whatever ENABLE held before it. After
+rst_n rises, an rx_sog sampled at the fourth rising edge of rx_clk or later
+starts a group. One sampled at an earlier edge is ignored as with ENABLE
+low, together with the transfers that follow it.
+
 Transmit port
 -------------
 

@@ -524,6 +524,16 @@ After rst_n rises, an SPI frame whose spi_cs_n falls 3 core_clk cycles or
 more later is served. The frame logic stays in reset after rst_n until
 spi_cs_n has been seen high for at least 3 core_clk cycles.
 
+The receive port takes CONTROL.ENABLE through a two-stage synchronizer in
+the rx_clk domain. Every reset of that domain clears both stages
+(RESET_VALUE 0), so the port leaves a reset disabled, whatever ENABLE held
+before it, and sees ENABLE from the second rx_clk edge after the domain's
+reset is released. After rst_n that is the fourth edge. An rx_sog sampled
+at the third edge or earlier is therefore ignored as with ENABLE low, and so
+are the transfers that follow it. It starts no group and is not a framing
+error. The bench checks the third and the fourth edge (run
+``test=reset_release``).
+
 Clocks and modes
 ----------------
 
@@ -574,7 +584,7 @@ chains, so that every chain ends on a rising-edge flip-flop.
 RTL freeze
 ----------
 
-The RTL is frozen. It passes the bench's eleven runs, 90% line and branch
+The RTL is frozen. It passes the bench's runs (twelve since ``test=reset_release``), 90% line and branch
 coverage, and the layout's equivalence proof, and the outline is set from
 its measured area (``floorplan.rst``). A later change of the RTL needs a
 reason from a report, a review or a failing test, and the same review as

@@ -109,6 +109,19 @@ module rsd_tb;
       irq_unknown_seen = 1'b1;
     end
 
+  // LATENCY OF EACH GROUP
+  // The monitor counts a group's latency at the rising edge that samples its
+  // tx_sog, so it is read back half a cycle later. Groups are numbered in
+  // the order they leave the chip.
+  int latency_printed = 0;
+
+  always @(negedge rx_clk)
+    if (u_monitor.latency_count != latency_printed) begin
+      latency_printed = u_monitor.latency_count;
+      $display("GROUP %0d latency_cycles %0d", latency_printed - 1,
+               u_monitor.rx_edge - u_monitor.current.sog_edge);
+    end
+
   // GROUP BOOKKEEPING
   int rx_last_sog = 0;                          // edge that samples the latest rx_sog
   bit rx_abort = 1'b0;
@@ -1237,6 +1250,46 @@ module rsd_tb;
     u_host.check(REG_INT_STATUS, 32'h0, "rx_sog with ENABLE low around the end of soft reset");
   endtask
 
+  // TEST: RECEIVE PORT RIGHT AFTER RST_N
+  // ENABLE is set before each rst_n. An rx_sog sampled at the third rising
+  // edge of rx_clk after rst_n rises must be ignored with its transfers, and
+  // one sampled at the fourth starts a group. release_reset leaves the bench
+  // just after edge 0, and rx_cycle drives each transfer after an edge for
+  // the next one to sample.
+  task automatic early_group(input int group, input int sog_at, input bit accept);
+    u_host.write(REG_CONTROL, 32'h1);
+    u_host.check(REG_CONTROL, 32'h1, "ENABLE before rst_n");
+    rx_idle(2);
+    assert_reset();
+    #40.0;
+    release_reset();
+    repeat (sog_at - 2) @(posedge rx_clk);
+    send_group(group, accept);
+    rx_idle(2);
+  endtask
+
+  task automatic test_reset_release();
+    int sog_edge;
+    string context_text;
+
+    context_text = "rx_sog at the third rx_clk edge after rst_n";
+    early_group(group_index(0), 3, 1'b0);
+    sog_edge = rx_last_sog;
+    wait_edge(sog_edge + LATENCY + 20);
+    check_counters(expected_counters(), context_text);
+    u_host.check(REG_INT_STATUS, 32'h0, context_text);
+    u_host.check(REG_STATUS, 32'h0, context_text, 32'h3);
+
+    context_text = "rx_sog at the fourth rx_clk edge after rst_n";
+    early_group(group_index(1), 4, 1'b1);
+    wait_quiet();
+    if (u_monitor.sent_groups.size() != 1)
+      fail($sformatf("%s: %0d groups left, expected 1", context_text, u_monitor.sent_groups.size()));
+    check_counters(expected_counters(), context_text);
+    check_last_result(group_index(1), context_text);
+    u_monitor.print_latency();
+  endtask
+
   // RUN
   string test;
   string set_name;
@@ -1268,8 +1321,8 @@ module rsd_tb;
     if (!$value$plusargs("core_percent=%d", percent))
       percent = 125;
     case (test)
-      "workload", "framing", "reset_hard", "reset_soft", "reset_spi", "spi", "test_mode",
-      "soft_reset_disabled": set_name = "workload";
+      "workload", "framing", "reset_hard", "reset_soft", "reset_spi", "reset_release", "spi",
+      "test_mode", "soft_reset_disabled": set_name = "workload";
       "bursts": set_name = "bursts";
       "fallback": set_name = "fallback";
       "underrun": set_name = "clean";
@@ -1320,6 +1373,7 @@ module rsd_tb;
       "underrun": test_underrun(percent);
       "test_mode": test_test_mode();
       "soft_reset_disabled": test_soft_reset_disabled();
+      "reset_release": test_reset_release();
       default: ;
     endcase
     finish_bench();
