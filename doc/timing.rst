@@ -125,7 +125,9 @@ Delays are at the pin, against the clock edge at the pin, in ns.
 
 The shift budgets are 40% of the 40 ns period. The locked limits give them
 for rx_data and tx_data. We hold the other ports to the same budget in
-``signoff/rsd_chip.toml``, so that no port of the shift mode goes untimed.
+``signoff/rsd_chip.toml``. tx_data[15:8], tx_valid, tx_sog and
+tx_uncorrectable are held low by their test muxes in shift mode, so their
+budget has no timed path there.
 
 Transmit window
 ---------------
@@ -660,6 +662,20 @@ The window would close with an rx_clk duty cycle of 50% within 1.5%, or
 with 0.5 ns less setup at the formatter (4.5 ns in place of 5.0 ns). Both
 change the customer's interface and are not made here. The miss stands in
 ``signoff/pending``.
+
+Port slacks
+-----------
+
+The port slacks rest on the board of the Board section: 8 pF on every
+output (``set_load`` in ``common.sdc``), input edges of 0.2 to 0.8 ns,
+which ``common.sdc`` gives as ``set_input_transition`` of 0.15 and 0.6 ns
+in the core library's thresholds, and the rx_clk duty cycle of 45% to 55%,
+which ``func.sdc`` carries as 0.5 ns more uncertainty on the half-cycle
+paths of rx_clk and tx_clk. The tables below are written by
+``scripts/io_timing.py`` from the sign-off run that their first lines
+name.
+
+.. include:: io_timing.inc
 
 Open items
 ----------
