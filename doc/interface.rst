@@ -130,8 +130,10 @@ groups tx_valid, tx_sog and tx_uncorrectable are low and tx_data is zero.
 A correctable group leaves corrected. An uncorrectable group leaves as it
 was received, with tx_uncorrectable high on all its transfers.
 
-The outputs change on the falling edge of rx_clk, and the formatter samples
-them on the rising edge of tx_clk.
+The outputs change after the rising edge of rx_clk, 1.0 to 5.0 ns after
+the rising edge of tx_clk at the pins, and the formatter samples them on
+the next rising edge of tx_clk. The read channel's rx_clk must keep a duty
+cycle of 45% to 55%.
 
 If the output FIFO is empty when a transfer is due (only possible with
 core_clk below its specified frequency), tx_valid is low from that

@@ -364,7 +364,7 @@ Solve deadline
      - 7
    * - output FIFO write, synchronizer, read
      - 5
-   * - tx pad register (falling edge) and sampling edge
+   * - tx pad register and sampling edge
      - 1
 
 The last input transfer is sampled at cycle 1,019 and the first output
@@ -554,22 +554,21 @@ Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on every clock.
   spi_sclk roots. rx_data[7:0] carry scan_in[7:0] and tx_data[7:0] carry
   scan_out[7:0], selected by test_mode in ``rsd_core``.
 
-tx_data, tx_valid, tx_sog and tx_uncorrectable are launched on the falling
-edge of rx_clk through one ``rsd_test_mux`` each, so that the 20 outputs
-see the same path to their pads. The forwarded clock is delayed in the
-layout so that the outputs change between 1.0 and 5.0 ns after tx_clk at
-the pins. The first estimate from synthesized timing (``timing.rst``) puts
-the window for that delay at about 1.9 to 3.0 ns at the slow corner and 1.2
-to 2.9 ns at the fast corner, so we aim at 2.8 ns at the slow corner, where
-a delay chain that scales by about 2.2 between the corners still passes at
-the fast one. The falling-edge launch assumes the duty cycle above: at 55%
-the launch comes only 4.5 ns before the capturing edge.
+tx_data, tx_valid, tx_sog and tx_uncorrectable are launched on the rising
+edge of rx_clk, the edge that tx_clk forwards, so the duty cycle does not
+narrow the formatter's window. Each output passes one ``rsd_test_mux`` on
+its way to the pad, so that the 19 outputs see the same path. The layout
+delays each output against tx_clk with delay cells between its register and
+its mux, and drives each pad, tx_clk's too, from a buf_8 beside it. tx_clk
+leaves the tx registers' clock tree at the last buffer that they all share.
+The feasibility table in ``timing.rst`` puts the delay that meets the window
+at both corners at 3.26 to 3.66 ns at the slow corner, with 0.12 ns of
+margin at its best. The tx pad registers take the place of the former stage
+registers, so the latency is unchanged.
 
 In shift mode tx_data[7:0] carry the chains' scan outputs, while
 tx_data[15:8], tx_valid, tx_sog and tx_uncorrectable are held low by their
-test muxes, because the falling-edge tx registers would miss the shift
-mode's output budget. Falling-edge flip-flops stand at the start of the
-chains, so that every chain ends on a rising-edge flip-flop.
+test muxes.
 
 RTL freeze
 ----------
@@ -594,6 +593,13 @@ Changes after the freeze:
        framing error. At reset 0, ENABLE (reset value 1) still arrives by
        the fourth rx_clk edge after rst_n, the first at which a group is
        accepted, and the run passes (sign-off run fn_a).
+   * - the tx pad registers launch on the rising edge of rx_clk and take
+       the place of the stage registers ahead of them
+     - the transmit window's feasibility table (``timing.rst``): with the
+       falling-edge launch, the duty cycle and a forwarding delay that
+       shrinks 2.3 times from slow to fast leave no chain length that meets
+       both corners. With launch and capture on rising edges and the offset
+       on each data path, every check is met by about 0.1 ns.
 
 Cell count
 ~~~~~~~~~~

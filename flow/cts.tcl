@@ -174,10 +174,9 @@ while {[llength [$net getITerms]] == 1 && [$net getBTerms] == ""} {
 # branch, wherever the placer put them, and the rx pad registers a branch of
 # their own beside the west one. Other registers take the side of the column
 # they stand on, and a clock inverter or buffer takes the branch of most of
-# what it drives. These three branches hang on one trunk buffer. The
-# inverter that clocks the tx registers has its own buffer at the channel's
-# east end, straight from the mux, because the falling edge that they launch
-# on already leaves the rx_clk pad later than the rising one.
+# what it drives. These three branches hang on one trunk buffer. The tx
+# registers have their own buffer at the channel's east end, straight from
+# the mux, and tx_clk leaves their tree.
 set trunk_y [expr {[channel_middle 1] - 1.89}]
 set core_west [microns [[$block getCoreArea] xMin]]
 place_inst -name [$rx_mux getName] -location [list [expr {$core_west + 20.0}] $trunk_y]
@@ -187,19 +186,6 @@ foreach port [get_ports {tx_data* tx_valid tx_sog tx_uncorrectable}] {
   set mux [source_cell [[pad_pin [get_full_name $port] c2p] getNet]]
   lappend tx_registers [source_cell [[$mux findITerm A0] getNet]]
 }
-set tx_inverters {}
-foreach register $tx_registers {
-  set inverter [source_cell [[$register findITerm CLK] getNet]]
-  if {$inverter == "" || ![string match sg13g2_inv_* [[$inverter getMaster] getName]]} {
-    error "tx register [$register getName] is not clocked through an inverter"
-  }
-  lappend tx_inverters $inverter
-}
-set tx_inverters [lsort -unique $tx_inverters]
-if {[llength $tx_inverters] != 1} {
-  error "the tx registers are clocked from [llength $tx_inverters] inverters, not one"
-}
-
 # A pad register takes its D pin from an input pad, maybe through buffers
 # and pairs of inverters that repair put in.
 proc is_pad_register {inst} {
@@ -225,8 +211,8 @@ proc is_pad_register {inst} {
 set rx_west_cells {u_core.u_rx.*}
 set rx_east_cells {u_core.u_tx.*}
 proc rx_side {inst} {
-  global rx_west_cells rx_east_cells column_middle tx_inverters tx_registers
-  if {$inst in $tx_inverters || $inst in $tx_registers} {
+  global rx_west_cells rx_east_cells column_middle tx_registers
+  if {$inst in $tx_registers} {
     return tx
   }
   if {[is_pad_register $inst]} {
@@ -377,33 +363,12 @@ lappend added {*}[balance [sta_pin [$rx_buffer(west) findITerm A]] [sta_pin [$rx
 # PORT REGISTERS
 # The registers on rx_clk's port paths, the rx pad registers and the tx
 # registers, must stay near the mean arrival of all its registers at every
-# corner. The tx registers launch on the falling edge, whose delay through
-# the rx_clk pad grows with the board's edge (0.68 to 1.14 ns at the slow
-# corner, against 0.14 ns for the rising edge). The trunk of the other
-# branches is delayed until the tx registers meet their mean at the slow
-# corner, and then the pad registers' branch until they meet it too. The
-# pad's difference shrinks less than a delay cell towards the fast corner,
-# so the tx registers end a little late there.
+# corner. The trunk of the other branches is delayed until the tx registers
+# meet their mean at the slow corner, and then the pad registers' branch
+# until they meet it too.
 set tx_clock_pins [lmap register $tx_registers {sta_pin [$register findITerm CLK]}]
 set rx_rest_pins [concat $rx_west_pins $rx_east_pins]
-
-# Mean arrival of the launching falling edge at pins that see the clock
-# inverted, counted from that edge.
-proc falling_arrival {pins scene} {
-  set half [expr {[get_property [get_clocks rx_clk] period] / 2.0}]
-  set times {}
-  foreach pin $pins {
-    with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
-    if {[regexp -line {^\(rx_clk v\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-      lappend times [expr {($early + $late) / 2.0 - $half}]
-    }
-  }
-  if {$times == {}} {
-    error "no falling rx_clk edge reaches [llength $pins] pins in $scene"
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-set gap {expr {[falling_arrival $tx_clock_pins slow] - [mean_arrival $rx_rest_pins slow]}}
+set gap {expr {[mean_arrival $tx_clock_pins slow] - [mean_arrival $rx_rest_pins slow]}}
 lappend added {*}[balance [sta_pin [$rx_trunk findITerm A]] [sta_pin [$rx_buffer(tx) findITerm A]] rx_clk_trunk $gap]
 set gap {expr {[mean_arrival $rx_rest_pins slow] - [mean_arrival $rx_pads_pins slow]}}
 lappend added {*}[balance [sta_pin [$rx_buffer(pads) findITerm A]] [sta_pin [$rx_trunk findITerm A]] rx_clk_pads $gap]
@@ -430,34 +395,90 @@ foreach clock {rx spi} mux [list $rx_mux $spi_mux] {
 }
 
 # TX CLOCK
-# tx_clk leaves the tx branch at the input of the inverter that clocks the
-# tx registers, so that it shares their clock path that far, and runs
-# through delay cells and a buffer to the pad. Setup and hold of the tx
-# outputs pull against each other, so the chain ends where the worse of
-# them, over both corners, is best.
+# The tx registers launch on the rising edge that tx_clk forwards, so the
+# duty cycle drops out of the window. tx_clk leaves the tx registers' tree
+# at the last buffer that all of them share, through a copy of the leaf
+# buffer below it and a buf_8 beside the pad, as the data leave through
+# their own buf_8. Each output then gets delay cells between its register
+# and its mux until its setup and hold slacks, the worse of the two corners
+# each, are equal.
 set tx_ports [get_ports {tx_data* tx_valid tx_sog tx_uncorrectable}]
-set tx_launch_net [[[lindex $tx_inverters 0] findITerm A] getNet]
 
-proc tx_gap {} {
-  global tx_ports
-  set setup {}
-  set hold {}
-  foreach scene {slow fast} {
-    lappend setup [worst_slack_to $tx_ports $scene max]
-    lappend hold [worst_slack_to $tx_ports $scene min]
+proc clock_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
   }
-  return [expr {([tcl::mathfunc::min {*}$hold] - [tcl::mathfunc::min {*}$setup]) / 2.0}]
+  error "nothing drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
+
+proc clock_path {register} {
+  set path {}
+  set inst [clock_driver [$register findITerm CLK]]
+  while {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+    set path [linsert $path 0 $inst]
+    set inst [clock_driver [$inst findITerm A]]
+  }
+  return $path
+}
+
+set shared [clock_path [lindex $tx_registers 0]]
+foreach register [lrange $tx_registers 1 end] {
+  set path [clock_path $register]
+  set common 0
+  while {$common < [llength $shared] && $common < [llength $path] && [lindex $shared $common] == [lindex $path $common]} {
+    incr common
+  }
+  set shared [lrange $shared 0 [expr {$common - 1}]]
+}
+if {$shared == {}} {
+  error "the tx registers share no clock buffer"
+}
+set tx_tap [lindex $shared end]
+set leaf_master [[[clock_driver [[lindex $tx_registers 0] findITerm CLK]] getMaster] getName]
+puts "tx_clk leaves at [$tx_tap getName] through a $leaf_master"
 
 set tx_pad_y [microns [[[$tx_pad_input getInst] getBBox] yCenter]]
 set core_east [microns [[$block getCoreArea] xMax]]
+lassign [$tx_tap getLocation] tap_x tap_y
+set tx_leaf [new_cell $leaf_master tx_clk_leaf [list [microns $tap_x] [microns $tap_y]]]
 set tx_driver [new_cell sg13g2_buf_8 tx_clk_drive [list [expr {$core_east - 20.0}] $tx_pad_y]]
+set leaf_net [odb::dbNet_create $block tx_clk_leaf]
 set tx_net [odb::dbNet_create $block tx_clk_forward]
-[$tx_driver findITerm A] connect $tx_launch_net
+[$tx_leaf findITerm A] connect [[$tx_tap findITerm X] getNet]
+[$tx_leaf findITerm X] connect $leaf_net
+[$tx_driver findITerm A] connect $leaf_net
 [$tx_driver findITerm X] connect $tx_net
 $tx_pad_input connect $tx_net
+set added [concat $added [list $tx_leaf $tx_driver]]
+
+# Pad drivers beside the pads.
+foreach port $tx_ports {
+  set pad_input [pad_pin [get_full_name $port] c2p]
+  set pad_y [microns [[[$pad_input getInst] getBBox] yCenter]]
+  set name [string map {[ _ ] {}} [get_full_name $port]]
+  set inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [sta_pin $pad_input] \
+    -location [list [expr {$core_east - 20.0}] $pad_y] -buffer_name ${name}_drive -net_name ${name}_drive]
+  lappend added [$block findInst [get_full_name $inst]]
+}
 estimate_parasitics -placement
-lappend added {*}[add_delay [sta_pin [$tx_driver findITerm A]] tx_clk_delay {tx_gap}]
+
+proc port_gap {port} {
+  set setup {}
+  set hold {}
+  foreach scene {slow fast} {
+    lappend setup [worst_slack_to $port $scene max]
+    lappend hold [worst_slack_to $port $scene min]
+  }
+  return [expr {([tcl::mathfunc::min {*}$setup] - [tcl::mathfunc::min {*}$hold]) / 2.0}]
+}
+
+foreach port $tx_ports {
+  set mux [source_cell [[pad_pin [get_full_name $port] c2p] getNet]]
+  set name [string map {[ _ ] {}} [get_full_name $port]]
+  lappend added {*}[add_delay [sta_pin [$mux findITerm A0]] ${name}_delay "port_gap [get_full_name $port]"]
+}
 
 # Early and late arrival of a rising or falling edge at a pin, over all
 # clock edges that reach it.
@@ -506,7 +527,7 @@ foreach scene {slow fast} {
     [format "rx_clk %s: west %.3f ns, east %.3f ns" $scene \
       [mean_arrival $rx_west_pins $scene] [mean_arrival $rx_east_pins $scene]] \
     [format "rx_clk port registers %s: rx pad registers %.3f ns, tx registers %.3f ns, other registers %.3f ns" $scene \
-      [mean_arrival $rx_pads_pins $scene] [falling_arrival $tx_clock_pins $scene] [mean_arrival $rx_rest_pins $scene]] \
+      [mean_arrival $rx_pads_pins $scene] [mean_arrival $tx_clock_pins $scene] [mean_arrival $rx_rest_pins $scene]] \
     [format "core_clk %s: registers %.3f ns, SRAMs %.3f ns" $scene \
       [mean_arrival $core_pins $scene] [mean_arrival $sram_pins $scene]] \
     [format "tx outputs %s: setup %.3f ns, hold %.3f ns" $scene \
@@ -526,7 +547,7 @@ foreach scene {shift_slow shift_fast} {
 close $report
 
 # Repair leaves the hand-built cells alone.
-foreach inst [concat $added [list $sram_head $test_head $tx_driver $rx_trunk] [lmap side $branches {set rx_buffer($side)}]] {
+foreach inst [concat $added [list $sram_head $test_head $rx_trunk] [lmap side $branches {set rx_buffer($side)}]] {
   set_dont_touch [get_cells [$inst getName]]
 }
 report_stage 4_1_tree

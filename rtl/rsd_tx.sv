@@ -179,48 +179,29 @@ module rsd_tx (
     end
   end
 
-  // STAGE REGISTERS
-  logic [15:0] stage_data;
-  logic        stage_valid;
-  logic        stage_sog;
-  logic        stage_uncorrectable;
-
-  always_ff @(posedge rx_clk or negedge rx_reset_n) begin
-    if (!rx_reset_n) begin
-      stage_data <= '0;
-      stage_valid <= 1'b0;
-      stage_sog <= 1'b0;
-      stage_uncorrectable <= 1'b0;
-    end else begin
-      stage_valid <= transfer;
-      stage_sog <= transfer & (column == 8'd0) & (quarter == 2'd0);
-      if (!transfer) begin
-        stage_data <= '0;
-        stage_uncorrectable <= 1'b0;
-      end else if (quarter == 2'd0) begin
-        stage_data <= head[15:0];
-        stage_uncorrectable <= head_uncorrectable;
-      end else begin
-        stage_data <= column_data[16 * quarter +: 16];
-        stage_uncorrectable <= column_uncorrectable;
-      end
-    end
-  end
-
   // TX PAD REGISTERS
-  // Launched on the falling edge so that the forwarded clock, delayed in
-  // the layout, samples them near the middle of the cycle.
-  always_ff @(negedge rx_clk or negedge rx_reset_n) begin
+  // Launched on the rising edge, the edge that tx_clk forwards, so that the
+  // rx_clk duty cycle does not narrow the formatter's window. The layout
+  // delays each output against tx_clk.
+  always_ff @(posedge rx_clk or negedge rx_reset_n) begin
     if (!rx_reset_n) begin
       tx_data <= '0;
       tx_valid <= 1'b0;
       tx_sog <= 1'b0;
       tx_uncorrectable <= 1'b0;
     end else begin
-      tx_data <= stage_data;
-      tx_valid <= stage_valid;
-      tx_sog <= stage_sog;
-      tx_uncorrectable <= stage_uncorrectable;
+      tx_valid <= transfer;
+      tx_sog <= transfer & (column == 8'd0) & (quarter == 2'd0);
+      if (!transfer) begin
+        tx_data <= '0;
+        tx_uncorrectable <= 1'b0;
+      end else if (quarter == 2'd0) begin
+        tx_data <= head[15:0];
+        tx_uncorrectable <= head_uncorrectable;
+      end else begin
+        tx_data <= column_data[16 * quarter +: 16];
+        tx_uncorrectable <= column_uncorrectable;
+      end
     end
   end
 

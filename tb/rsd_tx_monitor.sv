@@ -213,12 +213,18 @@ module rsd_tx_monitor (
   end
 
   // OUTPUT LAUNCH AND CLOCK FORWARDING
-  // The tx outputs change on the falling edge of rx_clk. A reset may clear
+  // The tx outputs change only at a rising edge of rx_clk. A reset may clear
   // them at any time, so the check pauses while rst_n is low and while a soft
   // reset is on its way. In test mode the bench checks these pins itself.
+  realtime rx_rise_time = -1.0;
+
+  always @(posedge rx_clk) begin
+    rx_rise_time = $realtime;
+  end
+
   always @(tx_data or tx_valid or tx_sog or tx_uncorrectable) begin
-    if (checking_edges && rst_n && !test_mode && rx_clk && rx_edge > cut_until + 2)
-      fail($sformatf("tx outputs changed while rx_clk was high (edge %0d)", rx_edge));
+    if (checking_edges && rst_n && !test_mode && $realtime != rx_rise_time && rx_edge > cut_until + 2)
+      fail($sformatf("tx outputs changed away from a rising edge of rx_clk (edge %0d)", rx_edge));
   end
 
   always @(rx_clk) begin
