@@ -130,3 +130,125 @@ error-value formula for roots alpha^1 to alpha^16, the byte-to-word map,
 the pad count and ring size, the cell area estimate, the solver schedule at
 16 and 32 multipliers, the SRAM read path, the rx input window, the static
 IR drop estimate and the channel routing room.
+
+Review of the rising-launch transmit structure
+----------------------------------------------
+
+The feasibility table of the transmit window (``timing.rst``) proposed a
+rising launch with the offset on each data path. That change of the
+transmit port's launch and forwarding was reviewed by one reviewer who had
+no part in it and saw only the requirements, the specification with the
+change and the floorplan document. The structure was laid out in run r27
+and missed the window, so ``main`` keeps the falling launch, and the
+findings below are recorded against the structure as reviewed. Rows that
+need the adopted structure to be settled stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The 0.12 ns margin is smaller than the derates on the paths after
+       the tap, the uncertainty, the output spread and the pads' rise
+       against fall, and the specification does not say which of them it
+       counts.
+     - blocking
+     - Time the routed layout with sign-off at both corners before the
+       structure is taken.
+     - sign-off timing of run r27: output setup at slow -0.145 ns, output
+       hold at fast -0.138 ns. Failed, structure not adopted
+   * - T2
+     - The margin holds only if the offset scales 2.3 times from slow to
+       fast, and wires do not.
+     - should fix
+     - Give the target and its tolerance, and measure each output's offset
+       at both corners.
+     - run r27 (setup at slow and hold at fast miss by 0.28 ns together,
+       so no length fits). Open
+   * - T3
+     - The delay cell, its step, the stage that inserts it, its protection
+       from repair and the tap are not specified.
+     - should fix
+     - State them, and check the routed netlist's tx paths by script.
+     - ``flow/cts.tcl`` of commit 4d93ea5 (dlygate4sd3_1, then
+       dlygate4sd1_1, at the clock-tree stage, kept from repair). No
+       netlist check written. Open
+   * - T4
+     - The floorplan's clock trees still give the delay chain on tx_clk.
+     - should fix
+     - Document fix with the structure.
+     - not needed while the falling launch stays
+   * - T5
+     - The pad-register rule leaves no room for delay cells or pad drivers,
+       and the 0.13 ns spread figure belongs to the old structure.
+     - should fix
+     - Document fix and a new spread figure from the layout.
+     - run r27 (cells placed by legalization beside the fixed registers).
+       Open
+   * - T6
+     - The bus plan's tx output row lists the stage registers.
+     - should fix
+     - Regenerate the row on the adopted layout.
+     - not needed while the falling launch stays
+   * - T7
+     - With no falling-edge tx registers the chains no longer start on
+       falling-edge flops, and the documents do not say what heads them.
+     - should fix
+     - Count the falling-edge flops and check their chain positions.
+     - run r27: no falling-edge flop is left (stitch log "9015, 0
+       falling-edge"), and shift hold on the scan inputs fails by 0.757 ns.
+       Open
+   * - T8
+     - In shift mode tx_clk carries core_clk, and the timing of the scan
+       outputs against it is not stated.
+     - should fix
+     - Document fix and a shift-mode timing report of tx_data[7:0].
+     - run r27 shift timing (output checks met, hold on scan inputs
+       failed). Open
+   * - T9
+     - A bench that checks only latency cannot see which edge launches the
+       data.
+     - should fix
+     - A bench check that the outputs change only at a rising rx_clk edge.
+     - tx monitor of commit 4d93ea5; it fails on the falling-edge RTL
+       (``test=workload``)
+   * - T10
+     - The reset of the pad registers, once they take the stage registers'
+       place, is not stated.
+     - should fix
+     - State it and check it in the four-state reset simulation.
+     - not run on commit 4d93ea5. Open
+   * - T11
+     - The solve budget S is one cycle conservative (2,056 - 1,019 =
+       1,037), and the latency table lacks the column register.
+     - note
+     - Document fix.
+     - bench latency 2,056 on every run of commit 4d93ea5. Open (document)
+   * - T12
+     - The RTL-freeze section cites no run for the change.
+     - should fix
+     - Cite the bench, coverage and proof runs.
+     - bench runs of commit 4d93ea5 only. Not adopted
+   * - T13
+     - The duty cycle matters only where a falling-edge endpoint of rx_clk
+       remains.
+     - note
+     - State the edge, and report falling-edge endpoints.
+     - ``doc/interface.rst`` states the duty cycle as a requirement on the
+       read channel's clock, which the falling launch in ``main`` needs
+   * - T14
+     - rsd_test_mux is not in the wrapper list, and the kit cells of the
+       chain are not named.
+     - note
+     - Document fix.
+     - open (document)
+   * - T15
+     - The cell and register counts are from before the change.
+     - note
+     - Take the next synthesis report's counts.
+     - run r27 synthesis: 9,015 registers. Not adopted
