@@ -658,6 +658,19 @@ With the kit's own copy of the core library in ``libs.ref`` (revision
 the tables above is lower by 0.022 ns or less, and the best candidate's by
 0.011 ns or less.
 
+The best structure that keeps the test muxes, a rising launch with delay
+cells and the mux on each data path, buf_8 pad drivers and tx_clk from the
+tx registers' shared buffer (0.118 ns in the table, family
+``a_data_driver`` of the script), was laid out in run r27
+(``runs/r27_tx_rising_launch.rst``, commit 4d93ea5). Sign-off gave -0.145 ns
+of output setup at the slow corner and -0.138 ns of output hold at the fast
+corner, 0.28 ns short together, so no chain length meets both. The derates
+on the 8.5 ns of data path and 4.0 ns of clock path after the tap take
+0.6 ns of the window at slow, and the registers' tree below the tap is
+0.09 ns longer than the forwarding path. The layout also broke shift-mode
+hold on the scan inputs (-0.757 ns), which the falling-edge chain heads
+had covered. The structure is not adopted, and the falling launch stays.
+
 The window would close with an rx_clk duty cycle of 50% within 1.5%, or
 with 0.5 ns less setup at the formatter (4.5 ns in place of 5.0 ns). Both
 change the customer's interface and are not made here. The miss stands in
