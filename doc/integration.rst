@@ -1,62 +1,89 @@
-Integration notes
-=================
+Dharan-RSD hand-off
+===================
 
-Dharan-RSD (``rsd_chip``) is handed on as a set of views of the routed
-chip. They are made from the database of the last back-end stage,
+Dharan-RSD (``rsd_chip``) is handed on to chip integration as a set of views
+of the routed chip, with the notes below on its supplies, clocks, resets and
+test mode. The views are made from the database of the last back-end stage,
 ``build/backend/RUN/6_final.odb``, and the sealed and filled
 ``build/backend/RUN/rsd_chip.gds``. The back end itself is not run again.
+The die is 1,934 x 2,598 um and carries 64 pads (``doc/floorplan.rst``,
+Outline and Pad list).
 
 Hand-off views
 --------------
 
 ``make handoff`` writes every view into ``build/handoff/RUN/`` (RUN defaults
 to ``main``), with a log for each session and ``times.txt`` in ``logs/``.
+``make signoff`` runs it last, after the sign-off and the project's own
+checks. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``, and the modes ``func`` and ``shift``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-     - corner
-     - mode
+     - for
+     - checked against
      - made by
-   * - layout
+   * - layout, with seal ring and fill
      - ``rsd_chip.gds``
-     - none
-     - none
-     - copied from the back end, seal ring and fill included
+     - mask data, and the die in the package assembly
+     - Before the copy, the target checks that the back end's GDS exists, is
+       not empty and is newer than ``6_final.odb``. After it, the copy must
+       not be empty. No digest is compared, so the copy itself is not
+       checked. Sign-off's DRC (the kit's deck with its density rules) and
+       LVS read ``build/backend/main/rsd_chip.gds``
+       (``signoff/rsd_chip.toml``, ``[files]``), which is the file copied
+       when RUN is ``main``.
+     - ``flow/gds.py`` streams ``6_final.def`` with the cells' own GDS,
+       ``flow/sealring_fill.sh`` adds the kit's seal ring and the fill, and
+       the target copies the result
    * - abstract
      - ``rsd_chip.lef``
-     - none
-     - none
+     - placing and bonding the die: outline, pins on the bond pads,
+       blockages
+     - Read back by the session that wrote it, and not empty. Not compared
+       with the GDS.
      - ``write_abstract_lef -bloat_occupied_layers``
-   * - netlist
-     - ``rsd_chip.v``
-     - none
-     - none
-     - ``write_verilog`` without the core fill cells
-   * - constraints
-     - ``rsd_chip_func.sdc``, ``rsd_chip_shift.sdc``
-     - none
-     - func, shift
-     - ``write_sdc -mode`` after reading ``constraints/func.sdc`` and
-       ``constraints/shift.sdc``, clocks propagated
-   * - parasitics
-     - ``rsd_chip_<corner>.spef``
-     - each of the three
-     - none
-     - ``extract_parasitics -pairs`` and ``write_spef``, capacitance
-       scaled by corner
-   * - timing
+   * - timing, ``func`` mode, one for each of the three corners
      - ``rsd_chip_<corner>.lib``
-     - each of the three
-     - func
+     - timing the chip as one cell against the board and package
+     - Written from the SPEF of its corner and read back by the timer in
+       the same session, and not empty. Not compared with flat timing or
+       with sign-off's timing.
      - ``write_timing_model``, cell ``rsd_chip``, library
        ``rsd_chip_<corner>``
+   * - netlist
+     - ``rsd_chip.v``
+     - simulation and connectivity at the chip level
+     - Not empty, and nothing more. It is not read back, simulated or
+       proved. Sign-off works from ``6_final.def`` and the synthesized
+       netlist (``[files]``), and the scan shift and reset checks of ``make
+       signoff`` simulate ``build/backend/RUN/6_final.v``, which the finish
+       stage writes from the same database in the same way.
+     - ``write_verilog`` without the core fill cells
+   * - parasitics, one for each of the three corners
+     - ``rsd_chip_<corner>.spef``
+     - timing the netlist at the chip level
+     - Read back by its own session, and not empty. The annotation report
+       goes to the log and is not judged by the target. Not compared with
+       sign-off's own extraction.
+     - ``extract_parasitics -pairs`` and ``write_spef``, capacitance scaled
+       by corner
+   * - constraints, one for each mode
+     - ``rsd_chip_func.sdc``, ``rsd_chip_shift.sdc``
+     - the port and clock constraints that go with the netlist and SPEF
+     - The session reads the sources ``constraints/func.sdc`` and
+       ``constraints/shift.sdc``, and the target fails on a constraint that
+       names no object. The written files are only checked to be not
+       empty. Sign-off times the chip with the sources, not with these
+       files.
+     - ``write_sdc -mode`` after reading ``constraints/func.sdc`` and
+       ``constraints/shift.sdc``, clocks propagated
 
-The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-``fast_1p32V_m40C``. The SRAM has no fast view at -40 C, so the fast corner
-reads its view at -55 C.
+The SRAM has no fast view at -40 C, so the fast corner reads its view at
+-55 C.
 
 The target stops before writing anything when the database or the GDS is
 missing, when the GDS is older than the database, or when the functional
@@ -89,11 +116,194 @@ checks of rx_data[7:0] against the falling edge of rx_clk, which
 ``func.sdc`` cuts because they reach only the scan inputs of the chain
 heads (see ``doc/timing.rst``).
 
-Run r24
--------
+Integration notes
+-----------------
 
-``make signoff`` ran ``make handoff`` on the back end of run r24
-(``6_final.odb`` with SHA-256 ad16e215c3af9dcc..., ``rsd_chip.gds``
+Supplies and pads
+~~~~~~~~~~~~~~~~~
+
+The core runs from VDD and VSS at 1.2 V, and the pad ring from IOVDD and
+IOVSS at 3.3 V. Every signal pad draws on both rings, which the pads join by
+abutment. Core supply enters only at the north and south sides. In the
+views and in sign-off the three corners take the core at 1.08, 1.2 and
+1.32 V and the ring at 3.0, 3.3 and 3.6 V, by the pad library that each
+corner reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - voltage
+     - pad cell
+     - pads
+     - leads
+   * - VDD
+     - 1.2 V
+     - sg13g2_IOPadVdd
+     - 2 north, 2 south
+     - 24, 30, 57, 63
+   * - VSS
+     - 0 V
+     - sg13g2_IOPadVss
+     - 2 north, 2 south
+     - 25, 31, 56, 62
+   * - IOVDD
+     - 3.3 V
+     - sg13g2_IOPadIOVdd (VDDIO)
+     - 1 on each side
+     - 11, 26, 44, 61
+   * - IOVSS
+     - 0 V
+     - sg13g2_IOPadIOVss (VSSIO)
+     - 1 on each side
+     - 13, 29, 42, 58
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - pads
+     - signal
+     - VDD, VSS
+     - VDDIO, VSSIO
+   * - west
+     - 22
+     - 20
+     - 0, 0
+     - 1, 1
+   * - south
+     - 10
+     - 4
+     - 2, 2
+     - 1, 1
+   * - east
+     - 22
+     - 20
+     - 0, 0
+     - 1, 1
+   * - north
+     - 10
+     - 4
+     - 2, 2
+     - 1, 1
+
+The counts follow the pad list of ``doc/floorplan.rst`` (Pad list) and
+``pad_order`` in ``flow/settings.tcl``, which the floorplan check
+(``scripts/check_floorplan.py``) holds to each other. The 26 inputs use
+sg13g2_IOPadIn and the 22 outputs sg13g2_IOPadOut16mA, which drives 16 mA.
+Every output drives the board load of 8 pF (``doc/interface.rst``, Pins).
+That load is above the output pad's Liberty capacitance limit of 2.1 pF but
+inside its delay tables, which reach 15 pF, and the constraints assume input
+edges of 0.2 to 0.8 ns at the pins (``doc/timing.rst``, Board).
+
+Every pad cell has a bond pad (bondpad_70x70, 70 x 70 um) in front of it,
+between the 70 um seal-ring offset and the pad. The bond pad carries metal
+from Metal2 to TopMetal2 (``flow/pads.tcl``). The abstract draws each signal
+pin on Metal5 over its bond pad and each supply pin on TopMetal2. The
+netlist keeps the bond pads, pad corners and I/O fillers as instances, and
+``views/bondpad_70x70.v`` models the bond pad, which has no function. The
+netlist's ports are the 48 signal pins. It has no supply ports, and its
+supply pads appear without connections (run r24). Sign-off's DRC of run r24
+notes 778 markers of the kit's Pad.fR rules where a bond pad meets its pad
+cell, inside the kit's cells, and does not count them.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - direction, side, lead
+     - period
+     - notes
+   * - core_clk
+     - in, north, 60
+     - 7.299 ns (137 MHz), 40 ns (25 MHz) in shift
+     - decoder clock
+   * - rx_clk
+     - in, west, 12
+     - 10 ns (100 MHz)
+     - from the read channel, duty cycle 45% to 55%
+   * - tx_clk
+     - out, east, 43
+     - that of rx_clk
+     - rx_clk forwarded to the formatter, core_clk in shift
+   * - spi_sclk
+     - in, south, 23
+     - 50 ns (20 MHz)
+     - runs only inside an SPI frame
+
+core_clk, rx_clk and spi_sclk are asynchronous to each other, and tx_clk is
+synchronous to rx_clk. Every crossing between them ends on a two-stage
+synchronizer or on data held behind a synchronized handshake
+(``doc/specification.rst``, Crossings). The read channel's clock must keep
+a duty cycle of 45% to 55%, because the tx outputs are launched on the
+falling edge of rx_clk (``doc/specification.rst``, Clocks and modes). The
+constraints carry that spread as 0.5 ns more uncertainty on the half-cycle
+paths (``doc/timing.rst``, Transmit window).
+
+rst_n (lead 59) is active low. It asserts asynchronously everywhere and is
+released through one two-stage synchronizer per clock domain
+(``doc/specification.rst``, Resets). The outputs are idle from the
+assertion on. After rst_n rises, a group whose rx_sog is sampled at the
+fourth rising edge of rx_clk or later is accepted, and an SPI frame whose
+spi_cs_n falls 3 core_clk cycles or more later is served. The SPI frame
+logic stays in reset after rst_n until spi_cs_n has been seen high for at
+least 3 core_clk cycles.
+
+Test mode and scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+test_mode (lead 64) and scan_en (lead 14) must be held low in normal
+operation. With both high the chip is in scan shift
+(``doc/specification.rst``, Clocks and modes). core_clk then clocks every
+register at 25 MHz through the clock muxes on the rx_clk and spi_sclk
+roots, which stop those two clocks, and tx_clk carries core_clk.
+
+There are 8 chains of 1,129 or 1,130 flip-flops each
+(``doc/floorplan.rst``, Scan). Chain i shifts in on rx_data[i] and out on
+tx_data[i], for i from 0 to 7. The falling-edge flip-flops stand at the
+heads of the chains, so every chain ends on a rising-edge flip-flop. The
+chain order is written to ``scan_chains.tsv`` in the flow's build folder.
+In run r24 chains 3 and 7 held 1,130 flip-flops and the others 1,129.
+
+In shift the tester must hold:
+
+- test_mode and scan_en high
+- rst_n high, because it reaches the flip-flops without its synchronizers
+- core_clk at 25 MHz (40 ns), with the inputs driven and the outputs
+  strobed within the budgets of ``doc/timing.rst`` (Port budgets), 40% of
+  the period
+
+tx_data[15:8], tx_valid, tx_sog and tx_uncorrectable are held low by their
+test muxes. spi_miso and irq follow the chain contents. rx_data[15:8],
+rx_valid, rx_sog, spi_cs_n and spi_mosi are not used (``doc/floorplan.rst``,
+Pad list). Only the shift is constrained and timed. No capture mode has
+constraints, and the hand-off carries no test patterns.
+
+The transmit window
+~~~~~~~~~~~~~~~~~~~
+
+The formatter samples the tx outputs on the rising edge of tx_clk, and they
+must change between 1.0 and 5.0 ns after that edge at the pins
+(``doc/timing.rst``, Transmit window). The layout misses that window, and
+the chip is not signed off on it. Sign-off of run r24 gives -0.574 ns of
+output hold at the slow corner (tx_data[6]) and -0.192 ns of output setup at
+the fast corner (tx_data[15]), with 19 of 21 endpoints short at each. Both
+misses stand in ``signoff/pending``, which records three attempts that
+missed the window. It would close with an rx_clk duty cycle of 50% within
+1.5%, or with 4.5 ns of setup at the formatter in place of 5.0 ns. Both
+change the customer's interface and are not made (``doc/timing.rst``,
+Routed result of the transmit window). The Liberty views carry the misses
+as they stand.
+
+Views of the last run
+---------------------
+
+The figures in this section are from run r24, and the release run's figures
+will replace them. ``make signoff`` ran ``make handoff`` on the back end of
+run r24 (``6_final.odb`` with SHA-256 ad16e215c3af9dcc..., ``rsd_chip.gds``
 1fcca95e9f7c6d56...). The views, in bytes:
 
 .. list-table::
@@ -115,6 +325,11 @@ Run r24
      - 136,298 and 57,890,316
    * - ``rsd_chip_fast_1p32V_m40C.lib`` and ``.spef``
      - 139,548 and 57,890,401
+
+The copied GDS of run r24 has the SHA-256 that sign-off's report of that run
+gives for ``build/backend/main/rsd_chip.gds``, and ``rsd_chip.v`` that of
+the back end's ``6_final.v``. These digests were compared once for run r24
+only. The target compares neither.
 
 Each session logs the worst slack that its view was written from, in ns.
 The slow and fast figures equal those of the back end's ``6_final.rpt``.
@@ -140,21 +355,36 @@ The slow and fast figures equal those of the back end's ``6_final.rpt``.
      - 13.7
 
 The failing slacks are the tx outputs' hold at the slow corner and their
-setup at the fast one, and the views carry them as they stand. The
+setup at the fast one, and the views carry them as they stand. Sign-off of
+the same layout, with its own extraction, gives -0.574 and -0.192 ns for
+them. The
 abstract has the 48 signal pins on Metal5 over the bond pads, and VDD, VSS,
 IOVDD and IOVSS on TopMetal2. Its blockages cover the die on every layer,
 on Metal5 up to the seal-ring offset.
 
+Run r24's sign-off also failed on slew at the slow corner in both modes (26
+pins over the limit, ``runs/r24_release.rst``). The flow was changed in
+run r25 to repair them, and r25's rebuild passed the electrical check in a
+sign-off run of the parasitics, slack and electrical checks only
+(``runs/r25_scan_enable_tree.rst``).
+
 Not checked
 -----------
 
+- The copied GDS against the GDS that sign-off's DRC and LVS read. The
+  target compares no digest, and with RUN other than ``main`` sign-off
+  reads another back end's GDS.
 - The Liberty views against flat timing of the netlist and SPEF at each
   corner. Each view was only read back by the timer.
-- The SPEF against another extractor or sign-off's own parasitics.
+- The SPEF against another extractor or sign-off's own parasitics, and its
+  annotation report, which the target logs without judging it.
 - Whether derates and clock uncertainty of the constraints enter the arcs.
-- The abstract in a placement or routing at a higher level, and whether a
-  router reaches pins that the blockage covers.
-- The written SDC files in any other tool. The shift mode was not timed.
-- The copied GDS with DRC or LVS, and the netlist by simulation or proof.
-  Those checks belong to the back end and sign-off and were not run here.
+- The abstract against the GDS, in a placement or routing at a higher
+  level, and whether a router reaches pins that the blockage covers.
+- The written SDC files in any tool, the router included. No timing view is
+  written for the shift mode.
+- The netlist by simulation, proof or LVS, and its lack of supply ports in
+  any tool that reads it.
+- A capture mode with test_mode high and scan_en low, which no constraint
+  file describes.
 - Power. We did not check what power data the Liberty views carry.

@@ -136,7 +136,10 @@ A correctable group leaves corrected. An uncorrectable group leaves as it
 was received, with tx_uncorrectable high on all its transfers.
 
 The outputs change on the falling edge of rx_clk, and the formatter samples
-them on the rising edge of tx_clk.
+them on the rising edge of tx_clk. The read channel's rx_clk must keep a duty
+cycle of 45% to 55%, since the outputs launch on its falling edge and the
+formatter's window of 1.0 to 5.0 ns after tx_clk counts from its rising
+edge.
 
 If the output FIFO is empty when a transfer is due (only possible with
 core_clk below its specified frequency), tx_valid is low from that
