@@ -9,13 +9,19 @@ BACKEND_CPUS ?= 1-6
 BACKEND_PIN := taskset -c $(BACKEND_CPUS)
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
-BACKEND_INPUTS := flow/corners.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc
+BACKEND_INPUTS := flow/corners.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc tools/backend.mk
 
 # Each stage's wall time (s) and peak memory (kB) go to times.txt.
 timed = /usr/bin/time -a -o $(BACKEND_LOGS)/times.txt -f "$(1) %e %M" $(BACKEND_PIN)
 
+# laypnr's hold repair pads ends that meet the hold margin narrowly unless
+# told to keep nothing in hand there; the flow's margin already holds what
+# sign-off's extraction needs, so padding past it only adds buffers.
+BACKEND_HOLD_OPTIONS := -hold_missed_only
+
 backend_layout = BACKEND_BUILD=$(abspath $(BACKEND)) BACKEND_FUNC_SDC=$(abspath $(FUNC_SDC)) \
   BACKEND_SHIFT_SDC=$(abspath $(SHIFT_SDC)) BACKEND_THREADS=$(BACKEND_THREADS) \
+  BACKEND_HOLD_OPTIONS="$(BACKEND_HOLD_OPTIONS)" \
   $(call timed,$(2)) laypnr -exit $(1)
 
 .PHONY: backend backend-cts backend-grt backend-route backend-eco backend-final backend-gds \

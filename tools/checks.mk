@@ -54,7 +54,7 @@ define expect_failure
 endef
 
 .PHONY: checks check-faults check-scan check-scan-faults check-reset-x check-reset-x-rtl \
-  check-reset-x-netlist check-reset-x-faults
+  check-reset-x-netlist check-reset-x-faults hold-buffers
 
 checks: check-scan check-reset-x
 check-faults: check-scan-faults check-reset-x-faults
@@ -115,3 +115,18 @@ check-reset-x-faults: check-reset-x
 	  RESET_RTL="$(filter-out $(RESET_FAULT_FILE),$(CHECK_RTL)) $(RESET_FAULTS)/$(notdir $(RESET_FAULT_FILE))",$(RESET_FAULTS)/rtl,^FAIL first unknown)
 	$(call expect_failure,check-reset-x-netlist,RESET_OUT=$(RESET_FAULTS) \
 	  CHECK_NETLIST=$(RESET_FAULTS)/netlist.v,$(RESET_FAULTS)/netlist,^FAIL first unknown)
+
+# HOLD BUFFERS
+# The router's hold buffers of the final layout by class, read from its own
+# database. HOLD_SPEF and HOLD_CORNER add each buffer's timing in both modes.
+HOLD_REPORT := build/reports/hold_buffers.txt
+
+hold-buffers:
+	@mkdir -p $(dir $(HOLD_REPORT))
+	@test -f $(BACKEND)/6_final.odb || { echo "hold-buffers: $(BACKEND)/6_final.odb is missing"; exit 1; }
+	@HOLD_DESIGN=$(BACKEND)/6_final.odb HOLD_STRICT=1 $(PIN) laypnr -no_splash -threads 2 \
+	  -exit scripts/hold_buffers.tcl > $(HOLD_REPORT:.txt=.log) 2>&1 \
+	  || { tail -5 $(HOLD_REPORT:.txt=.log); exit 1; }
+	@sed -n '/^hold buffers in/,/^of them/p' $(HOLD_REPORT:.txt=.log) > $(HOLD_REPORT)
+	@cat $(HOLD_REPORT)
+
