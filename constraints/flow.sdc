@@ -1,8 +1,10 @@
 source [file join [file dirname [info script]] func.sdc]
 
 # SCAN ENABLE
-# The layout closes shift mode from these functional constraints, so scan_en
-# is released here and the shift paths between flops get their hold repair.
+# Synthesis and the placement stages read these functional constraints, so
+# scan_en is released here and the scan paths between flops are timed from
+# the start. Hold is repaired only from the clock tree on, where the back end
+# reads func.sdc and shift.sdc themselves.
 # test_mode stays low, so a chain that passes from one clock root to another
 # is timed only by the shift mode at sign-off. The tester moves scan_en only
 # while the clocks are stopped, so only its setup is timed.

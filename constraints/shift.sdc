@@ -15,6 +15,17 @@ create_clock -name spi_sclk -period 50.0 [get_ports spi_sclk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# SCAN FLOP DATA INPUTS
+# With scan_en high every scan flop takes SCD, so no D pin is read in this
+# mode. The library gives the D pin's setup and hold checks no condition on
+# SCE, so the case analysis above cannot remove them, and the layout would
+# repair hold on values that no flop captures (among them the register read
+# bus into the SPI shift register and the FIFO entries into the transmit
+# columns). The cut lies inside core_clk; its check is the shift bench
+# (tests/scan/tb_scan_shift.sv), which shifts every chain of the routed
+# netlist end to end with scan_en high and compares every bit.
+set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*" *] -filter "name == D"]
+
 source [file join [file dirname [info script]] common.sdc]
 
 # SCAN PORTS

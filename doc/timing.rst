@@ -586,10 +586,20 @@ Exceptions
        rx_clk and tx_clk
      - func
      - rx_clk duty cycle of 45% to 55%
+   * - false path to the D pin of every scan flop
+     - shift
+     - with scan_en high each scan flop takes SCD, and the library's D
+       checks carry no condition on SCE; checked by the shift bench
+       (``tests/scan/tb_scan_shift.sv``), which shifts every chain of the
+       routed netlist with scan_en high and compares every bit
 
 The zero input delays on rst_n and spi_cs_n and the zero output delay on irq
 only mark the pins where their bounds start or end. There is no false path
-across a whole clock and no clock group. The SRAM clock branch, planned
+across a whole clock and no clock group. The false path to the scan flops'
+D pins lies inside core_clk in shift mode; sign-off's exception check
+leaves its truth to the project, and the shift bench is its check: a D pin
+that some flop did read in shift mode would put a functional value into the
+chain and fail the bit compare. The SRAM clock branch, planned
 1.0 ns ahead of the registers, is a target of the clock tree and no
 exception.
 
@@ -604,6 +614,12 @@ outputs are cut, because the ideal tx_clk lacks its pad and forwarding delay
 and the outputs would miss by about 7 ns. Sourced again after the tree, the
 file times them. test_mode stays low in the flow, so a scan chain that
 passes between clock roots is timed only by the shift mode at sign-off.
+
+The back end from the clock tree on reads neither ``flow.sdc`` nor its
+release of scan_en: it times and repairs four scenes, func and shift at the
+slow and fast corners, from ``func.sdc`` and ``shift.sdc`` themselves
+(``flow/corners.tcl``). Hold is repaired to a margin of 0.05 ns (0.1 ns at
+the SRAM inputs), and ends that meet that margin get no further padding.
 
 Macro views
 -----------
@@ -697,4 +713,7 @@ Open items
 - The kit's Liberty gives the scan flops' SCD checks no scan-enable
   condition, so the timer keeps them in functional mode although scan_en is
   0. ``func.sdc`` cuts the eight paths from rx_data[7:0] to the chain heads'
-  falling-edge flops in that mode, with the reason beside the command.
+  falling-edge flops in that mode, with the reason beside the command. The
+  other SCD paths of functional mode run from flop to flop within a chain
+  and are timed and repaired as they stand. In shift mode the D checks are
+  cut instead (Exceptions above).

@@ -58,10 +58,23 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # corner against the other. Slew and capacitance keep 10% of their limits in
 # hand, since sign-off reads its own extraction.
 set setup_margin 0.05
+# The ECO repairs on the routed extraction, which read the worst slow-corner
+# path 0.051 ns better than sign-off's in run r28a (+0.023 against -0.028 ns,
+# u_core.u_solver.overflow_cand_q), so it keeps twice that gap in hand.
+set eco_setup_margin 0.1
 set hold_margin 0.05
 set sram_hold_margin 0.1
 set hold_uncertainty 0.05
 set design_rule_margin 10
+
+# Further options of the router's hold repair come from the build
+# (BACKEND_HOLD_OPTIONS), since they are the router's own.
+proc hold_repair_options {} {
+  if {[info exists ::env(BACKEND_HOLD_OPTIONS)]} {
+    return $::env(BACKEND_HOLD_OPTIONS)
+  }
+  return {}
+}
 
 proc repair {setup_margin} {
   global sram_master hold_margin sram_hold_margin hold_uncertainty design_rule_margin
@@ -71,7 +84,13 @@ proc repair {setup_margin} {
   repair_design -slew_margin $design_rule_margin -cap_margin $design_rule_margin
   repair_timing -setup -setup_margin $setup_margin
   set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin - $hold_margin}] $sram_clocks
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
+  # Hold buffers go in after the design-rule repair, and one that drives a
+  # long wire can break a slew limit (run r28a: a buf_1 in front of an SRAM
+  # address pin, 0.797 ns at slow against 0.595 ns). Design rules are
+  # repaired again, and hold once more where that resizing took hold slack.
+  repair_design -slew_margin $design_rule_margin -cap_margin $design_rule_margin
+  repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
   unset_clock_uncertainty -hold $sram_clocks
   unset_path_exceptions -to $tx_ports
 }
