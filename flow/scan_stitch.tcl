@@ -98,6 +98,44 @@ proc falling_edge {inst} {
   return $inverted
 }
 
+# CLOCK ROOTS
+# In shift mode core_clk reaches the rx_clk and spi_sclk roots through their
+# clock muxes, so the flops of those roots capture later than core_clk's own.
+# A link from an early root into a later one would need hold delay, and one
+# from a later root into an earlier one needs none. Each flop's root is the
+# port that its clock leads back to through buffers, inverters, delay cells,
+# clock gates and the clock muxes' functional input (A0).
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net != "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver == ""} {
+      break
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[[$cell getMaster] isPad]} {
+      set net [[$cell findITerm pad] getNet]
+      continue
+    }
+    if {[string match sg13g2_mux2_* $master]} {
+      set next [$cell findITerm A0]
+    } elseif {[$cell findITerm CLK] != "NULL"} {
+      set next [$cell findITerm CLK]
+    } elseif {[$cell findITerm A] != "NULL"} {
+      set next [$cell findITerm A]
+    } else {
+      break
+    }
+    set net [$next getNet]
+  }
+  error "no clock root found for [$inst getName]"
+}
+
 set rising {}
 set falling {}
 foreach inst [$block getInsts] {
@@ -107,11 +145,25 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set x [expr {$x + [[$inst getMaster] getWidth] / 2}]
   set y [expr {$y + [[$inst getMaster] getHeight] / 2}]
+  set root [clock_root $inst]
+  if {[lsearch -exact $scan_root_order $root] < 0} {
+    error "[$inst getName] is clocked from $root, which scan_root_order does not list"
+  }
+  set root_of($inst) $root
   if {[falling_edge $inst]} {
     lappend falling [list $inst $x $y]
   } else {
     lappend rising [list $inst $x $y]
   }
+}
+foreach root $scan_root_order {
+  set count 0
+  foreach inst [array names root_of] {
+    if {$root_of($inst) == $root} {
+      incr count
+    }
+  }
+  puts "scan flops on $root: $count"
 }
 set total [expr {[llength $rising] + [llength $falling]}]
 puts "scan flops: $total, [llength $falling] falling-edge"
@@ -193,7 +245,25 @@ for {set i 0} {$i < $scan_chains} {incr i} {
   } else {
     set last_x [net_x [lindex $heads $i]]
   }
-  lappend order {*}[snake $chain_rising($i) $scan_rows_per_chain $last_x]
+  # The rising-edge flops go root by root in scan_root_order, the latest
+  # capture first, each root in its own share of the band's rows, so that
+  # every link between roots runs from a later root into an earlier one.
+  set rising_count [llength $chain_rising($i)]
+  foreach root $scan_root_order {
+    set cells {}
+    foreach cell $chain_rising($i) {
+      if {$root_of([lindex $cell 0]) == $root} {
+        lappend cells $cell
+      }
+    }
+    if {[llength $cells] == 0} {
+      continue
+    }
+    set rows [expr {max(1, round(double($scan_rows_per_chain) * [llength $cells] / $rising_count))}]
+    set walk [snake $cells $rows $last_x]
+    lappend order {*}$walk
+    set last_x [lindex [[lindex $walk end] getLocation] 0]
+  }
   # No chain may end on the first stage of a synchronizer.
   for {set at [expr {[llength $order] - 1}]} {$at > 0} {incr at -1} {
     if {![regexp $scan_sync_first_stage [[lindex $order $at] getName]]} {

@@ -101,6 +101,10 @@ set scan_out_mux_master sg13g2_mux2_*
 set scan_out_mux_pin A1
 set scan_sync_first_stage {sync[^.]*\.stage\M}
 set scan_rows_per_chain 5
+# Clock roots in the order that a chain walks them: in shift mode the rx_clk
+# flops capture last, behind their clock mux and tree, then spi_sclk's, then
+# core_clk's own.
+set scan_root_order {rx_clk spi_sclk core_clk}
 set scan_enable_max_fanout 8
 
 # PAD REGISTERS
