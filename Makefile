@@ -269,7 +269,7 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory check-scan check-reset-x CHECK_STAGE=6_final CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan bench-gf || status=1; \
-	$(MAKE) --no-print-directory bus-plan handoff || status=1; \
+	$(MAKE) --no-print-directory bus-plan handoff hold-buffers || status=1; \
 	exit $$status
 
 # BUS PLAN

@@ -163,9 +163,8 @@ which carry the rx port's planned insertion delay, so they capture about
 1 ns after the core_clk flops at slow. That skew belongs to the rx port's
 timing and is not removed. We ordered each chain's flops by root instead,
 rx_clk first, then spi_sclk, then core_clk, so that every link between
-roots runs from a later clock into an earlier one (commit on branch
-``chain``, kept in the history, and described in ``flow/scan_stitch.tcl``
-there). Two rebuilds, on r28a's flow and on r28b's:
+roots runs from a later clock into an earlier one (commit d6e4af1, kept
+in the history by a merge that leaves main's stitch as it was). Two rebuilds, on r28a's flow and on r28b's:
 
 .. list-table::
    :header-rows: 1
