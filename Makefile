@@ -260,13 +260,15 @@ $(BENCH_GF_RUNS): bench-gf-%:
 # FULL SIGN-OFF
 # From a clean checkout: the flow, the back end to a sealed and filled GDS,
 # the whole sign-off, and the project's own checks on the final netlist.
-# Every part runs, and the target fails if any of them failed.
+# Every part runs, and the target fails if any of them failed. A release
+# run records its figures with SIGNOFF_FLAGS=--record.
 FINAL_NETLIST = $(abspath build/backend/$(RUN)/6_final.v)
+SIGNOFF_FLAGS ?=
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory place backend || exit 1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory check-scan check-reset-x CHECK_STAGE=6_final CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan bench-gf || status=1; \
 	$(MAKE) --no-print-directory bus-plan handoff hold-buffers || status=1; \
