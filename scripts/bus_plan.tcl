@@ -41,6 +41,70 @@ read_def $def_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# SRAM COLUMN
+# The column spans the SRAMs' x range. SRAMs less than half a channel apart
+# form one block, and the gaps between blocks are the channels, numbered
+# from the north. Wire
+# within the column's x range is counted by the region of the column it
+# runs in: north or south of it, in a channel, or in the rows of SRAMs
+# (over them, or at their pins and between SRAMs placed back to back).
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] == "BLOCK" && [string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {[llength $sram_boxes] == 0} {
+  error "no SRAM in $def_file"
+}
+set column_x0 [tcl::mathfunc::min {*}[lmap box $sram_boxes {lindex $box 0}]]
+set column_x1 [tcl::mathfunc::max {*}[lmap box $sram_boxes {lindex $box 2}]]
+set blocks {}
+foreach box [lsort -integer -decreasing -index 3 $sram_boxes] {
+  lassign $box x0 y0 x1 y1
+  if {[llength $blocks] > 0 && $y1 + $buffer_channel / 2.0 * $dbu >= [lindex $blocks end 0]} {
+    lset blocks end 0 [expr {min([lindex $blocks end 0], $y0)}]
+  } else {
+    lappend blocks [list $y0 $y1]
+  }
+}
+set regions [list [list north [lindex $blocks 0 1] 1e12]]
+for {set k 0} {$k < [llength $blocks]} {incr k} {
+  lassign [lindex $blocks $k] y0 y1
+  lappend regions [list "SRAM rows" $y0 $y1]
+  if {$k + 1 < [llength $blocks]} {
+    lappend regions [list "channel $k" [lindex $blocks [expr {$k + 1}] 1] $y0]
+  }
+}
+lappend regions [list south -1e12 [lindex $blocks end 0]]
+
+proc add_column_length {layer from to} {
+  global column_x0 column_x1 regions column_length dbu
+  lassign $from xa ya
+  lassign $to xb yb
+  set xlow [expr {max(min($xa, $xb), $column_x0)}]
+  set xhigh [expr {min(max($xa, $xb), $column_x1)}]
+  if {$xlow > $xhigh} {
+    return
+  }
+  foreach region $regions {
+    lassign $region name low high
+    if {$ya == $yb} {
+      set length [expr {($ya >= $low && $ya < $high) ? $xhigh - $xlow : 0}]
+    } else {
+      set length [expr {max(0, min(max($ya, $yb), $high) - max(min($ya, $yb), $low))}]
+    }
+    if {$length > 0} {
+      set key [expr {$name == "SRAM rows" ? "SRAM rows on $layer" : $name}]
+      if {![info exists column_length($key)]} {
+        set column_length($key) 0.0
+      }
+      set column_length($key) [expr {$column_length($key) + $length / double($dbu)}]
+    }
+  }
+}
+
 # CONSTRAINTS AND PARASITICS
 set ::clock_tree_built 1
 read_sdc $root/constraints/func.sdc
@@ -243,6 +307,7 @@ proc add_wire_lengths {net} {
         }
         set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
         set layer_length($layer) [expr {$layer_length($layer) + $length / double($dbu)}]
+        add_column_length $layer $last $point
       }
       set last $point
     }
@@ -303,7 +368,7 @@ proc stage_text {label iterms} {
 # TABLE
 set decoder [odb::dbWireDecoder]
 puts [format "corner %s, SPEF %s" $corner $spef_file]
-puts [join {bus width span_um longest_net_um from to stations layers repeaters setup_ns hold_ns} " | "]
+puts [join {bus width span_um longest_net_um from to stations layers column repeaters setup_ns hold_ns} " | "]
 foreach bus $buses {
   lassign $bus bus_name kind groups
   set sources {}
@@ -315,6 +380,7 @@ foreach bus $buses {
   set setup {}
   set hold {}
   array unset layer_length
+  array unset column_length
 
   # Segments
   foreach group $groups {
@@ -454,12 +520,23 @@ foreach bus $buses {
     }
   }
 
+  # Column
+  set column {}
+  foreach key [lsort [array names column_length]] {
+    if {$column_length($key) >= 1.0} {
+      lappend column [format "%s %.0f um" $key $column_length($key)]
+    }
+  }
+  if {$column == {}} {
+    set column none
+  }
+
   # Row
   set stations [join [lrange $stages 1 end-1] ", "]
   if {$stations == ""} {
     set stations none
   }
   puts [join [list $bus_name [tcl::mathfunc::min {*}$counts] [format %.0f $span] [format %.0f $longest] \
-    [lindex $stages 0] [lindex $stages end] $stations [join $layers ", "] "$repeaters ($hold_buffers hold)" \
+    [lindex $stages 0] [lindex $stages end] $stations [join $layers ", "] [join $column ", "] "$repeaters ($hold_buffers hold)" \
     [worst_of $bus_name setup $setup] [worst_of $bus_name hold $hold]] " | "]
 }
