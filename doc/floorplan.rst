@@ -851,26 +851,26 @@ which the scan shift check reads.
 Bus plan
 --------
 
-The table lists every bus whose routed span is over 500 um in the layout of
-run r23 (layout run ``main``, before the fence change of run r24), so its
-figures are not yet those of run r24. ``scripts/bus_plan.tcl``
-finds each bus by the names of its registers, follows it through the logic
-between them, and reads the placed pins, the routed wires and the timing.
-``make bus-plan`` runs it once at the slow corner and once at the fast, on
-the SPEFs of sign-off run rsd_chip unless ``BUS_PLAN_RUN`` names another
-run folder, and writes ``build/reports/bus_plan.txt``. The slacks below
-come from sign-off run bus_par, which ran the sign-off's parasitics step
-alone, with the SPEFs
-``build/signoff/bus_par/parasitics/slow_1p08V_125C.spef`` (setup) and
-``fast_1p32V_m40C.spef`` (hold). That run is no sign-off, but its report
-names the same DEF with the same digest. Everything else in the table comes
-from the DEF.
+The table lists every bus whose routed span is over 500 um in the release
+layout (run r29, commit c29f7c7), with the slacks from that run's sign-off
+SPEFs. The release run wrote the table without the column figures, which
+the script gained afterwards. Run on the same DEF and SPEFs, it gave the
+same figures besides them. ``scripts/bus_plan.tcl`` finds each bus
+by the names of its registers, follows it through the logic between them,
+and reads the placed pins, the routed wires and the timing. ``make
+bus-plan`` runs it once at the slow corner and once at the fast, on the
+SPEFs of the sign-off run, and writes ``build/reports/bus_plan.txt``. It
+refuses a sign-off run whose report does not name the same DEF with the
+same digest.
 
 The span is the half perimeter of the box round every pin on the bus. The
-route gives the boxes of the source and the sink as placed, in um. The
-SRAM column stands at x 699 to 1,116 and y 639 to 1,653, with channel 0 at
-y 1,453 to 1,535, channel 1 at y 1,105 to 1,187 and channel 2 at y 758 to
-839. The layers are the shares of routed wire length on the bus's nets.
+route gives the boxes of the source and the sink as placed, in um, and the
+bus's wire within the SRAM column's x range (x 699 to 1,116) by where it
+runs: north or south of the column, in channel 0 (y 1,453 to 1,535),
+channel 1 (y 1,105 to 1,187) or channel 2 (y 758 to 839), or in the SRAM
+rows. In the SRAM rows only Metal5 crosses over a macro. The lower layers
+there are the pins' own access and the gaps between SRAMs placed back to
+back. The layers are the shares of routed wire length on the bus's nets.
 Repeaters are the buffers and inverters that the layout put on the bus, of
 which the hold buffers are counted apart.
 
@@ -888,129 +888,138 @@ which the hold buffers are counted apart.
    * - rx input
      - 18
      - west pads (x 314, y 375 to 2,223) to the input FIFO at x 982 to
-       1,112, y 1,767 to 2,055, north of the column. Span 2,677 um,
-       longest net 1,334 um
-     - Metal5 34%, Metal2 25%, Metal3 21%, Metal4 17%, Metal1 3%
+       1,111, y 1,767 to 2,055, north of the column. Span 2,660 um,
+       longest net 1,334 um. In the column: 18,997 um north of it,
+       1,678 um on Metal5 over the SRAMs, 1,249 um south, 426 um in
+       channel 0 and 388 um in channel 2
+     - Metal5 36%, Metal2 23%, Metal3 20%, Metal4 18%, Metal1 2%
      - pad registers (18) beside the pads at x 360
-     - 259, of which 162 hold
-     - 0.277 (est.)
-     - 0.227 (est.)
+     - 172, of which 64 hold
+     - 3.606 (est.)
+     - 0.275 (est.)
    * - write bus
      - 42 (32 data, 8 address, 2 control)
-     - deinterleaver at x 667 to 1,155, y 1,329 to 1,699, to the six
-       SRAMs. Span 1,599 um, longest net 1,024 um
-     - Metal3 28%, Metal4 20%, Metal5 18%, Metal2 17%, Metal1 17%
-     - write stations (162 flops, 54 a buffer) along the channels, x 701
-       to 1,113
-     - 291, of which 182 hold
-     - 0.298 (est.)
-     - 0.070 (est.)
+     - deinterleaver at x 672 to 1,149, y 1,329 to 1,699, to the six
+       SRAMs. Span 1,579 um, longest net 1,061 um. In the column:
+       channels 0, 1 and 2 with 23,264, 14,181 and 27,457 um, 10,706 um
+       north, 8,962 um south, 1,139 um on Metal5 over the SRAMs
+     - Metal3 35%, Metal2 20%, Metal4 20%, Metal5 17%, Metal1 8%
+     - write stations (162 flops) along the channels, x 701 to 1,101
+     - 194, of which 89 hold
+     - 1.808 (est.)
+     - 0.122 (est.)
    * - read bus
      - 3 x 64 to 64
-     - SRAM outputs to the correction at x 1,172 to 1,394, y 743 to 1,000.
-       Span 1,515 um, longest net 812 um
-     - Metal4 28%, Metal3 27%, Metal2 25%, Metal5 13%, Metal1 8%
-     - capture flops (192) in the channels, merge station (64) at x 1,129
+     - SRAM outputs to the correction at x 1,163 to 1,395, y 743 to
+       1,000. Span 1,511 um, longest net 814 um. In the column: channels
+       0, 1 and 2 with 10,070, 11,268 and 9,412 um, 8,946 um on Metal5
+       over the SRAMs
+     - Metal3 28%, Metal2 27%, Metal4 26%, Metal5 15%, Metal1 5%
+     - capture flops (192) in the channels, merge station (64) at x 1,130
        to 1,193, y 883 to 1,090
-     - 1
-     - 1.953 (est.)
-     - 0.279 (est.)
+     - 1, no hold
+     - 1.996 (est.)
+     - 0.277 (est.)
    * - syndrome handoff
      - 1,024
-     - syndrome array at x 356 to 981, y 1,548 to 2,236, to the solver at
-       x 358 to 1,003, y 1,204 to 2,239. Span 1,683 um, longest net 824 um
-     - Metal3 45%, Metal2 40%, Metal4 8%, Metal1 5%, Metal5 2%
+     - syndrome array at x 356 to 981, y 1,544 to 2,236, to the solver at
+       x 358 to 1,015, y 1,204 to 2,239. Span 1,695 um, longest net
+       824 um. North of the column only
+     - Metal3 44%, Metal2 40%, Metal4 8%, Metal1 5%, Metal5 4%
      - none (one-cycle copy)
-     - 6
-     - 3.940 (est.)
-     - 0.153 (est.)
+     - 6, no hold
+     - 4.030 (est.)
+     - 0.148 (est.)
    * - error-value path
      - 72 (64 data, 5 index, 3 flags)
      - solver handoff registers at x 452 to 1,179, y 634 to 1,888, to the
        search at x 1,064 to 1,564, y 848 to 2,236. Span 2,714 um, longest
-       net 857 um
-     - Metal3 36%, Metal4 25%, Metal2 19%, Metal5 18%, Metal1 2%
+       net 855 um. In the column: 23,986 um north, 2,098 um in channel 0,
+       2,084 um on Metal5 over the SRAMs
+     - Metal3 34%, Metal4 25%, Metal5 21%, Metal2 19%, Metal1 2%
      - none
-     - 267
-     - 2.735 (est.)
-     - 0.171 (est.)
+     - 267, no hold
+     - 2.762 (est.)
+     - 0.255 (est.)
    * - tx output
      - 19 (tx_clk apart)
-     - output FIFO at x 1,203 to 1,575, y 649 to 1,007, to the east pads
-       (x 1,617, y 375 to 2,223). Span 2,265 um, longest net 1,212 um
-     - Metal2 36%, Metal3 34%, Metal4 24%, Metal1 4%, Metal5 2%
-     - column register (49), stage register (19), pad registers (19)
-       beside the pads at x 1,555
-     - 203, of which 189 hold
-     - 0.329 (est.)
-     - 0.609 (est.)
+     - output FIFO at x 1,202 to 1,575, y 649 to 1,007, to the east pads
+       (x 1,617, y 375 to 2,223). Span 2,264 um, longest net 1,227 um.
+       East of the column
+     - Metal2 35%, Metal3 33%, Metal4 26%, Metal1 4%, Metal5 2%
+     - column register (49) at x 1,383 to 1,489, stage register (19) at
+       x 1,522 to 1,552, pad registers (19) beside the pads at x 1,555
+     - 26, no hold
+     - 1.062 (est.)
+     - 0.279 (est.)
    * - rx_clk trunk
      - clock
-     - rx_clk pad (x 314, y 1,255) across the column in channel 1 to the
-       east branch root at x 1,562, y 864. Span 1,645 um, longest net
-       705 um
-     - Metal5 63%, Metal4 28%, Metal3 9%, Metal2 1%
+     - rx_clk pad (x 314, y 1,255) to the east branch root at x 1,492,
+       y 853. Span 1,586 um, longest net 649 um. Crosses the column in
+       channel 1 (887 um)
+     - Metal5 73%, Metal4 25%, Metal3 2%
      - none
-     - 9
-     - 0.329 (est.), registers on the east branch
+     - 10, no hold
+     - 2.913 (est.), registers on the east branch
      - 0.177 (est.), registers on the east branch
    * - status
      - 57
      - unit registers at x 1,125 to 1,518, y 407 to 1,382, to the register
-       file at x 1,163 to 1,490, y 357 to 674. Span 1,418 um, longest net
-       835 um
-     - Metal2 40%, Metal3 38%, Metal4 12%, Metal1 8%, Metal5 3%
+       file at x 1,163 to 1,502, y 357 to 674. Span 1,418 um, longest net
+       835 um. East of the column
+     - Metal3 38%, Metal2 36%, Metal4 15%, Metal1 7%, Metal5 4%
      - none
-     - 18
-     - 0.947 (est.)
-     - 0.203 (est.)
+     - 18, no hold
+     - 0.900 (est.)
+     - 0.237 (est.)
    * - register port
      - 19
-     - SPI port at x 1,209 to 1,329, y 599 to 659, to the register file.
-       Span 557 um, longest net 215 um
-     - Metal3 60%, Metal2 27%, Metal4 7%, Metal1 4%, Metal5 2%
+     - SPI port at x 1,209 to 1,345, y 599 to 659, to the register file at
+       x 1,201 to 1,393, y 380 to 664. Span 557 um, longest net 215 um
+     - Metal3 62%, Metal2 26%, Metal4 7%, Metal1 5%
      - none
-     - 24
-     - 3.613 (est.)
+     - 28, no hold
+     - 3.560 (est.)
      - cut (spi_sclk to core_clk)
    * - transfer bus
      - 21
-     - deinterleaver at x 813 to 1,130, y 1,503 to 1,907, to the syndrome
-       array at x 359 to 967, y 1,291 to 2,236. Span 1,715 um, longest net
-       808 um
-     - Metal3 42%, Metal2 24%, Metal5 16%, Metal4 14%, Metal1 3%
+     - deinterleaver at x 813 to 1,123, y 1,499 to 1,907, to the syndrome
+       array at x 359 to 977, y 1,291 to 2,236. Span 1,709 um, longest net
+       809 um. North of the column only
+     - Metal3 41%, Metal2 24%, Metal5 18%, Metal4 14%, Metal1 3%
      - none
-     - 361
-     - 0.634 (est.)
-     - 0.272 (est.)
+     - 368, no hold
+     - 0.877 (est.)
+     - 0.254 (est.)
    * - read request
      - 9
-     - correction at x 1,136 to 1,153, y 770 to 838, to the read stations
-       at x 874 to 1,157, y 773 to 1,521. Span 1,562 um, longest net
-       1,128 um
-     - Metal3 37%, Metal4 22%, Metal5 20%, Metal2 11%, Metal1 10%
+     - correction at x 1,128 to 1,153, y 770 to 838, to the read stations
+       at x 873 to 1,159, y 773 to 1,521. Span 1,377 um, longest net
+       933 um. In the column: channels 0, 1 and 2 with 3,552, 3,286 and
+       4,786 um, 1,666 um south
+     - Metal3 45%, Metal4 21%, Metal2 16%, Metal5 13%, Metal1 4%
      - none
-     - 9
-     - 1.972 (est.)
-     - 0.296 (est.)
+     - 10, no hold
+     - 3.517 (est.)
+     - 0.305 (est.)
    * - error values
      - 67
-     - search at x 1,156 to 1,362, y 848 to 1,095, to the correction at
-       x 1,129 to 1,496, y 565 to 1,000. Span 905 um, longest net 444 um
-     - Metal3 33%, Metal2 31%, Metal4 28%, Metal5 4%, Metal1 4%
+     - search at x 1,163 to 1,362, y 848 to 1,095, to the correction at
+       x 1,128 to 1,496, y 565 to 1,000. Span 903 um, longest net 444 um
+     - Metal3 33%, Metal2 32%, Metal4 26%, Metal5 6%, Metal1 3%
      - none
-     - 13
-     - 1.387 (est.)
-     - 0.315 (est.)
+     - 15, no hold
+     - 2.324 (est.)
+     - 0.291 (est.)
    * - output FIFO write
      - 67
-     - correction at x 1,158 to 1,451, y 641 to 999, to the output FIFO at
-       x 1,201 to 1,561, y 591 to 1,007. Span 819 um, longest net 415 um
-     - Metal3 42%, Metal2 27%, Metal4 17%, Metal5 10%, Metal1 4%
+     - correction at x 1,173 to 1,451, y 641 to 999, to the output FIFO at
+       x 1,201 to 1,561, y 591 to 1,007. Span 804 um, longest net 415 um
+     - Metal3 40%, Metal2 27%, Metal4 17%, Metal5 12%, Metal1 4%
      - none
-     - 290
-     - 2.225 (est.)
-     - 0.250 (est.)
+     - 307, no hold
+     - 1.720 (est.)
+     - 0.197 (est.)
 
 Every slack is an estimate. The kit's extraction rules for the router's
 extractor hold one typical corner, and the sign-off writes the slow and fast
@@ -1020,29 +1029,86 @@ and the resistance unscaled. The SRAM's fast view is characterized at
 every corner, but it has no arcs and no load. Widths, routes, layers,
 stations and repeaters come from the DEF and are not estimates.
 
-The register read bus (register file to SPI port) spans 373 um and is left
-out. Shift mode is not timed here.
+The register read bus (register file to SPI port) spans 370 um and is left
+out. It carries no repeater and no hold buffer. Shift mode is not timed
+here.
 
 Notes on the buses as built:
 
 - The input FIFO was placed north of the column, about 650 um east of the
   pads, where the plan had it in the west band. The rx input therefore
-  runs most of the core's width, a third of it on Metal5, and carries 162
-  hold buffers.
+  runs most of the core's width, a third of it on Metal5. Its 64 hold
+  buffers (18 runs, one per pad register) are what functional mode needs
+  against the rx_clk insertion delay (``runs/r28_hold_repair.rst``).
 - The write stations spread along each channel instead of standing at its
   west mouth. Each buffer's 54 station flops run the whole length of its
-  channel.
+  channel. The write bus's 89 hold buffers are those of the SRAM inputs.
 - The merge station stands east of the column between channels 1 and 2,
   by their east mouths as planned, and the read bus has a single repeater.
-- The rx_clk trunk crosses the column in channel 1 as planned, but on
-  Metal5 (at y 1,146 to 1,155), not on Metal3.
-- The tx output meets its setup at slow and its hold at fast, but at the
-  other two checks it misses the tx window by the same margins as the
-  layout's own report (``6_final.rpt`` of run main, -0.520 ns hold at slow
-  and -0.250 ns setup at fast). From bus_par's SPEFs the script finds
-  -0.456 ns hold at slow and -0.233 ns setup at fast.
+- The rx_clk trunk crosses the column in channel 1 as planned, but mostly
+  on Metal5, not on Metal3.
+- The tx output meets its setup at slow and its hold at fast. At the other
+  two checks it misses the tx window by sign-off's figures, -0.543 ns of
+  hold at slow and -0.197 ns of setup at fast (``doc/timing.rst``). Its
+  hold buffers went with the shift-mode cut of run r28.
 - The register port's hold is cut by the constraints, since the SPI
   registers cross from spi_sclk to core_clk behind a synchronized toggle.
 - The scan inputs on rx_data[7:0] run from the west pads to the chain
   heads among the tx registers at the east edge. They are not a functional
   bus and are not in the table.
+
+Latency allowance
+-----------------
+
+Every group leaves exactly D = 2,056 rx_clk cycles after its rx_sog, two
+group times of 1,020 cycles and an allowance L = 16 (specification, Group
+schedule). The stations on the buses above spend interface cycles outside
+the two group times as the ledger below shows. The write bus, the
+syndrome handoff and the error-value path work inside a group time and
+spend none of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stations
+     - buses
+     - rx cycles
+   * - rx pad registers, input FIFO write, two-stage synchronizer, read
+     - rx input
+     - 5
+   * - column count, syndrome update, snapshot (3 core cycles)
+     - transfer bus
+     - 2
+   * - set swap, first column's search, read stations, capture flops and
+       merge station (9 core cycles)
+     - read request, read bus, error values
+     - 7
+   * - output FIFO write, synchronizer, read
+     - output FIFO write, tx output
+     - 5
+   * - tx pad register (falling edge) and the formatter's sampling edge
+     - tx output
+     - 1
+   * - all stations
+     -
+     - 20
+
+The stations take 20 cycles against the allowance of 16, so the solve
+gives up the other 4 from its group time and may take S = 1,016 rx cycles
+(1,391 core cycles). We hold it to 1,370 core cycles. The bench's worst
+solve is 879 core cycles at GF_MULTS 16 (``make bench-gf``, the model's
+worst case in ``test=workload``), 642 rx cycles, which leaves 374 rx cycles
+of the solve's budget unused. Every bench run measures the latency at
+exactly 2,056 (``doc/latency.rst``).
+
+The input FIFO stands north of the column and not in the west band beside
+the rx pads, because placement puts it by its connections. Its read side
+is an 8-entry mux of 19 bits into the deinterleaver, which stands north of
+the column, while its write side takes the 18 rx pad registers only. By
+our reckoning, not laid out, a FIFO moved to the west band would shorten
+the rx input bus by about 650 um and lengthen the read path into the
+deinterleaver by as much, in core_clk (7.3 ns) where the rx input has
+rx_clk's 10 ns. The FIFO stays where placement puts it. The rx input's
+hold buffers fell from 162 in run r23 to 64 in run r29, once shift mode no
+longer asked for them (``runs/r26_hold_buffer_classes.rst`` and
+``runs/r28_hold_repair.rst``).

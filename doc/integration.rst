@@ -203,7 +203,7 @@ pin on Metal5 over its bond pad and each supply pin on TopMetal2. The
 netlist keeps the bond pads, pad corners and I/O fillers as instances, and
 ``views/bondpad_70x70.v`` models the bond pad, which has no function. The
 netlist's ports are the 48 signal pins. It has no supply ports, and its
-supply pads appear without connections (run r24). Sign-off's DRC of run r24
+supply pads appear without connections (run r29). Sign-off's DRC of run r29
 notes 778 markers of the kit's Pad.fR rules where a bond pad meets its pad
 cell, inside the kit's cells, and does not count them.
 
@@ -266,7 +266,7 @@ There are 8 chains of 1,129 or 1,130 flip-flops each
 tx_data[i], for i from 0 to 7. The falling-edge flip-flops stand at the
 heads of the chains, so every chain ends on a rising-edge flip-flop. The
 chain order is written to ``scan_chains.tsv`` in the flow's build folder.
-In run r24 chains 3 and 7 held 1,130 flip-flops and the others 1,129.
+In run r29 chains 3 and 7 held 1,130 flip-flops and the others 1,129.
 
 In shift the tester must hold:
 
@@ -288,10 +288,10 @@ The transmit window
 The formatter samples the tx outputs on the rising edge of tx_clk, and they
 must change between 1.0 and 5.0 ns after that edge at the pins
 (``doc/timing.rst``, Transmit window). The layout misses that window, and
-the chip is not signed off on it. Sign-off of run r24 gives -0.574 ns of
-output hold at the slow corner (tx_data[6]) and -0.192 ns of output setup at
+the chip is not signed off on it. Sign-off of run r29 gives -0.543 ns of
+output hold at the slow corner (tx_data[6]) and -0.197 ns of output setup at
 the fast corner (tx_data[15]), with 19 of 21 endpoints short at each. Both
-misses stand in ``signoff/pending``, which records three attempts that
+misses stand in ``signoff/pending``, which records three structures that
 missed the window. It would close with an rx_clk duty cycle of 50% within
 1.5%, or with 4.5 ns of setup at the formatter in place of 5.0 ns. Both
 change the customer's interface and are not made (``doc/timing.rst``,
@@ -301,10 +301,10 @@ as they stand.
 Views of the last run
 ---------------------
 
-The figures in this section are from run r24, and the release run's figures
-will replace them. ``make signoff`` ran ``make handoff`` on the back end of
-run r24 (``6_final.odb`` with SHA-256 ad16e215c3af9dcc..., ``rsd_chip.gds``
-1fcca95e9f7c6d56...). The views, in bytes:
+``make signoff`` ran ``make handoff`` on the back end of the release run
+r29, a clean checkout of commit c29f7c7 (``6_final.odb`` with SHA-256
+213296c78b5b84c3..., ``rsd_chip.gds`` 73d5c777ccacd508...). The views, in
+bytes:
 
 .. list-table::
    :header-rows: 1
@@ -312,24 +312,26 @@ run r24 (``6_final.odb`` with SHA-256 ad16e215c3af9dcc..., ``rsd_chip.gds``
    * - file
      - bytes
    * - ``rsd_chip.gds``
-     - 124,234,038
+     - 124,214,568
    * - ``rsd_chip.lef``
      - 25,691
    * - ``rsd_chip.v``
-     - 7,039,664
+     - 7,118,403
    * - ``rsd_chip_func.sdc``, ``rsd_chip_shift.sdc``
-     - 15,374 and 14,078
+     - 15,374 and 711,906
    * - ``rsd_chip_slow_1p08V_125C.lib`` and ``.spef``
-     - 140,499 and 57,890,359
+     - 139,970 and 57,602,383
    * - ``rsd_chip_typ_1p20V_25C.lib`` and ``.spef``
-     - 136,298 and 57,890,316
+     - 135,952 and 57,602,557
    * - ``rsd_chip_fast_1p32V_m40C.lib`` and ``.spef``
-     - 139,548 and 57,890,401
+     - 139,109 and 57,602,476
 
-The copied GDS of run r24 has the SHA-256 that sign-off's report of that run
-gives for ``build/backend/main/rsd_chip.gds``, and ``rsd_chip.v`` that of
-the back end's ``6_final.v``. These digests were compared once for run r24
-only. The target compares neither.
+The shift-mode SDC is large because the timer writes the false path to the
+scan flops' D pins out pin by pin. The copied GDS of run r29 has the
+SHA-256 that sign-off's report of that run gives for
+``build/backend/main/rsd_chip.gds``, and ``rsd_chip.v`` that of the back
+end's ``6_final.v``. These digests were compared by hand for run r29. The
+target compares neither.
 
 Each session logs the worst slack that its view was written from, in ns.
 The slow and fast figures equal those of the back end's ``6_final.rpt``.
@@ -342,31 +344,24 @@ The slow and fast figures equal those of the back end's ``6_final.rpt``.
      - hold
      - wall time (s)
    * - slow_1p08V_125C
-     - 0.210
-     - -0.651
-     - 17.5
+     - 0.120
+     - -0.618
+     - 8.7
    * - typ_1p20V_25C
-     - 0.193
      - 0.186
-     - 13.6
+     - 0.143
+     - 8.8
    * - fast_1p32V_m40C
-     - -0.200
-     - 0.100
-     - 13.7
+     - -0.202
+     - 0.077
+     - 9.1
 
 The failing slacks are the tx outputs' hold at the slow corner and their
 setup at the fast one, and the views carry them as they stand. Sign-off of
-the same layout, with its own extraction, gives -0.574 and -0.192 ns for
-them. The
-abstract has the 48 signal pins on Metal5 over the bond pads, and VDD, VSS,
-IOVDD and IOVSS on TopMetal2. Its blockages cover the die on every layer,
-on Metal5 up to the seal-ring offset.
-
-Run r24's sign-off also failed on slew at the slow corner in both modes (26
-pins over the limit, ``runs/r24_release.rst``). The flow was changed in
-run r25 to repair them, and r25's rebuild passed the electrical check in a
-sign-off run of the parasitics, slack and electrical checks only
-(``runs/r25_scan_enable_tree.rst``).
+the same layout, with its own extraction, gives -0.543 and -0.197 ns for
+them. The abstract has the 48 signal pins on Metal5 over the bond pads, and
+VDD, VSS, IOVDD and IOVSS on TopMetal2. Its blockages cover the die on
+every layer, on Metal5 up to the seal-ring offset.
 
 Not checked
 -----------

@@ -641,7 +641,9 @@ within 0.05 ns of the 16 mA pad's. Sign-off's figures on that layout were
 output setup at the fast corner (tx_data[1]). On the RTL-freeze outline
 (run r24) they are -0.574 ns of output hold at the slow corner (tx_data[6])
 and -0.192 ns of output setup at the fast corner (tx_data[15]), with 19 of
-21 endpoints short at each.
+21 endpoints short at each. The release layout (run r29, on the hold
+repair of ``runs/r28_hold_repair.rst``) gives -0.543 ns (tx_data[6]) and
+-0.197 ns (tx_data[15]), again 19 of 21.
 
 ``scripts/tx_window.tcl`` puts (0) with r24's loads within 0.03 ns of
 sign-off's path reports of r24:
