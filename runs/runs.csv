@@ -22,3 +22,5 @@ r28a_shift_d_cut,6_final,-0.200,-3.513,-0.620,0,0,
 r28b_eco_margin,6_final,-0.202,-3.540,-0.618,0,0,
 r28c_chain_by_root_on_b,6_final,-0.185,-1.618,-0.923,0,0,
 r28d_eco_rounds,6_final,-0.202,-3.540,-0.618,0,0,
+r29_release,3_3_place,-0.301,-6.737,-0.451,,0,895920
+r29_release,6_final,-0.202,-3.540,-0.618,0,0,975561
