@@ -29,8 +29,8 @@ The core ring needs 14.5 um of each 35 um margin. The first outline, a die
 of 1,870 x 2,500 um, gave 57.8% utilization at placement (run r04). At RTL
 freeze the core was sized from the area that run r04 placed with scan flops,
 repair buffers and the SRAMs, 1,199,183 um2, for 52%, and the die follows
-from the pad ring around it. Placement at this outline reads 51.6% (run
-r24).
+from the pad ring around it. Placement at this outline reads 51.7% (run
+r29).
 
 Pad list
 --------
@@ -727,7 +727,7 @@ band and the search's east band have room.
 - Each channel is an exclusive fence for its buffer's write station and
   read capture flops (118 cells, 29% full in run r04). Buffers that
   placement puts inside a channel join its fence before legalization, so
-  each channel holds about 380 cells, 37% full (run r24). The capture flops
+  each channel holds about 390 cells, 37% full (run r29). The capture flops
   sit under the SRAM pins, since nothing may stand between the SRAM's
   outputs (5.3 ns clock-to-output at the slow corner) and them.
 - The gaps are hard placement blockages and the macros have 10 um halos.
@@ -757,25 +757,25 @@ each band's cell density against the 60% ceiling.
    * - band
      - holds
      - density, run r04
-     - density, run r24
+     - density, run r29
    * - west
      - rx pad registers, input FIFO, deinterleaver, syndrome array
      - 53.3%
-     - 46.4%
+     - 46.5%
    * - north
      - solver
      - 54.8%
-     - 44.7%
+     - 44.8%
    * - east
      - search, correction, output FIFO, tx pad registers
      - 54.3%
-     - 47.3%
+     - 47.4%
    * - south
      - SPI port and registers
      - 54.3%
-     - 46.8%
+     - 46.9%
 
-Run r04 had the first outline, run r24 the outline at RTL freeze.
+Run r04 had the first outline, runs r24 to r29 the outline at RTL freeze.
 
 Power grid
 ----------

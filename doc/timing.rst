@@ -142,7 +142,7 @@ duty cycle of 45% to 55% moves the launch by 0.5 ns either way, and the
 window shrinks to 1.55 to 4.25 ns. The SDC carries that as 0.5 ns more
 uncertainty on the falling-to-rising paths (0.75 ns setup, 0.55 ns hold).
 
-In runs r08 to r24 the tx pad registers (sg13g2_sdfrbpq_1) launch on the
+In runs r08 to r29, r27 aside, the tx pad registers (sg13g2_sdfrbpq_1) launch on the
 falling edge of rx_clk through an inverter at the head of their branch.
 Every output passes a sg13g2_mux2_1 between register and pad: the scan-out
 select on tx_data[7:0] and the mux that holds the other outputs low in test
