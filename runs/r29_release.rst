@@ -103,8 +103,17 @@ layout picture in ``doc/rsd_chip.png``.
 Release bars
 ------------
 
-The release run is listed below once it has ended. It cannot pass while
-the two rows stay in ``signoff/pending``.
+``signoff run signoff/rsd_chip.toml --release`` on the same build, which
+counts no pending row, ended as it must while the transmit window is
+open::
+
+   FAIL  slack        37 of 39 items passed, 229 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL rsd_chip (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults
+
+The two failing items are the pending rows, with the same figures. Every
+other check passed again, and the record check found the run's figures
+within its bounds of ``runs/signoff.csv``. The run took 39 minutes.
 
 Not checked
 -----------
