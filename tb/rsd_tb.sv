@@ -949,6 +949,15 @@ module rsd_tb;
   // underruns every group without overrunning the input.
   localparam real PAUSE_NS = 100.0;             // core_clk stop in mid-slot, 10 transfers
 
+  // UNDERRUNS is a 32-bit counter (Registers: counters are 32 bits and wrap
+  // at 2^32), so the test drives it past 2^9 and sees every bit up to bit 9
+  // carry. At the underrun period a drain takes 255 x 5 core cycles, about
+  // 1,163 rx cycles, so groups 1,250 cycles apart leave each drain done
+  // before the next slot and each buffer free before the group three places
+  // later refills it.
+  localparam int CARRY_UNDERRUNS = 520;
+  localparam int CARRY_SPACING = 1250;          // rx cycles from rx_sog to rx_sog
+
   task automatic test_underrun(input int percent);
     int groups[$];
     int sog_edge;
@@ -1025,6 +1034,26 @@ module rsd_tb;
                      u_monitor.underrun_transfers.size() ? u_monitor.underrun_transfers[$] : -1,
                      FIFO_TRANSFERS));
     check_counters(expected_counters(), "after core_clk stopped before a slot");
+
+    // Every group underruns until UNDERRUNS has carried into bit 9.
+    begin
+      int first_count;
+      int carry_groups;
+      first_count = u_monitor.underrun_groups;
+      carry_groups = CARRY_UNDERRUNS - first_count;
+      core_period = period_ns * percent / 100.0;
+      note($sformatf("underrun: %0d groups %0d rx cycles apart at a core_clk period of %0.3f ns",
+                     carry_groups, CARRY_SPACING, core_period));
+      for (int i = 0; i < carry_groups; i++) begin
+        send_group(group_index(i));
+        rx_idle(CARRY_SPACING - GROUP_TRANSFERS);
+      end
+      wait_quiet();
+      if (u_monitor.underrun_groups - first_count != carry_groups)
+        fail($sformatf("%0d of %0d groups underran at a core_clk period of %0.3f ns",
+                       u_monitor.underrun_groups - first_count, carry_groups, core_period));
+      check_counters(expected_counters(), "after UNDERRUNS passed 2^9");
+    end
     u_monitor.print_latency();
   endtask
 
@@ -1340,6 +1369,7 @@ module rsd_tb;
       "spi": watchdog_us = 1500.0;
       "framing": watchdog_us = 800.0;
       "test_mode": watchdog_us = 1500.0;
+      "underrun": watchdog_us = 40.0 * (case_groups + 10) + CARRY_UNDERRUNS * CARRY_SPACING * RX_PERIOD / 1000.0;
       default: watchdog_us = 40.0 * (case_groups + 10);
     endcase
     fork
