@@ -71,14 +71,18 @@ proc drop_buffer {inst} {
 
 # Puts delay cells in front of one pin, the longest that still helps first,
 # while the gap (what the script returns, in ns, above zero while more delay
-# is wanted) shrinks. Returns the cells added.
+# is wanted) shrinks. Returns the cells added. A list of cells in place of
+# the default steps finer where an overshoot costs as much as a shortfall.
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set delay_tolerance 0.03
-proc add_delay {pin name gap_script} {
+proc add_delay {pin name gap_script {cells {}}} {
   global delay_cells delay_tolerance
+  if {$cells == {}} {
+    set cells $delay_cells
+  }
   set added {}
   set gap [uplevel #0 $gap_script]
-  foreach cell $delay_cells {
+  foreach cell $cells {
     while {$gap > $delay_tolerance} {
       set inst [insert_buffer -buffer_cell $cell -load_pins $pin \
         -buffer_name ${name}_[llength $added] -net_name ${name}_[llength $added]]
@@ -94,6 +98,7 @@ proc add_delay {pin name gap_script} {
       set gap $new_gap
     }
   }
+  puts [format "%s: %d cells, %.3f ns left" $name [llength $added] $gap]
   return $added
 }
 
@@ -408,10 +413,6 @@ lappend added {*}[balance [sta_pin [$rx_trunk findITerm A]] [sta_pin [$rx_buffer
 set gap {expr {[mean_arrival $rx_rest_pins slow] - [mean_arrival $rx_pads_pins slow]}}
 lappend added {*}[balance [sta_pin [$rx_buffer(pads) findITerm A]] [sta_pin [$rx_trunk findITerm A]] rx_clk_pads $gap]
 
-# The SRAMs lead the registers' mean by a set time at the slow corner, which
-# widens their read paths and covers their address hold.
-set sram_lead 1.0
-set gap {expr {[mean_arrival $sram_pins slow] - [mean_arrival $core_pins slow] + $sram_lead}}
 set register_pin {}
 foreach iterm [$core_root getITerms] {
   if {![$iterm isOutputSignal] && [$iterm getInst] ni [list $sram_head $test_head]} {
@@ -421,12 +422,50 @@ foreach iterm [$core_root getITerms] {
 if {[llength $register_pin] != 1} {
   error "core_clk tree has [llength $register_pin] roots"
 }
+
+# The SRAMs lead the registers' mean by a set time at the slow corner, which
+# widens their read paths and covers their address hold.
+set sram_lead 1.0
+set gap {expr {[mean_arrival $sram_pins slow] - [mean_arrival $core_pins slow] + $sram_lead}}
 lappend added {*}[balance $register_pin [sta_pin [$sram_head findITerm A]] core_clk $gap]
+
+# SHIFT MODE SKEW
+# In shift mode core_clk also clocks the registers behind the two muxes,
+# through the test head and the rx_clk and spi_sclk trees. The rx_clk tree is
+# the deeper one, since its trunk carries the delay that aligns its port
+# registers, so its registers would capture about 0.8 ns after the core_clk
+# registers at the slow corner, and the chain links between the roots would
+# need hold buffers for it. Everything the core_clk root drives but the test
+# head, the registers' root and the SRAM branch as balanced above, is
+# delayed together until the registers meet the later of the two trees
+# behind the muxes at the slow corner, and the earlier mux's test input is
+# delayed below until its registers meet them too. Both use the finer steps,
+# since a tree that ends late in shift mode costs hold buffers as one that
+# ends early does. The delay comes after the test head's branch, so the
+# trees behind the muxes keep their shift arrival, and after the SRAM
+# balance, in front of both of its sides, so that the SRAMs keep their lead
+# and the balance's cells do not change the root's load afterwards. (Run
+# r30a delayed the registers' root alone and matched it on the SRAM head,
+# which lost 0.07 ns of the lead at the fast corner and took 234 hold
+# buffers into the SRAM inputs; run r30b put the delay in front of both
+# before the balance, whose cell then unloaded it and left the registers
+# 0.1 ns early again.) In functional mode the core_clk registers and SRAMs
+# only meet each other, and the crossings and asynchronous inputs, whose
+# bounds ignore clock latency and whose hold checks are cut.
+set shift_loads {}
+foreach iterm [$core_root getITerms] {
+  if {![$iterm isOutputSignal] && [$iterm getInst] != $test_head} {
+    lappend shift_loads [sta_pin $iterm]
+  }
+}
+set gap {expr {max([mean_arrival $rx_pins shift_slow], [mean_arrival $spi_pins shift_slow]) - [mean_arrival $core_pins shift_slow]}}
+set shift_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
+lappend added {*}[add_delay $shift_loads core_shift $gap $shift_cells]
 
 # In shift mode the registers behind each mux meet the core_clk registers.
 foreach clock {rx spi} mux [list $rx_mux $spi_mux] {
   set gap "expr {\[mean_arrival \$core_pins shift_slow\] - \[mean_arrival \$${clock}_pins shift_slow\]}"
-  lappend added {*}[add_delay [sta_pin [$mux findITerm A1]] ${clock}_shift $gap]
+  lappend added {*}[add_delay [sta_pin [$mux findITerm A1]] ${clock}_shift $gap $shift_cells]
 }
 
 # TX CLOCK
