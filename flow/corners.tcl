@@ -28,6 +28,7 @@ proc open_stage {stage {tree_built 1}} {
   read_db $build_dir/$stage.odb
   read_modes
   source $rc_script
+  kit_via_resistance
 }
 
 # Clocks are propagated in both modes once the tree is built.

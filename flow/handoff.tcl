@@ -55,6 +55,7 @@ if {$part == "layout"} {
   read_sdc $::env(BACKEND_FUNC_SDC)
   set_propagated_clock [all_clocks]
   source $rc_script
+  kit_via_resistance
   set spef $handoff_dir/${design_top}_$part.spef
   extract_parasitics -pairs -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef.nominal

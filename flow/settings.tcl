@@ -115,6 +115,48 @@ set pad_register_mux_master sg13g2_mux2_*
 set pad_register_edge_space 2.0   ;# um from the core edge
 set pad_register_cell_space 1.92  ;# um between a mux and its register
 
+# VIA RESISTANCE
+# The back end's extraction read each via of Via1 to Via4 at 2 ohm, where
+# the technology LEF gives 20 ohm and sign-off extracts with the LEF's
+# values. In run r30c a leaf net of the rx_clk tree had 90 ohm in the back
+# end's extraction and 470 in sign-off's, and a shift-mode hold that the
+# back end read at +0.065 ns failed sign-off at -0.039 ns. The back end
+# sets the LEF's values on the database's cut layers, which the extraction
+# reads, after the platform's RC script, so that the ECO and the final
+# report read wires as sign-off does. The estimates keep the platform's
+# values: with the LEF's there too (run r30e), repair at global route
+# took 682 hold buffers where 339 were enough (run r30f). Only cuts between
+# two routing layers are set. Returns the layers set.
+proc kit_via_resistance {} {
+  global tech_lef
+  set in [open $tech_lef]
+  set lines [split [read $in] "\n"]
+  close $in
+  set tech [[ord::get_db] getTech]
+  set layers {}
+  set layer ""
+  set below ""
+  foreach line $lines {
+    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+      set type ""
+    } elseif {$layer != "" && [regexp "^END\\s+$layer\\s*\$" $line]} {
+      set below $type
+      set layer ""
+    } elseif {$layer != "" && [regexp {^\s*TYPE\s+(\S+)\s*;} $line -> type]} {
+    } elseif {$layer != "" && $type == "CUT" && $below == "ROUTING"
+              && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohm]} {
+      [$tech findLayer $layer] setResistance $ohm
+      lappend layers "$layer $ohm"
+    }
+  }
+  if {$layers == {}} {
+    error "no via with a RESISTANCE in $tech_lef"
+  }
+  puts "via resistance (ohm) from the technology LEF: [join $layers {, }]"
+  return $layers
+}
+
 # PLACE
 set dont_use_cells {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set place_density 0.60
