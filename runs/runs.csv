@@ -24,3 +24,9 @@ r28c_chain_by_root_on_b,6_final,-0.185,-1.618,-0.923,0,0,
 r28d_eco_rounds,6_final,-0.202,-3.540,-0.618,0,0,
 r29_release,3_3_place,-0.301,-6.737,-0.451,,0,895920
 r29_release,6_final,-0.202,-3.540,-0.618,0,0,975561
+r30a_shift_delay_on_registers,5_3_eco,-0.208,,-0.624,,,
+r30b_shift_delay_before_sram_balance,6_final,-0.214,-3.534,-0.620,0,0,
+r30c_shift_delay_after_sram_balance,6_final,-0.210,-3.553,-0.618,0,0,
+r30d_shift_delay_at_fast,6_final,-0.206,-3.539,-0.621,0,0,
+r30e_via_resistance_everywhere,6_final,-0.328,-5.809,-0.546,0,0,
+r30f_via_resistance_extraction,6_final,-0.341,-5.990,-0.514,0,0,
