@@ -775,7 +775,7 @@ each band's cell density against the 60% ceiling.
      - 54.3%
      - 46.9%
 
-Run r04 had the first outline, runs r24 to r29 the outline at RTL freeze.
+Run r04 had the first outline, runs r24 to r31 the outline at RTL freeze.
 
 Power grid
 ----------
@@ -834,6 +834,15 @@ Clock trees
 - In shift mode ``rsd_clock_mux`` cells put core_clk on the rx_clk and
   spi_sclk roots. Clock gates (sg13g2_slgcp_1 behind ``rsd_clock_gate``)
   take scan_en as their test enable.
+- The rx_clk tree is the deepest, since its trunk carries the port
+  registers' delay, so in shift mode its flops would capture about 0.8 ns
+  after the core_clk flops at the slow corner. Delay cells after the test
+  head's branch hold back the core_clk registers and the SRAM branch
+  together until they meet the later of the rx_clk and spi_sclk trees, and
+  the earlier mux's core_clk input is delayed until its flops meet them too
+  (run r30: 3.104, 3.112 and 3.176 ns at slow, 1.391, 1.459 and 1.428 ns at
+  fast, at the tree stage). In functional mode this only moves core_clk's
+  insertion delay as a whole.
 
 Scan
 ----
@@ -852,10 +861,8 @@ Bus plan
 --------
 
 The table lists every bus whose routed span is over 500 um in the release
-layout (run r29, commit c29f7c7), with the slacks from that run's sign-off
-SPEFs. The release run wrote the table without the column figures, which
-the script gained afterwards. Run on the same DEF and SPEFs, it gave the
-same figures besides them. ``scripts/bus_plan.tcl`` finds each bus
+1.1 layout (run r31, commit 817d5bf), with the slacks from that run's
+sign-off SPEFs, as ``make signoff`` wrote it. ``scripts/bus_plan.tcl`` finds each bus
 by the names of its registers, follows it through the logic between them,
 and reads the placed pins, the routed wires and the timing. ``make
 bus-plan`` runs it once at the slow corner and once at the fast, on the
@@ -888,59 +895,59 @@ which the hold buffers are counted apart.
    * - rx input
      - 18
      - west pads (x 314, y 375 to 2,223) to the input FIFO at x 982 to
-       1,111, y 1,767 to 2,055, north of the column. Span 2,660 um,
-       longest net 1,334 um. In the column: 18,997 um north of it,
-       1,678 um on Metal5 over the SRAMs, 1,249 um south, 426 um in
-       channel 0 and 388 um in channel 2
-     - Metal5 36%, Metal2 23%, Metal3 20%, Metal4 18%, Metal1 2%
+       1,111, y 1,767 to 2,055, north of the column. Span 2,661 um,
+       longest net 1,334 um. In the column: 19,165 um north of it,
+       1,256 um on Metal5 over the SRAMs, 1,259 um south, 423 um in
+       channel 0 and 378 um in channel 2
+     - Metal5 31%, Metal2 25%, Metal3 24%, Metal4 17%, Metal1 4%
      - pad registers (18) beside the pads at x 360
-     - 172, of which 64 hold
-     - 3.606 (est.)
-     - 0.275 (est.)
+     - 173, of which 64 hold
+     - 3.888 (est.)
+     - 0.262 (est.)
    * - write bus
      - 42 (32 data, 8 address, 2 control)
      - deinterleaver at x 672 to 1,149, y 1,329 to 1,699, to the six
-       SRAMs. Span 1,579 um, longest net 1,061 um. In the column:
-       channels 0, 1 and 2 with 23,264, 14,181 and 27,457 um, 10,706 um
-       north, 8,962 um south, 1,139 um on Metal5 over the SRAMs
-     - Metal3 35%, Metal2 20%, Metal4 20%, Metal5 17%, Metal1 8%
+       SRAMs. Span 1,584 um, longest net 1,061 um. In the column:
+       channels 0, 1 and 2 with 22,425, 14,061 and 24,528 um, 9,997 um
+       north, 7,742 um south, 856 um on Metal5 over the SRAMs
+     - Metal3 32%, Metal4 22%, Metal5 20%, Metal2 18%, Metal1 8%
      - write stations (162 flops) along the channels, x 701 to 1,101
-     - 194, of which 89 hold
-     - 1.808 (est.)
-     - 0.122 (est.)
+     - 155, of which 64 hold
+     - 1.299 (est.)
+     - 0.098 (est.)
    * - read bus
      - 3 x 64 to 64
      - SRAM outputs to the correction at x 1,163 to 1,395, y 743 to
-       1,000. Span 1,511 um, longest net 814 um. In the column: channels
-       0, 1 and 2 with 10,070, 11,268 and 9,412 um, 8,946 um on Metal5
+       1,000. Span 1,518 um, longest net 814 um. In the column: channels
+       0, 1 and 2 with 9,703, 11,296 and 9,896 um, 8,550 um on Metal5
        over the SRAMs
-     - Metal3 28%, Metal2 27%, Metal4 26%, Metal5 15%, Metal1 5%
+     - Metal3 28%, Metal4 27%, Metal2 25%, Metal5 15%, Metal1 4%
      - capture flops (192) in the channels, merge station (64) at x 1,130
        to 1,193, y 883 to 1,090
-     - 1, no hold
-     - 1.996 (est.)
-     - 0.277 (est.)
+     - 9, no hold
+     - 1.981 (est.)
+     - 0.272 (est.)
    * - syndrome handoff
      - 1,024
      - syndrome array at x 356 to 981, y 1,544 to 2,236, to the solver at
        x 358 to 1,015, y 1,204 to 2,239. Span 1,695 um, longest net
        824 um. North of the column only
-     - Metal3 44%, Metal2 40%, Metal4 8%, Metal1 5%, Metal5 4%
+     - Metal3 44%, Metal2 39%, Metal4 9%, Metal1 5%, Metal5 4%
      - none (one-cycle copy)
      - 6, no hold
-     - 4.030 (est.)
-     - 0.148 (est.)
+     - 3.843 (est.)
+     - 0.140 (est.)
    * - error-value path
      - 72 (64 data, 5 index, 3 flags)
      - solver handoff registers at x 452 to 1,179, y 634 to 1,888, to the
        search at x 1,064 to 1,564, y 848 to 2,236. Span 2,714 um, longest
-       net 855 um. In the column: 23,986 um north, 2,098 um in channel 0,
+       net 857 um. In the column: 24,357 um north, 1,681 um in channel 0,
        2,084 um on Metal5 over the SRAMs
-     - Metal3 34%, Metal4 25%, Metal5 21%, Metal2 19%, Metal1 2%
+     - Metal3 33%, Metal4 25%, Metal5 21%, Metal2 20%, Metal1 2%
      - none
      - 267, no hold
-     - 2.762 (est.)
-     - 0.255 (est.)
+     - 2.854 (est.)
+     - 0.225 (est.)
    * - tx output
      - 19 (tx_clk apart)
      - output FIFO at x 1,202 to 1,575, y 649 to 1,007, to the east pads
@@ -949,82 +956,84 @@ which the hold buffers are counted apart.
      - Metal2 35%, Metal3 33%, Metal4 26%, Metal1 4%, Metal5 2%
      - column register (49) at x 1,383 to 1,489, stage register (19) at
        x 1,522 to 1,552, pad registers (19) beside the pads at x 1,555
-     - 26, no hold
-     - 1.062 (est.)
-     - 0.279 (est.)
+     - 25, no hold
+     - 1.041 (est.)
+     - 0.287 (est.)
    * - rx_clk trunk
      - clock
      - rx_clk pad (x 314, y 1,255) to the east branch root at x 1,492,
        y 853. Span 1,586 um, longest net 649 um. Crosses the column in
-       channel 1 (887 um)
-     - Metal5 73%, Metal4 25%, Metal3 2%
+       channel 1 (869 um)
+     - Metal5 71%, Metal4 25%, Metal3 3%, Metal2 1%
      - none
      - 10, no hold
-     - 2.913 (est.), registers on the east branch
-     - 0.177 (est.), registers on the east branch
+     - 2.931 (est.), registers on the east branch
+     - 0.176 (est.), registers on the east branch
    * - status
      - 57
      - unit registers at x 1,125 to 1,518, y 407 to 1,382, to the register
        file at x 1,163 to 1,502, y 357 to 674. Span 1,418 um, longest net
-       835 um. East of the column
-     - Metal3 38%, Metal2 36%, Metal4 15%, Metal1 7%, Metal5 4%
+       835 um. East of the column (15 um south of it)
+     - Metal3 39%, Metal2 37%, Metal4 14%, Metal1 7%, Metal5 3%
      - none
-     - 18, no hold
-     - 0.900 (est.)
+     - 19, no hold
+     - 1.053 (est.)
      - 0.237 (est.)
    * - register port
      - 19
      - SPI port at x 1,209 to 1,345, y 599 to 659, to the register file at
        x 1,201 to 1,393, y 380 to 664. Span 557 um, longest net 215 um
-     - Metal3 62%, Metal2 26%, Metal4 7%, Metal1 5%
+     - Metal3 60%, Metal2 27%, Metal4 6%, Metal1 5%, Metal5 2%
      - none
      - 28, no hold
-     - 3.560 (est.)
+     - 3.574 (est.)
      - cut (spi_sclk to core_clk)
    * - transfer bus
      - 21
-     - deinterleaver at x 813 to 1,123, y 1,499 to 1,907, to the syndrome
+     - deinterleaver at x 812 to 1,123, y 1,499 to 1,907, to the syndrome
        array at x 359 to 977, y 1,291 to 2,236. Span 1,709 um, longest net
-       809 um. North of the column only
-     - Metal3 41%, Metal2 24%, Metal5 18%, Metal4 14%, Metal1 3%
+       809 um. North of the column, but for 41 um in channel 0
+     - Metal3 40%, Metal2 23%, Metal5 19%, Metal4 15%, Metal1 3%
      - none
-     - 368, no hold
-     - 0.877 (est.)
-     - 0.254 (est.)
+     - 370, no hold
+     - 0.465 (est.)
+     - 0.263 (est.)
    * - read request
      - 9
      - correction at x 1,128 to 1,153, y 770 to 838, to the read stations
-       at x 873 to 1,159, y 773 to 1,521. Span 1,377 um, longest net
-       933 um. In the column: channels 0, 1 and 2 with 3,552, 3,286 and
-       4,786 um, 1,666 um south
-     - Metal3 45%, Metal4 21%, Metal2 16%, Metal5 13%, Metal1 4%
+       at x 874 to 1,159, y 773 to 1,521. Span 1,379 um, longest net
+       933 um. In the column: channels 0, 1 and 2 with 3,959, 3,380 and
+       5,162 um, 1,552 um south
+     - Metal3 35%, Metal5 24%, Metal4 21%, Metal2 14%, Metal1 5%
      - none
-     - 10, no hold
-     - 3.517 (est.)
-     - 0.305 (est.)
+     - 8, no hold
+     - 3.027 (est.)
+     - 0.320 (est.)
    * - error values
      - 67
      - search at x 1,163 to 1,362, y 848 to 1,095, to the correction at
-       x 1,128 to 1,496, y 565 to 1,000. Span 903 um, longest net 444 um
-     - Metal3 33%, Metal2 32%, Metal4 26%, Metal5 6%, Metal1 3%
+       x 1,129 to 1,496, y 565 to 1,000. Span 903 um, longest net 444 um
+     - Metal3 33%, Metal2 32%, Metal4 26%, Metal5 6%, Metal1 4%
      - none
-     - 15, no hold
-     - 2.324 (est.)
+     - 16, no hold
+     - 2.292 (est.)
      - 0.291 (est.)
    * - output FIFO write
      - 67
      - correction at x 1,173 to 1,451, y 641 to 999, to the output FIFO at
        x 1,201 to 1,561, y 591 to 1,007. Span 804 um, longest net 415 um
-     - Metal3 40%, Metal2 27%, Metal4 17%, Metal5 12%, Metal1 4%
+     - Metal3 42%, Metal2 28%, Metal4 16%, Metal5 10%, Metal1 4%
      - none
-     - 307, no hold
-     - 1.720 (est.)
-     - 0.197 (est.)
+     - 308, no hold
+     - 1.697 (est.)
+     - 0.200 (est.)
 
 Every slack is an estimate. The kit's extraction rules for the router's
 extractor hold one typical corner, and the sign-off writes the slow and fast
 SPEFs from that one extraction, with the capacitance scaled by 1.12 and 0.88
-and the resistance unscaled. The SRAM's fast view is characterized at
+and the resistance unscaled, its vias at the technology LEF's resistance.
+The back end's own extraction takes the same via resistance since run r30f
+(``runs/r30_shift_skew.rst``). The SRAM's fast view is characterized at
 -55 C and stands in for the -40 C corner. The bond pad view is the same at
 every corner, but it has no arcs and no load. Widths, routes, layers,
 stations and repeaters come from the DEF and are not estimates.
@@ -1042,13 +1051,13 @@ Notes on the buses as built:
   against the rx_clk insertion delay (``runs/r28_hold_repair.rst``).
 - The write stations spread along each channel instead of standing at its
   west mouth. Each buffer's 54 station flops run the whole length of its
-  channel. The write bus's 89 hold buffers are those of the SRAM inputs.
+  channel. The write bus's 64 hold buffers are those of the SRAM inputs.
 - The merge station stands east of the column between channels 1 and 2,
-  by their east mouths as planned, and the read bus has a single repeater.
+  by their east mouths as planned, and the read bus has 9 repeaters.
 - The rx_clk trunk crosses the column in channel 1 as planned, but mostly
   on Metal5, not on Metal3.
 - The tx output meets its setup at slow and its hold at fast. At the other
-  two checks it misses the tx window by sign-off's figures, -0.543 ns of
+  two checks it misses the tx window by sign-off's figures, -0.546 ns of
   hold at slow and -0.197 ns of setup at fast (``doc/timing.rst``). Its
   hold buffers went with the shift-mode cut of run r28.
 - The register port's hold is cut by the constraints, since the SPI

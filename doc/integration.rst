@@ -203,7 +203,7 @@ pin on Metal5 over its bond pad and each supply pin on TopMetal2. The
 netlist keeps the bond pads, pad corners and I/O fillers as instances, and
 ``views/bondpad_70x70.v`` models the bond pad, which has no function. The
 netlist's ports are the 48 signal pins. It has no supply ports, and its
-supply pads appear without connections (run r29). Sign-off's DRC of run r29
+supply pads appear without connections (run r31). Sign-off's DRC of run r31
 notes 778 markers of the kit's Pad.fR rules where a bond pad meets its pad
 cell, inside the kit's cells, and does not count them.
 
@@ -266,7 +266,7 @@ There are 8 chains of 1,129 or 1,130 flip-flops each
 tx_data[i], for i from 0 to 7. The falling-edge flip-flops stand at the
 heads of the chains, so every chain ends on a rising-edge flip-flop. The
 chain order is written to ``scan_chains.tsv`` in the flow's build folder.
-In run r29 chains 3 and 7 held 1,130 flip-flops and the others 1,129.
+In run r31 chains 3 and 7 held 1,130 flip-flops and the others 1,129.
 
 In shift the tester must hold:
 
@@ -288,8 +288,8 @@ The transmit window
 The formatter samples the tx outputs on the rising edge of tx_clk, and they
 must change between 1.0 and 5.0 ns after that edge at the pins
 (``doc/timing.rst``, Transmit window). The layout misses that window, and
-the chip is not signed off on it. Sign-off of run r29 gives -0.543 ns of
-output hold at the slow corner (tx_data[6]) and -0.197 ns of output setup at
+the chip is not signed off on it. Sign-off of run r31 gives -0.546 ns of
+output hold at the slow corner (tx_sog) and -0.197 ns of output setup at
 the fast corner (tx_data[15]), with 19 of 21 endpoints short at each. Both
 misses stand in ``signoff/pending``, which records three structures that
 missed the window. It would close with an rx_clk duty cycle of 50% within
@@ -302,8 +302,8 @@ Views of the last run
 ---------------------
 
 ``make signoff`` ran ``make handoff`` on the back end of the release run
-r29, a clean checkout of commit c29f7c7 (``6_final.odb`` with SHA-256
-213296c78b5b84c3..., ``rsd_chip.gds`` 73d5c777ccacd508...). The views, in
+r31, a clean checkout of commit 817d5bf (``6_final.odb`` with SHA-256
+8fb1cc6a5e9d545d..., ``rsd_chip.gds`` d08a4d511a2165ad...). The views, in
 bytes:
 
 .. list-table::
@@ -312,25 +312,25 @@ bytes:
    * - file
      - bytes
    * - ``rsd_chip.gds``
-     - 124,214,568
+     - 123,728,996
    * - ``rsd_chip.lef``
      - 25,691
    * - ``rsd_chip.v``
-     - 7,118,403
+     - 7,123,194
    * - ``rsd_chip_func.sdc``, ``rsd_chip_shift.sdc``
      - 15,374 and 711,906
    * - ``rsd_chip_slow_1p08V_125C.lib`` and ``.spef``
-     - 139,970 and 57,602,383
+     - 148,719 and 65,348,914
    * - ``rsd_chip_typ_1p20V_25C.lib`` and ``.spef``
-     - 135,952 and 57,602,557
+     - 152,151 and 65,348,992
    * - ``rsd_chip_fast_1p32V_m40C.lib`` and ``.spef``
-     - 139,109 and 57,602,476
+     - 152,138 and 65,348,857
 
 The shift-mode SDC is large because the timer writes the false path to the
-scan flops' D pins out pin by pin. The copied GDS of run r29 has the
+scan flops' D pins out pin by pin. The copied GDS of run r31 has the
 SHA-256 that sign-off's report of that run gives for
 ``build/backend/main/rsd_chip.gds``, and ``rsd_chip.v`` that of the back
-end's ``6_final.v``. These digests were compared by hand for run r29. The
+end's ``6_final.v``. These digests were compared by hand for run r31. The
 target compares neither.
 
 Each session logs the worst slack that its view was written from, in ns.
@@ -344,22 +344,29 @@ The slow and fast figures equal those of the back end's ``6_final.rpt``.
      - hold
      - wall time (s)
    * - slow_1p08V_125C
-     - 0.120
-     - -0.618
-     - 8.7
+     - 0.106
+     - -0.514
+     - 5.9
    * - typ_1p20V_25C
-     - 0.186
-     - 0.143
-     - 8.8
+     - 0.021
+     - 0.142
+     - 5.5
    * - fast_1p32V_m40C
-     - -0.202
-     - 0.077
-     - 9.1
+     - -0.341
+     - 0.055
+     - 5.7
 
 The failing slacks are the tx outputs' hold at the slow corner and their
 setup at the fast one, and the views carry them as they stand. Sign-off of
-the same layout, with its own extraction, gives -0.543 and -0.197 ns for
-them. The abstract has the 48 signal pins on Metal5 over the bond pads, and
+the same layout, with its own extraction, gives -0.546 and -0.197 ns for
+them. The views read the pad paths later than sign-off does: the
+extraction holds the net from each signal port to its pad, with the bond
+pad's 1.62 pF and, since the via resistance of run r30f, 60 ohm of vias
+between the port and the pad pin (6.4 ohm before), where sign-off leaves
+that net out. On the rx_clk pad the falling edge's delay to p2c reads
+0.862 ns at the fast corner against sign-off's 0.676 ns, and the tx output
+setup at fast -0.341 against -0.197 ns. At the typical corner the worst
+setup, 0.021 ns, is that of a tx output too, where sign-off reads 0.195 ns. The abstract has the 48 signal pins on Metal5 over the bond pads, and
 VDD, VSS, IOVDD and IOVSS on TopMetal2. Its blockages cover the die on
 every layer, on Metal5 up to the seal-ring offset.
 

@@ -142,7 +142,7 @@ duty cycle of 45% to 55% moves the launch by 0.5 ns either way, and the
 window shrinks to 1.55 to 4.25 ns. The SDC carries that as 0.5 ns more
 uncertainty on the falling-to-rising paths (0.75 ns setup, 0.55 ns hold).
 
-In runs r08 to r29, r27 aside, the tx pad registers (sg13g2_sdfrbpq_1) launch on the
+In runs r08 to r31, r27 aside, the tx pad registers (sg13g2_sdfrbpq_1) launch on the
 falling edge of rx_clk through an inverter at the head of their branch.
 Every output passes a sg13g2_mux2_1 between register and pad: the scan-out
 select on tx_data[7:0] and the mux that holds the other outputs low in test
@@ -641,9 +641,12 @@ within 0.05 ns of the 16 mA pad's. Sign-off's figures on that layout were
 output setup at the fast corner (tx_data[1]). On the RTL-freeze outline
 (run r24) they are -0.574 ns of output hold at the slow corner (tx_data[6])
 and -0.192 ns of output setup at the fast corner (tx_data[15]), with 19 of
-21 endpoints short at each. The release layout (run r29, on the hold
+21 endpoints short at each. The release 1.0 layout (run r29, on the hold
 repair of ``runs/r28_hold_repair.rst``) gives -0.543 ns (tx_data[6]) and
--0.197 ns (tx_data[15]), again 19 of 21.
+-0.197 ns (tx_data[15]), again 19 of 21. The release 1.1 layout (run r31,
+with the shift-mode tree delay and the back end's via resistance of
+``runs/r30_shift_skew.rst``, and the same tx structure) gives -0.546 ns
+(tx_sog) and -0.197 ns (tx_data[15]), 19 of 21.
 
 ``scripts/tx_window.tcl`` puts (0) with r24's loads within 0.03 ns of
 sign-off's path reports of r24:
