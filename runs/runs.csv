@@ -30,3 +30,5 @@ r30c_shift_delay_after_sram_balance,6_final,-0.210,-3.553,-0.618,0,0,
 r30d_shift_delay_at_fast,6_final,-0.206,-3.539,-0.621,0,0,
 r30e_via_resistance_everywhere,6_final,-0.328,-5.809,-0.546,0,0,
 r30f_via_resistance_extraction,6_final,-0.341,-5.990,-0.514,0,0,
+r31_release,3_3_place,-0.301,-6.737,-0.451,,0,895920
+r31_release,6_final,-0.341,-5.990,-0.514,0,0,975401
