@@ -67,8 +67,9 @@ checks. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
      - ``rsd_chip_<corner>.spef``
      - timing the netlist at the chip level
      - Read back by its own session, and not empty. The annotation report
-       goes to the log and is not judged by the target. Not compared with
-       sign-off's own extraction.
+       goes to the log and is not judged by the target. Compared with
+       sign-off's own extraction only on a few nets, by hand
+       (``runs/r30_shift_skew.rst``, ``runs/r32_handoff_port_nets.rst``).
      - ``extract_parasitics -pairs`` and ``write_spef``, capacitance scaled
        by corner
    * - constraints, one for each mode
@@ -108,7 +109,19 @@ counts the couplings as capacitance to ground.
 The rules hold one process model. As in sign-off, the slow and fast files
 take 1.12 and 0.88 times its capacitance (their ``*C_UNIT`` line), and the
 typical file takes it as extracted. The layout's own timing from detailed
-routing on reads the same scaled copies.
+routing on reads the same scaled copies. The vias take the technology
+LEF's resistance, as in sign-off (``runs/r30_shift_skew.rst``).
+
+The net from each of the 48 signal ports to its pad crosses the bond pad,
+whose own metal and vias the extraction does not see: it read these nets
+at 1.62 pF with 60 ohm of vias in series. Sign-off gives them no wire, and
+loads each pad with its pins and the board's load alone. The SPEF keeps
+each port net's connections with no capacitance or resistance, so that the
+views time the pad paths as sign-off does (run r32). The layout's own
+timing still reads those nets as extracted, and its pad paths come out
+later than sign-off's: 0.862 against 0.676 ns from the rx_clk pad to its
+core pin at the fast corner, and -0.341 against -0.197 ns of tx output
+setup at fast in the back end's final report.
 
 Path exceptions given with ``-to`` or ``-through`` do not enter the models,
 which can make a view tighter than the chip. The views carry setup and hold
@@ -301,10 +314,11 @@ as they stand.
 Views of the last run
 ---------------------
 
-``make signoff`` ran ``make handoff`` on the back end of the release run
-r31, a clean checkout of commit 817d5bf (``6_final.odb`` with SHA-256
-8fb1cc6a5e9d545d..., ``rsd_chip.gds`` d08a4d511a2165ad...). The views, in
-bytes:
+``make handoff`` ran again on the back end of the release run r31, a clean
+checkout of commit 817d5bf (``6_final.odb`` with SHA-256
+8fb1cc6a5e9d545d..., ``rsd_chip.gds`` d08a4d511a2165ad...), with the port
+nets' treatment above (run r32, ``runs/r32_handoff_port_nets.rst``). The
+views, in bytes:
 
 .. list-table::
    :header-rows: 1
@@ -320,21 +334,22 @@ bytes:
    * - ``rsd_chip_func.sdc``, ``rsd_chip_shift.sdc``
      - 15,374 and 711,906
    * - ``rsd_chip_slow_1p08V_125C.lib`` and ``.spef``
-     - 148,719 and 65,348,914
+     - 138,373 and 65,340,812
    * - ``rsd_chip_typ_1p20V_25C.lib`` and ``.spef``
-     - 152,151 and 65,348,992
+     - 134,532 and 65,340,890
    * - ``rsd_chip_fast_1p32V_m40C.lib`` and ``.spef``
-     - 152,138 and 65,348,857
+     - 134,430 and 65,340,755
 
 The shift-mode SDC is large because the timer writes the false path to the
-scan flops' D pins out pin by pin. The copied GDS of run r31 has the
-SHA-256 that sign-off's report of that run gives for
+scan flops' D pins out pin by pin. The copied GDS of run r32 has the
+SHA-256 that sign-off's report of run r31 gives for
 ``build/backend/main/rsd_chip.gds``, and ``rsd_chip.v`` that of the back
-end's ``6_final.v``. These digests were compared by hand for run r31. The
-target compares neither.
+end's ``6_final.v``. These digests were compared by hand. The target
+compares neither.
 
 Each session logs the worst slack that its view was written from, in ns.
-The slow and fast figures equal those of the back end's ``6_final.rpt``.
+Those that are not pad paths equal the back end's ``6_final.rpt`` (setup
+0.106 ns at slow, hold 0.055 ns at fast).
 
 .. list-table::
    :header-rows: 1
@@ -345,28 +360,23 @@ The slow and fast figures equal those of the back end's ``6_final.rpt``.
      - wall time (s)
    * - slow_1p08V_125C
      - 0.106
-     - -0.514
-     - 5.9
+     - -0.569
+     - 6.6
    * - typ_1p20V_25C
-     - 0.021
+     - 0.190
      - 0.142
-     - 5.5
+     - 5.8
    * - fast_1p32V_m40C
-     - -0.341
+     - -0.201
      - 0.055
-     - 5.7
+     - 5.2
 
 The failing slacks are the tx outputs' hold at the slow corner and their
 setup at the fast one, and the views carry them as they stand. Sign-off of
 the same layout, with its own extraction, gives -0.546 and -0.197 ns for
-them. The views read the pad paths later than sign-off does: the
-extraction holds the net from each signal port to its pad, with the bond
-pad's 1.62 pF and, since the via resistance of run r30f, 60 ohm of vias
-between the port and the pad pin (6.4 ohm before), where sign-off leaves
-that net out. On the rx_clk pad the falling edge's delay to p2c reads
-0.862 ns at the fast corner against sign-off's 0.676 ns, and the tx output
-setup at fast -0.341 against -0.197 ns. At the typical corner the worst
-setup, 0.021 ns, is that of a tx output too, where sign-off reads 0.195 ns. The abstract has the 48 signal pins on Metal5 over the bond pads, and
+them, and 0.195 ns for the tx outputs' setup at typical, the worst setup
+there. With the port nets as extracted (run r31's views) the sessions had
+read -0.514, -0.341 and 0.021 ns. The abstract has the 48 signal pins on Metal5 over the bond pads, and
 VDD, VSS, IOVDD and IOVSS on TopMetal2. Its blockages cover the die on
 every layer, on Metal5 up to the seal-ring offset.
 
@@ -378,8 +388,10 @@ Not checked
   reads another back end's GDS.
 - The Liberty views against flat timing of the netlist and SPEF at each
   corner. Each view was only read back by the timer.
-- The SPEF against another extractor or sign-off's own parasitics, and its
-  annotation report, which the target logs without judging it.
+- The SPEF against another extractor, and against sign-off's own
+  parasitics beyond the nets named above, and its annotation report, which
+  the target logs without judging it. The port nets without wire are
+  reported there as partially unannotated (48 in run r32).
 - Whether derates and clock uncertainty of the constraints enter the arcs.
 - The abstract against the GDS, in a placement or routing at a higher
   level, and whether a router reaches pins that the blockage covers.
