@@ -98,8 +98,68 @@ proc falling_edge {inst} {
   return $inverted
 }
 
+# CLOCK ROOTS
+# A flop's root is the clock port whose pad its clock pin is fed from, through
+# buffers, inverters, delay cells, clock gates (CLK) and the clock muxes'
+# functional input (A0). In shift mode the core_clk test clock reaches each
+# root through its own tree, so a link between two roots is a path between
+# two trees.
+proc pad_port_name {pad} {
+  foreach iterm [$pad getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$net getSigType] == "SIGNAL" && [llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+  }
+  error "pad [$pad getName] has no port"
+}
+
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net == "NULL"} {
+      break
+    }
+    set driver [driver_of $net]
+    if {$driver == ""} {
+      set bterms [$net getBTerms]
+      if {[llength $bterms] > 0} {
+        return [[lindex $bterms 0] getName]
+      }
+      break
+    }
+    set source [$driver getInst]
+    set master [$source getMaster]
+    if {[$master isPad]} {
+      return [pad_port_name $source]
+    }
+    set name [$master getName]
+    if {[string match sg13g2_mux2_* $name]} {
+      set next [$source findITerm A0]
+    } elseif {[$source findITerm CLK] != "NULL"} {
+      set next [$source findITerm CLK]
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $name]} {
+      set next [$source findITerm A]
+    } else {
+      break
+    }
+    set net [$next getNet]
+  }
+  error "no clock port found behind [$inst getName]"
+}
+
+# Within its band each chain takes its flops root by root in this order, so
+# that it crosses between roots at most twice and only from the rx_clk and
+# spi_sclk trees into the core_clk tree, which the shift-mode balance leaves
+# the earlier at the fast corner. Chains stitched by location alone crossed
+# between roots on 251 links, and 131 of the hold buffers of run r31's final
+# layout stood on them; with the roots in this order, run r33c had 10 such
+# links and no hold buffer on any of them.
+set scan_root_order {rx_clk spi_sclk core_clk}
+
 set rising {}
 set falling {}
+set root_counts [dict create]
 foreach inst [$block getInsts] {
   if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] < 0} {
     continue
@@ -107,12 +167,18 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set x [expr {$x + [[$inst getMaster] getWidth] / 2}]
   set y [expr {$y + [[$inst getMaster] getHeight] / 2}]
+  set root [clock_root $inst]
+  if {[lsearch -exact $scan_root_order $root] < 0} {
+    error "[$inst getName] is clocked from $root, which scan_root_order does not list"
+  }
+  dict incr root_counts $root
   if {[falling_edge $inst]} {
-    lappend falling [list $inst $x $y]
+    lappend falling [list $inst $x $y $root]
   } else {
-    lappend rising [list $inst $x $y]
+    lappend rising [list $inst $x $y $root]
   }
 }
+puts "scan flops by clock root: $root_counts"
 set total [expr {[llength $rising] + [llength $falling]}]
 puts "scan flops: $total, [llength $falling] falling-edge"
 
@@ -148,7 +214,7 @@ for {set i 0} {$i < $scan_chains} {incr i} {
 # ORDER
 # Each band is walked in rows that turn at its ends, and the last row always
 # runs west to east, towards the scan-out muxes.
-proc snake {cells rows start_x} {
+proc snake {cells rows start_x {end_east 1}} {
   if {[llength $cells] == 0} {
     return {}
   }
@@ -156,7 +222,7 @@ proc snake {cells rows start_x} {
   set xs [lsort -real [lmap cell $cells {lindex $cell 1}]]
   set middle [lindex $xs [expr {[llength $xs] / 2}]]
   set west_first [expr {$start_x <= $middle}]
-  if {$west_first == ($rows % 2 == 0)} {
+  if {$end_east && $west_first == ($rows % 2 == 0)} {
     incr rows
   }
   set order {}
@@ -193,7 +259,23 @@ for {set i 0} {$i < $scan_chains} {incr i} {
   } else {
     set last_x [net_x [lindex $heads $i]]
   }
-  lappend order {*}[snake $chain_rising($i) $scan_rows_per_chain $last_x]
+  # Each root's share of the band gets rows in proportion to its flops, each
+  # starts at the end nearer to where the one before it stopped, and only
+  # the last root's snake must end running west to east.
+  set band_count [llength $chain_rising($i)]
+  set groups {}
+  foreach root $scan_root_order {
+    set cells [lsearch -all -inline -exact -index 3 $chain_rising($i) $root]
+    if {[llength $cells] > 0} {
+      lappend groups $cells
+    }
+  }
+  foreach cells $groups {
+    set rows [expr {max(1, round(double($scan_rows_per_chain) * [llength $cells] / $band_count))}]
+    set part [snake $cells $rows $last_x [expr {$cells eq [lindex $groups end]}]]
+    lappend order {*}$part
+    set last_x [lindex [[lindex $part end] getLocation] 0]
+  }
   # No chain may end on the first stage of a synchronizer.
   for {set at [expr {[llength $order] - 1}]} {$at > 0} {incr at -1} {
     if {![regexp $scan_sync_first_stage [[lindex $order $at] getName]]} {
@@ -219,16 +301,47 @@ proc output_net {inst} {
   return $net
 }
 
+# The last falling-edge flop of a chain is a tx pad register, whose output
+# also drives its pad's test mux. Where the chain goes on from it over more
+# than scan_isolate_distance, a buffer beside it drives the rest of the way,
+# so that the pad's path carries no long wire. The link is a half-cycle path
+# in shift mode and needs no hold delay. (Run r33a, without the buffers, left
+# links of up to 1.5 mm on these registers, and the spread of the tx outputs
+# at the slow corner grew from 0.20 to 1.26 ns at the tree stage.)
+set scan_isolate_master sg13g2_buf_1
+set scan_isolate_distance 100.0
+proc distance_um {a b} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double($dbu)}]
+}
+set isolated 0
+
 set released {}
 set chains_file [open $build_dir/scan_chains.tsv w]
 puts $chains_file "chain\tposition\tinstance\tedge\tscan_in\tscan_out"
 for {set i 0} {$i < $scan_chains} {incr i} {
   set previous [lindex $heads $i]
   set position 0
+  set falling_count [llength $chain_falling($i)]
   foreach inst $chain($i) {
     set scan_data [$inst findITerm SCD]
     if {[$scan_data getNet] != "NULL"} {
       $scan_data disconnect
+    }
+    if {$falling_count > 0 && $position == $falling_count
+        && [distance_um [lindex $chain($i) [expr {$position - 1}]] $inst] > $scan_isolate_distance} {
+      set source [lindex $chain($i) [expr {$position - 1}]]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_isolate_master] "scan_isolate_$i"]
+      lassign [$source getLocation] sx sy
+      $buffer setLocation $sx $sy
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $previous
+      set previous [odb::dbNet_create $block "scan_isolate_${i}_out"]
+      [$buffer findITerm X] connect $previous
+      $buffer setDoNotTouch 1
+      incr isolated
     }
     $scan_data connect $previous
     set previous [output_net $inst]
@@ -244,6 +357,9 @@ for {set i 0} {$i < $scan_chains} {incr i} {
   $mux_pin connect $previous
 }
 close $chains_file
+if {$isolated > 0} {
+  global_connect
+}
 
 # Tie cells and buffers that fed only the scan-out muxes' spare inputs go.
 foreach net [lsort -unique $released] {
@@ -275,6 +391,7 @@ for {set i 0} {$i < $scan_chains} {incr i} {
   lappend lengths [llength $chain($i)]
 }
 puts "scan chains: [join $lengths { }]"
+puts "scan links from a tx pad register buffered: $isolated"
 if {$unstitched > 0} {
   error "$unstitched scan flops are left out of the chains"
 }
