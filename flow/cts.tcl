@@ -75,7 +75,7 @@ proc drop_buffer {inst} {
 # the default steps finer where an overshoot costs as much as a shortfall.
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set delay_tolerance 0.03
-proc add_delay {pin name gap_script {cells {}}} {
+proc add_delay {pin name gap_script {cells {}} {floor ""}} {
   global delay_cells delay_tolerance
   if {$cells == {}} {
     set cells $delay_cells
@@ -89,7 +89,9 @@ proc add_delay {pin name gap_script {cells {}}} {
       set inst [[ord::get_db_block] findInst [get_full_name $inst]]
       estimate_parasitics -placement
       set new_gap [uplevel #0 $gap_script]
-      if {abs($new_gap) >= abs($gap)} {
+      # With a floor, a cell that overshoots below it goes out again and the
+      # next finer cell is tried.
+      if {abs($new_gap) >= abs($gap) || ($floor != "" && $new_gap < $floor)} {
         drop_buffer $inst
         estimate_parasitics -placement
         break
@@ -424,10 +426,22 @@ if {[llength $register_pin] != 1} {
 }
 
 # The SRAMs lead the registers' mean by a set time at the slow corner, which
-# widens their read paths and covers their address hold.
+# widens their read paths and covers their address hold. A lead that ends
+# short costs hold buffers at the SRAM inputs at the fast corner, where the
+# lead is about 0.4 ns and the inputs' hold slack before repair lies near
+# zero, and the SRAM hold margin then pads every input below it. One coarse
+# cell on the SRAM side left the lead 0.12 ns short in run r33b, and 162
+# SRAM input hold buffers followed. So the SRAM side, when it must wait,
+# takes the finer steps and no cell that ends the lead short by more than
+# the tolerance; a lead a step long only widens the read paths.
 set sram_lead 1.0
 set gap {expr {[mean_arrival $sram_pins slow] - [mean_arrival $core_pins slow] + $sram_lead}}
-lappend added {*}[balance $register_pin [sta_pin [$sram_head findITerm A]] core_clk $gap]
+if {[uplevel #0 $gap] > 0} {
+  lappend added {*}[add_delay $register_pin core_clk_delay $gap]
+} else {
+  lappend added {*}[add_delay [sta_pin [$sram_head findITerm A]] core_clk_wait "expr {-\[$gap\]}" \
+    {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1} [expr {-$delay_tolerance}]]
+}
 
 # SHIFT MODE SKEW
 # In shift mode core_clk also clocks the registers behind the two muxes,
