@@ -775,7 +775,7 @@ each band's cell density against the 60% ceiling.
      - 54.3%
      - 46.9%
 
-Run r04 had the first outline, runs r24 to r31 the outline at RTL freeze.
+Run r04 had the first outline, runs r24 to r34 the outline at RTL freeze.
 
 Power grid
 ----------
@@ -820,8 +820,12 @@ Clock trees
 
 - core_clk enters at the north centre and runs down the column. The SRAM
   clock pins get their own branch, planned 1.0 ns ahead of the mean
-  register arrival at the slow corner (about 0.45 ns at the fast), which
+  register arrival at the slow corner (about 0.42 ns at the fast), which
   widens the read path and covers the SRAM's address hold of 1.02 ns.
+  The delay that sets the lead never leaves it more than 0.03 ns short:
+  at the fast corner the SRAM inputs' hold slack before repair lies near
+  zero, and a lead 0.12 ns short took 162 hold buffers into the SRAM
+  inputs, against 49 with the lead at 0.99 ns (run r33).
 - rx_clk enters at the west centre. Its tree is built in four branches by
   unit: the rx pad registers along the west pads, the rest of the west
   side (input FIFO write side), the east side (output FIFO read side), and
@@ -851,17 +855,26 @@ Every flip-flop is swapped for its scan twin after the floorplan (9,034 in
 run r04), and eight chains are stitched by location after the first global
 placement, 1,129 or 1,130 flip-flops each. Chain i starts at the core side
 of the rx_data[i] pad and ends at the scan-out input of the tx_data[i] test
-mux. The 19 falling-edge flip-flops stand at the heads of the chains, so
-that every chain ends on a rising-edge flip-flop, and no chain ends on the
-first stage of a synchronizer. scan_en is buffered to a fanout of 8. The
-chain order is written to ``scan_chains.tsv`` in the flow's build folder,
-which the scan shift check reads.
+mux. The 19 falling-edge flip-flops, the tx pad registers, stand at the
+heads of the chains, so that every chain ends on a rising-edge flip-flop,
+and no chain ends on the first stage of a synchronizer. Chain i takes the
+i-th band of the rising-edge flip-flops from the south, and walks the
+band's flip-flops clock root by root: those clocked from rx_clk, then
+spi_sclk, then core_clk (355, 98 and 8,581 in all). Each chain therefore
+crosses between roots at most twice, and always from a tree that arrives
+later in shift mode into the core_clk tree; chains stitched by location
+alone crossed on 251 links and needed 131 hold buffers there (run r33).
+Where a chain goes on from its last tx pad register over more than
+100 um, a buffer beside the register drives the link (7 chains), so that
+the pad path keeps its short wire. scan_en is buffered to a fanout of 8.
+The chain order is written to ``scan_chains.tsv`` in the flow's build
+folder, which the scan shift check reads.
 
 Bus plan
 --------
 
 The table lists every bus whose routed span is over 500 um in the release
-1.1 layout (run r31, commit 817d5bf), with the slacks from that run's
+1.2 layout (run r34, commit ed11b5a), with the slacks from that run's
 sign-off SPEFs, as ``make signoff`` wrote it. ``scripts/bus_plan.tcl`` finds each bus
 by the names of its registers, follows it through the logic between them,
 and reads the placed pins, the routed wires and the timing. ``make
@@ -895,138 +908,140 @@ which the hold buffers are counted apart.
    * - rx input
      - 18
      - west pads (x 314, y 375 to 2,223) to the input FIFO at x 982 to
-       1,111, y 1,767 to 2,055, north of the column. Span 2,661 um,
-       longest net 1,334 um. In the column: 19,165 um north of it,
-       1,256 um on Metal5 over the SRAMs, 1,259 um south, 423 um in
-       channel 0 and 378 um in channel 2
-     - Metal5 31%, Metal2 25%, Metal3 24%, Metal4 17%, Metal1 4%
+       1,113, y 1,767 to 2,055, north of the column. Span 2,660 um,
+       longest net 1,342 um. In the column: 18,864 um north of it, 1,669
+       um in the SRAM rows (1,466 um of it on Metal5), 1,672 um south,
+       420 um in channel 0 and 799 um in channel 2
+     - Metal5 34%, Metal2 23%, Metal3 23%, Metal4 18%, Metal1 2%
      - pad registers (18) beside the pads at x 360
-     - 173, of which 64 hold
-     - 3.888 (est.)
-     - 0.262 (est.)
+     - 170, of which 64 hold
+     - 4.137 (est.)
+     - 0.355 (est.)
    * - write bus
      - 42 (32 data, 8 address, 2 control)
-     - deinterleaver at x 672 to 1,149, y 1,329 to 1,699, to the six
-       SRAMs. Span 1,584 um, longest net 1,061 um. In the column:
-       channels 0, 1 and 2 with 22,425, 14,061 and 24,528 um, 9,997 um
-       north, 7,742 um south, 856 um on Metal5 over the SRAMs
-     - Metal3 32%, Metal4 22%, Metal5 20%, Metal2 18%, Metal1 8%
+     - deinterleaver at x 678 to 1,155, y 1,329 to 1,699, to the six
+       SRAMs. Span 1,584 um, longest net 1,060 um. In the column:
+       channels 0, 1 and 2 with 18,800, 14,364 and 23,849 um, 7,253 um
+       north, 7,742 um south, 1,482 um in the SRAM rows (1,294 um of it
+       on Metal5)
+     - Metal3 30%, Metal4 23%, Metal5 21%, Metal2 19%, Metal1 7%
      - write stations (162 flops) along the channels, x 701 to 1,101
-     - 155, of which 64 hold
-     - 1.299 (est.)
-     - 0.098 (est.)
+     - 136, of which 49 hold
+     - 1.460 (est.)
+     - 0.103 (est.)
    * - read bus
      - 3 x 64 to 64
      - SRAM outputs to the correction at x 1,163 to 1,395, y 743 to
-       1,000. Span 1,518 um, longest net 814 um. In the column: channels
-       0, 1 and 2 with 9,703, 11,296 and 9,896 um, 8,550 um on Metal5
-       over the SRAMs
+       1,000. Span 1,514 um, longest net 814 um. In the column: channels
+       0, 1 and 2 with 9,563, 10,564 and 9,619 um, 13,587 um in the SRAM
+       rows (8,241 um of it on Metal5)
      - Metal3 28%, Metal4 27%, Metal2 25%, Metal5 15%, Metal1 4%
      - capture flops (192) in the channels, merge station (64) at x 1,130
        to 1,193, y 883 to 1,090
-     - 9, no hold
-     - 1.981 (est.)
-     - 0.272 (est.)
+     - 16, no hold
+     - 2.040 (est.)
+     - 0.291 (est.)
    * - syndrome handoff
      - 1,024
      - syndrome array at x 356 to 981, y 1,544 to 2,236, to the solver at
-       x 358 to 1,015, y 1,204 to 2,239. Span 1,695 um, longest net
-       824 um. North of the column only
-     - Metal3 44%, Metal2 39%, Metal4 9%, Metal1 5%, Metal5 4%
+       x 358 to 1,013, y 1,204 to 2,239. Span 1,693 um, longest net 823
+       um. North of the column only
+     - Metal3 43%, Metal2 40%, Metal4 9%, Metal1 5%, Metal5 4%
      - none (one-cycle copy)
-     - 6, no hold
-     - 3.843 (est.)
-     - 0.140 (est.)
+     - 7, no hold
+     - 4.328 (est.)
+     - 0.175 (est.)
    * - error-value path
      - 72 (64 data, 5 index, 3 flags)
-     - solver handoff registers at x 452 to 1,179, y 634 to 1,888, to the
+     - solver handoff registers at x 452 to 1,195, y 634 to 1,888, to the
        search at x 1,064 to 1,564, y 848 to 2,236. Span 2,714 um, longest
-       net 857 um. In the column: 24,357 um north, 1,681 um in channel 0,
-       2,084 um on Metal5 over the SRAMs
-     - Metal3 33%, Metal4 25%, Metal5 21%, Metal2 20%, Metal1 2%
+       net 857 um. In the column: 24,072 um north, 2,092 um in channel 0,
+       1,670 um on Metal5 over the SRAMs
+     - Metal3 32%, Metal4 26%, Metal5 21%, Metal2 18%, Metal1 2%
      - none
      - 267, no hold
-     - 2.854 (est.)
-     - 0.225 (est.)
+     - 2.782 (est.)
+     - 0.199 (est.)
    * - tx output
      - 19 (tx_clk apart)
      - output FIFO at x 1,202 to 1,575, y 649 to 1,007, to the east pads
-       (x 1,617, y 375 to 2,223). Span 2,264 um, longest net 1,227 um.
-       East of the column
-     - Metal2 35%, Metal3 33%, Metal4 26%, Metal1 4%, Metal5 2%
-     - column register (49) at x 1,383 to 1,489, stage register (19) at
-       x 1,522 to 1,552, pad registers (19) beside the pads at x 1,555
-     - 25, no hold
-     - 1.041 (est.)
-     - 0.287 (est.)
+       (x 1,617, y 375 to 2,223). Span 2,264 um, longest net 1,212 um.
+       East of the column, but for 425 um in channel 2
+     - Metal2 35%, Metal3 31%, Metal4 27%, Metal1 4%, Metal5 4%
+     - column register (49) at x 1,387 to 1,489, stage register (19) at x
+       1,523 to 1,552, pad registers (19) beside the pads at x 1,555
+     - 23, no hold
+     - 1.004 (est.)
+     - 0.280 (est.)
    * - rx_clk trunk
      - clock
-     - rx_clk pad (x 314, y 1,255) to the east branch root at x 1,492,
-       y 853. Span 1,586 um, longest net 649 um. Crosses the column in
-       channel 1 (869 um)
-     - Metal5 71%, Metal4 25%, Metal3 3%, Metal2 1%
+     - rx_clk pad (x 314, y 1,255) to the east branch root at x 1,563, y
+       853. Span 1,651 um, longest net 720 um. Crosses the column in
+       channel 1 (842 um)
+     - Metal5 72%, Metal4 20%, Metal3 8%
      - none
-     - 10, no hold
-     - 2.931 (est.), registers on the east branch
-     - 0.176 (est.), registers on the east branch
+     - 9, no hold
+     - 2.935 (est.), registers on the east branch
+     - 0.181 (est.), registers on the east branch
    * - status
      - 57
-     - unit registers at x 1,125 to 1,518, y 407 to 1,382, to the register
-       file at x 1,163 to 1,502, y 357 to 674. Span 1,418 um, longest net
-       835 um. East of the column (15 um south of it)
-     - Metal3 39%, Metal2 37%, Metal4 14%, Metal1 7%, Metal5 3%
+     - unit registers at x 1,125 to 1,518, y 407 to 1,382, to the
+       register file at x 1,163 to 1,499, y 357 to 674. Span 1,418 um,
+       longest net 835 um. East of the column (16 um south of it)
+     - Metal3 40%, Metal2 37%, Metal4 15%, Metal1 7%, Metal5 1%
      - none
-     - 19, no hold
-     - 1.053 (est.)
-     - 0.237 (est.)
+     - 20, no hold
+     - 0.864 (est.)
+     - 0.238 (est.)
    * - register port
      - 19
-     - SPI port at x 1,209 to 1,345, y 599 to 659, to the register file at
-       x 1,201 to 1,393, y 380 to 664. Span 557 um, longest net 215 um
-     - Metal3 60%, Metal2 27%, Metal4 6%, Metal1 5%, Metal5 2%
+     - SPI port at x 1,216 to 1,345, y 599 to 659, to the register file
+       at x 1,201 to 1,393, y 380 to 664. Span 557 um, longest net 215 um
+     - Metal3 60%, Metal2 26%, Metal4 7%, Metal1 5%, Metal5 2%
      - none
-     - 28, no hold
-     - 3.574 (est.)
+     - 24, no hold
+     - 3.605 (est.)
      - cut (spi_sclk to core_clk)
    * - transfer bus
      - 21
-     - deinterleaver at x 812 to 1,123, y 1,499 to 1,907, to the syndrome
-       array at x 359 to 977, y 1,291 to 2,236. Span 1,709 um, longest net
-       809 um. North of the column, but for 41 um in channel 0
-     - Metal3 40%, Metal2 23%, Metal5 19%, Metal4 15%, Metal1 3%
+     - deinterleaver at x 813 to 1,122, y 1,498 to 1,907, to the syndrome
+       array at x 360 to 967, y 1,291 to 2,236. Span 1,707 um, longest
+       net 916 um. North of the column, but for 452 um in channel 0
+     - Metal3 42%, Metal2 23%, Metal5 17%, Metal4 15%, Metal1 3%
      - none
-     - 370, no hold
-     - 0.465 (est.)
-     - 0.263 (est.)
+     - 356, no hold
+     - 1.009 (est.)
+     - 0.310 (est.)
    * - read request
      - 9
-     - correction at x 1,128 to 1,153, y 770 to 838, to the read stations
-       at x 874 to 1,159, y 773 to 1,521. Span 1,379 um, longest net
-       933 um. In the column: channels 0, 1 and 2 with 3,959, 3,380 and
-       5,162 um, 1,552 um south
-     - Metal3 35%, Metal5 24%, Metal4 21%, Metal2 14%, Metal1 5%
+     - correction at x 1,127 to 1,153, y 770 to 838, to the read stations
+       at x 873 to 1,153, y 773 to 1,521. Span 1,377 um, longest net 933
+       um. In the column: channels 0, 1 and 2 with 4,422, 3,653 and 5,462
+       um, 1,890 um south, 10 um on Metal5 over the SRAMs
+     - Metal3 35%, Metal5 27%, Metal4 21%, Metal2 13%, Metal1 4%
      - none
-     - 8, no hold
-     - 3.027 (est.)
-     - 0.320 (est.)
+     - 10, no hold
+     - 3.559 (est.)
+     - 0.318 (est.)
    * - error values
      - 67
-     - search at x 1,163 to 1,362, y 848 to 1,095, to the correction at
-       x 1,129 to 1,496, y 565 to 1,000. Span 903 um, longest net 444 um
-     - Metal3 33%, Metal2 32%, Metal4 26%, Metal5 6%, Metal1 4%
+     - search at x 1,163 to 1,362, y 848 to 1,095, to the correction at x
+       1,128 to 1,496, y 565 to 1,000. Span 903 um, longest net 444 um
+     - Metal2 33%, Metal3 32%, Metal4 27%, Metal1 4%, Metal5 4%
      - none
-     - 16, no hold
-     - 2.292 (est.)
-     - 0.291 (est.)
+     - 15, no hold
+     - 2.389 (est.)
+     - 0.251 (est.)
    * - output FIFO write
      - 67
-     - correction at x 1,173 to 1,451, y 641 to 999, to the output FIFO at
-       x 1,201 to 1,561, y 591 to 1,007. Span 804 um, longest net 415 um
-     - Metal3 42%, Metal2 28%, Metal4 16%, Metal5 10%, Metal1 4%
+     - correction at x 1,173 to 1,451, y 641 to 999, to the output FIFO
+       at x 1,201 to 1,561, y 591 to 1,007. Span 804 um, longest net 415
+       um
+     - Metal3 43%, Metal2 28%, Metal4 16%, Metal5 8%, Metal1 4%
      - none
-     - 308, no hold
-     - 1.697 (est.)
-     - 0.200 (est.)
+     - 297, no hold
+     - 1.733 (est.)
+     - 0.210 (est.)
 
 Every slack is an estimate. The kit's extraction rules for the router's
 extractor hold one typical corner, and the sign-off writes the slow and fast
@@ -1048,17 +1063,20 @@ Notes on the buses as built:
   pads, where the plan had it in the west band. The rx input therefore
   runs most of the core's width, a third of it on Metal5. Its 64 hold
   buffers (18 runs, one per pad register) are what functional mode needs
-  against the rx_clk insertion delay (``runs/r28_hold_repair.rst``).
+  against the rx_clk insertion delay (``runs/r28_hold_repair.rst``). On
+  sign-off's SPEF of run r34 the sampled pad paths would miss hold at the
+  slow corner by 1.37 to 1.50 ns without them, and the back end's own
+  extraction reads them within 0.015 ns of that (``runs/r34_release.rst``).
 - The write stations spread along each channel instead of standing at its
   west mouth. Each buffer's 54 station flops run the whole length of its
-  channel. The write bus's 64 hold buffers are those of the SRAM inputs.
+  channel. The write bus's 49 hold buffers are those of the SRAM inputs.
 - The merge station stands east of the column between channels 1 and 2,
-  by their east mouths as planned, and the read bus has 9 repeaters.
+  by their east mouths as planned, and the read bus has 16 repeaters.
 - The rx_clk trunk crosses the column in channel 1 as planned, but mostly
   on Metal5, not on Metal3.
 - The tx output meets its setup at slow and its hold at fast. At the other
-  two checks it misses the tx window by sign-off's figures, -0.546 ns of
-  hold at slow and -0.197 ns of setup at fast (``doc/timing.rst``). Its
+  two checks it misses the tx window by sign-off's figures, -0.483 ns of
+  hold at slow and -0.218 ns of setup at fast (``doc/timing.rst``). Its
   hold buffers went with the shift-mode cut of run r28.
 - The register port's hold is cut by the constraints, since the SPI
   registers cross from spi_sclk to core_clk behind a synchronized toggle.

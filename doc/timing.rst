@@ -142,7 +142,7 @@ duty cycle of 45% to 55% moves the launch by 0.5 ns either way, and the
 window shrinks to 1.55 to 4.25 ns. The SDC carries that as 0.5 ns more
 uncertainty on the falling-to-rising paths (0.75 ns setup, 0.55 ns hold).
 
-In runs r08 to r31, r27 aside, the tx pad registers (sg13g2_sdfrbpq_1) launch on the
+In runs r08 to r34, r27 aside, the tx pad registers (sg13g2_sdfrbpq_1) launch on the
 falling edge of rx_clk through an inverter at the head of their branch.
 Every output passes a sg13g2_mux2_1 between register and pad: the scan-out
 select on tx_data[7:0] and the mux that holds the other outputs low in test
@@ -646,7 +646,14 @@ repair of ``runs/r28_hold_repair.rst``) gives -0.543 ns (tx_data[6]) and
 -0.197 ns (tx_data[15]), again 19 of 21. The release 1.1 layout (run r31,
 with the shift-mode tree delay and the back end's via resistance of
 ``runs/r30_shift_skew.rst``, and the same tx structure) gives -0.546 ns
-(tx_sog) and -0.197 ns (tx_data[15]), 19 of 21.
+(tx_sog) and -0.197 ns (tx_data[15]), 19 of 21. The release 1.2 layout
+(run r34, with the scan chains by clock root and the SRAM lead of
+``runs/r33_scan_roots.rst``, and the same tx structure) gives -0.483 ns
+(tx_data[6]) and -0.218 ns (tx_valid), 19 of 21. The chain on tx_clk is
+set at the clock tree stage, on placement estimates, where the two checks
+read -0.31 and -0.33 ns; sign-off reads the hold row 0.27 ns worse than
+the setup row, so a chain about 0.13 ns shorter would leave both near
+-0.35 ns, by our reckoning, not laid out. Either way the window is missed.
 
 ``scripts/tx_window.tcl`` puts (0) with r24's loads within 0.03 ns of
 sign-off's path reports of r24:
