@@ -35,3 +35,5 @@ r31_release,6_final,-0.341,-5.990,-0.514,0,0,975401
 r33a_scan_chains_by_root,6_final,-0.309,-4.162,-0.822,,,
 r33b_scan_link_buffer_at_tx_register,6_final,-0.361,-6.534,-0.449,,,
 r33c_sram_lead_finer_steps,6_final,-0.361,-6.514,-0.451,0,0,
+r34_release,3_3_place,-0.301,-6.035,-0.442,,0,895969
+r34_release,6_final,-0.361,-6.514,-0.451,0,0,969194
