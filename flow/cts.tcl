@@ -487,19 +487,29 @@ foreach clock {rx spi} mux [list $rx_mux $spi_mux] {
 # tx registers, so that it shares their clock path that far, and runs
 # through delay cells and a buffer to the pad. Setup and hold of the tx
 # outputs pull against each other, so the chain ends where the worse of
-# them, over both corners, is best.
+# them, over both corners, is best at sign-off.
+#
+# This stage reads both on placement estimates, in one session with both
+# corners, where the forwarded clock's latency mixes them. Sign-off reads
+# the routed layout one corner at a time, and its port nets carry no wire.
+# Between the two, the hold row (slow) fell against the setup row (fast)
+# by 0.319 ns in run r31 (here -0.36 and -0.33 ns, at sign-off -0.546 and
+# -0.197 ns) and by 0.285 ns in run r34 (-0.31 and -0.33, then -0.483 and
+# -0.218). The chain therefore stops where hold leads setup by their mean,
+# tx_window_shift, so that the two rows meet at sign-off.
+set tx_window_shift 0.30
 set tx_ports [get_ports {tx_data* tx_valid tx_sog tx_uncorrectable}]
 set tx_launch_net [[[lindex $tx_inverters 0] findITerm A] getNet]
 
 proc tx_gap {} {
-  global tx_ports
+  global tx_ports tx_window_shift
   set setup {}
   set hold {}
   foreach scene {slow fast} {
     lappend setup [worst_slack_to $tx_ports $scene max]
     lappend hold [worst_slack_to $tx_ports $scene min]
   }
-  return [expr {([tcl::mathfunc::min {*}$hold] - [tcl::mathfunc::min {*}$setup]) / 2.0}]
+  return [expr {([tcl::mathfunc::min {*}$hold] - [tcl::mathfunc::min {*}$setup] - $tx_window_shift) / 2.0}]
 }
 
 set tx_pad_y [microns [[[$tx_pad_input getInst] getBBox] yCenter]]
