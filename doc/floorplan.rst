@@ -775,7 +775,7 @@ each band's cell density against the 60% ceiling.
      - 54.3%
      - 46.9%
 
-Run r04 had the first outline, runs r24 to r34 the outline at RTL freeze.
+Run r04 had the first outline, runs r24 to r36 the outline at RTL freeze.
 
 Power grid
 ----------
@@ -825,15 +825,19 @@ Clock trees
   The delay that sets the lead never leaves it more than 0.03 ns short:
   at the fast corner the SRAM inputs' hold slack before repair lies near
   zero, and a lead 0.12 ns short took 162 hold buffers into the SRAM
-  inputs, against 49 with the lead at 0.99 ns (run r33).
+  inputs, against 49 with the lead at 0.99 ns (run r33) and 27 in the
+  release layout (run r36).
 - rx_clk enters at the west centre. Its tree is built in four branches by
   unit: the rx pad registers along the west pads, the rest of the west
   side (input FIFO write side), the east side (output FIFO read side), and
   the tx registers with the tx_clk forward point. The trunk to the east
   crosses the column at channel 1, and a trunk delay keeps the port
   registers within 0.5 ns of the clock's mean arrival (run r08).
-- tx_clk is rx_clk forwarded through a delay aimed at 2.8 ns at the slow
-  corner (``timing.rst``).
+- tx_clk is rx_clk forwarded through a delay chain (``timing.rst``). The
+  tree stage ends it where the tx outputs' hold at slow leads their setup
+  at fast by 0.30 ns, the shift that routing and sign-off took off hold
+  against setup in runs r31 and r34, so that the two meet at sign-off
+  (``runs/r35_tx_chain_centre.rst``; 8 cells in run r36).
 - spi_sclk gets its own tree from the south.
 - In shift mode ``rsd_clock_mux`` cells put core_clk on the rx_clk and
   spi_sclk roots. Clock gates (sg13g2_slgcp_1 behind ``rsd_clock_gate``)
@@ -874,7 +878,7 @@ Bus plan
 --------
 
 The table lists every bus whose routed span is over 500 um in the release
-1.2 layout (run r34, commit ed11b5a), with the slacks from that run's
+1.2 layout (run r36, commit b7c5372), with the slacks from that run's
 sign-off SPEFs, as ``make signoff`` wrote it. ``scripts/bus_plan.tcl`` finds each bus
 by the names of its registers, follows it through the logic between them,
 and reads the placed pins, the routed wires and the timing. ``make
@@ -909,139 +913,139 @@ which the hold buffers are counted apart.
      - 18
      - west pads (x 314, y 375 to 2,223) to the input FIFO at x 982 to
        1,113, y 1,767 to 2,055, north of the column. Span 2,660 um,
-       longest net 1,342 um. In the column: 18,864 um north of it, 1,669
-       um in the SRAM rows (1,466 um of it on Metal5), 1,672 um south,
-       420 um in channel 0 and 799 um in channel 2
-     - Metal5 34%, Metal2 23%, Metal3 23%, Metal4 18%, Metal1 2%
+       longest net 1,342 um. In the column: 18,801 um north of it, 1,668
+       um on Metal5 over the SRAMs, 1,670 um south, 423 um in channel 0
+       and 801 um in channel 2
+     - Metal5 37%, Metal2 22%, Metal3 20%, Metal4 19%, Metal1 2%
      - pad registers (18) beside the pads at x 360
-     - 170, of which 64 hold
-     - 4.137 (est.)
-     - 0.355 (est.)
+     - 179, of which 64 hold
+     - 4.102 (est.)
+     - 0.321 (est.)
    * - write bus
      - 42 (32 data, 8 address, 2 control)
      - deinterleaver at x 678 to 1,155, y 1,329 to 1,699, to the six
        SRAMs. Span 1,584 um, longest net 1,060 um. In the column:
-       channels 0, 1 and 2 with 18,800, 14,364 and 23,849 um, 7,253 um
-       north, 7,742 um south, 1,482 um in the SRAM rows (1,294 um of it
+       channels 0, 1 and 2 with 18,695, 14,425 and 19,109 um, 7,056 um
+       north, 7,743 um south, 1,701 um in the SRAM rows (1,579 um of it
        on Metal5)
-     - Metal3 30%, Metal4 23%, Metal5 21%, Metal2 19%, Metal1 7%
+     - Metal3 31%, Metal4 22%, Metal2 21%, Metal5 21%, Metal1 5%
      - write stations (162 flops) along the channels, x 701 to 1,101
-     - 136, of which 49 hold
-     - 1.460 (est.)
-     - 0.103 (est.)
+     - 110, of which 27 hold
+     - 0.790 (est.)
+     - 0.105 (est.)
    * - read bus
      - 3 x 64 to 64
      - SRAM outputs to the correction at x 1,163 to 1,395, y 743 to
        1,000. Span 1,514 um, longest net 814 um. In the column: channels
-       0, 1 and 2 with 9,563, 10,564 and 9,619 um, 13,587 um in the SRAM
-       rows (8,241 um of it on Metal5)
-     - Metal3 28%, Metal4 27%, Metal2 25%, Metal5 15%, Metal1 4%
+       0, 1 and 2 with 9,652, 11,163 and 9,565 um, 13,095 um in the SRAM
+       rows (7,976 um of it on Metal5)
+     - Metal3 28%, Metal4 28%, Metal2 24%, Metal5 15%, Metal1 5%
      - capture flops (192) in the channels, merge station (64) at x 1,130
        to 1,193, y 883 to 1,090
      - 16, no hold
-     - 2.040 (est.)
-     - 0.291 (est.)
+     - 2.059 (est.)
+     - 0.293 (est.)
    * - syndrome handoff
      - 1,024
      - syndrome array at x 356 to 981, y 1,544 to 2,236, to the solver at
        x 358 to 1,013, y 1,204 to 2,239. Span 1,693 um, longest net 823
-       um. North of the column only
-     - Metal3 43%, Metal2 40%, Metal4 9%, Metal1 5%, Metal5 4%
+       um. North of the column, but for 88 um in channel 0
+     - Metal3 42%, Metal2 40%, Metal4 9%, Metal1 5%, Metal5 4%
      - none (one-cycle copy)
-     - 7, no hold
-     - 4.328 (est.)
-     - 0.175 (est.)
+     - 6, no hold
+     - 4.300 (est.)
+     - 0.161 (est.)
    * - error-value path
      - 72 (64 data, 5 index, 3 flags)
      - solver handoff registers at x 452 to 1,195, y 634 to 1,888, to the
        search at x 1,064 to 1,564, y 848 to 2,236. Span 2,714 um, longest
-       net 857 um. In the column: 24,072 um north, 2,092 um in channel 0,
-       1,670 um on Metal5 over the SRAMs
-     - Metal3 32%, Metal4 26%, Metal5 21%, Metal2 18%, Metal1 2%
+       net 857 um. In the column: 24,133 um north, 2,119 um in channel 0,
+       1,667 um on Metal5 over the SRAMs
+     - Metal3 33%, Metal4 26%, Metal5 21%, Metal2 18%, Metal1 1%
      - none
      - 267, no hold
-     - 2.782 (est.)
-     - 0.199 (est.)
+     - 2.739 (est.)
+     - 0.206 (est.)
    * - tx output
      - 19 (tx_clk apart)
      - output FIFO at x 1,202 to 1,575, y 649 to 1,007, to the east pads
        (x 1,617, y 375 to 2,223). Span 2,264 um, longest net 1,212 um.
-       East of the column, but for 425 um in channel 2
-     - Metal2 35%, Metal3 31%, Metal4 27%, Metal1 4%, Metal5 4%
+       East of the column, but for 417 um in channel 2
+     - Metal2 36%, Metal3 31%, Metal4 25%, Metal1 4%, Metal5 4%
      - column register (49) at x 1,387 to 1,489, stage register (19) at x
        1,523 to 1,552, pad registers (19) beside the pads at x 1,555
-     - 23, no hold
-     - 1.004 (est.)
-     - 0.280 (est.)
+     - 25, no hold
+     - 0.838 (est.)
+     - 0.286 (est.)
    * - rx_clk trunk
      - clock
      - rx_clk pad (x 314, y 1,255) to the east branch root at x 1,563, y
        853. Span 1,651 um, longest net 720 um. Crosses the column in
-       channel 1 (842 um)
-     - Metal5 72%, Metal4 20%, Metal3 8%
+       channel 1 (843 um)
+     - Metal5 74%, Metal4 20%, Metal3 5%
      - none
      - 9, no hold
-     - 2.935 (est.), registers on the east branch
+     - 2.923 (est.), registers on the east branch
      - 0.181 (est.), registers on the east branch
    * - status
      - 57
      - unit registers at x 1,125 to 1,518, y 407 to 1,382, to the
        register file at x 1,163 to 1,499, y 357 to 674. Span 1,418 um,
        longest net 835 um. East of the column (16 um south of it)
-     - Metal3 40%, Metal2 37%, Metal4 15%, Metal1 7%, Metal5 1%
+     - Metal2 38%, Metal3 38%, Metal4 14%, Metal1 7%, Metal5 3%
      - none
-     - 20, no hold
-     - 0.864 (est.)
+     - 19, no hold
+     - 0.881 (est.)
      - 0.238 (est.)
    * - register port
      - 19
      - SPI port at x 1,216 to 1,345, y 599 to 659, to the register file
        at x 1,201 to 1,393, y 380 to 664. Span 557 um, longest net 215 um
-     - Metal3 60%, Metal2 26%, Metal4 7%, Metal1 5%, Metal5 2%
+     - Metal3 61%, Metal2 27%, Metal4 6%, Metal1 5%, Metal5 1%
      - none
-     - 24, no hold
-     - 3.605 (est.)
+     - 28, no hold
+     - 3.493 (est.)
      - cut (spi_sclk to core_clk)
    * - transfer bus
      - 21
      - deinterleaver at x 813 to 1,122, y 1,498 to 1,907, to the syndrome
        array at x 360 to 967, y 1,291 to 2,236. Span 1,707 um, longest
-       net 916 um. North of the column, but for 452 um in channel 0
-     - Metal3 42%, Metal2 23%, Metal5 17%, Metal4 15%, Metal1 3%
+       net 916 um. North of the column, but for 455 um in channel 0
+     - Metal3 41%, Metal2 23%, Metal5 18%, Metal4 15%, Metal1 3%
      - none
-     - 356, no hold
-     - 1.009 (est.)
-     - 0.310 (est.)
+     - 368, no hold
+     - 0.778 (est.)
+     - 0.316 (est.)
    * - read request
      - 9
      - correction at x 1,127 to 1,153, y 770 to 838, to the read stations
        at x 873 to 1,153, y 773 to 1,521. Span 1,377 um, longest net 933
-       um. In the column: channels 0, 1 and 2 with 4,422, 3,653 and 5,462
-       um, 1,890 um south, 10 um on Metal5 over the SRAMs
-     - Metal3 35%, Metal5 27%, Metal4 21%, Metal2 13%, Metal1 4%
+       um. In the column: channels 0, 1 and 2 with 3,480, 3,183 and 4,632
+       um, 1,754 um south
+     - Metal3 38%, Metal2 19%, Metal4 19%, Metal5 18%, Metal1 6%
      - none
-     - 10, no hold
-     - 3.559 (est.)
-     - 0.318 (est.)
+     - 9, no hold
+     - 2.745 (est.)
+     - 0.300 (est.)
    * - error values
      - 67
      - search at x 1,163 to 1,362, y 848 to 1,095, to the correction at x
        1,128 to 1,496, y 565 to 1,000. Span 903 um, longest net 444 um
-     - Metal2 33%, Metal3 32%, Metal4 27%, Metal1 4%, Metal5 4%
+     - Metal3 33%, Metal2 32%, Metal4 27%, Metal1 4%, Metal5 4%
      - none
      - 15, no hold
-     - 2.389 (est.)
-     - 0.251 (est.)
+     - 2.334 (est.)
+     - 0.250 (est.)
    * - output FIFO write
      - 67
      - correction at x 1,173 to 1,451, y 641 to 999, to the output FIFO
        at x 1,201 to 1,561, y 591 to 1,007. Span 804 um, longest net 415
        um
-     - Metal3 43%, Metal2 28%, Metal4 16%, Metal5 8%, Metal1 4%
+     - Metal3 43%, Metal2 28%, Metal4 16%, Metal5 9%, Metal1 4%
      - none
-     - 297, no hold
-     - 1.733 (est.)
-     - 0.210 (est.)
+     - 311, no hold
+     - 1.886 (est.)
+     - 0.200 (est.)
 
 Every slack is an estimate. The kit's extraction rules for the router's
 extractor hold one typical corner, and the sign-off writes the slow and fast
@@ -1069,14 +1073,14 @@ Notes on the buses as built:
   extraction reads them within 0.015 ns of that (``runs/r34_release.rst``).
 - The write stations spread along each channel instead of standing at its
   west mouth. Each buffer's 54 station flops run the whole length of its
-  channel. The write bus's 49 hold buffers are those of the SRAM inputs.
+  channel. The write bus's 27 hold buffers are those of the SRAM inputs.
 - The merge station stands east of the column between channels 1 and 2,
   by their east mouths as planned, and the read bus has 16 repeaters.
 - The rx_clk trunk crosses the column in channel 1 as planned, but mostly
   on Metal5, not on Metal3.
 - The tx output meets its setup at slow and its hold at fast. At the other
-  two checks it misses the tx window by sign-off's figures, -0.483 ns of
-  hold at slow and -0.218 ns of setup at fast (``doc/timing.rst``). Its
+  two checks it misses the tx window by sign-off's figures, -0.309 ns of
+  hold at slow and -0.286 ns of setup at fast (``doc/timing.rst``). Its
   hold buffers went with the shift-mode cut of run r28.
 - The register port's hold is cut by the constraints, since the SPI
   registers cross from spi_sclk to core_clk behind a synchronized toggle.

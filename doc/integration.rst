@@ -120,8 +120,8 @@ each port net's connections with no capacitance or resistance, so that the
 views time the pad paths as sign-off does (run r32). The layout's own
 timing still reads those nets as extracted, and its pad paths come out
 later than sign-off's: 0.862 against 0.676 ns from the rx_clk pad to its
-core pin at the fast corner (run r32), and -0.361 against -0.218 ns of tx
-output setup at fast in the back end's final report (run r34). On the rx
+core pin at the fast corner (run r32), and -0.430 against -0.286 ns of tx
+output setup at fast in the back end's final report (run r36). On the rx
 pad paths, where the data and the clock both cross such a net, the back
 end's hold slack at slow came within 0.015 ns of sign-off's on the five
 paths sampled in run r34 (``runs/r34_release.rst``).
@@ -219,7 +219,7 @@ pin on Metal5 over its bond pad and each supply pin on TopMetal2. The
 netlist keeps the bond pads, pad corners and I/O fillers as instances, and
 ``views/bondpad_70x70.v`` models the bond pad, which has no function. The
 netlist's ports are the 48 signal pins. It has no supply ports, and its
-supply pads appear without connections (run r34). Sign-off's DRC of run r34
+supply pads appear without connections (run r36). Sign-off's DRC of run r36
 notes 778 markers of the kit's Pad.fR rules where a bond pad meets its pad
 cell, inside the kit's cells, and does not count them.
 
@@ -283,7 +283,7 @@ tx_data[i], for i from 0 to 7. The falling-edge flip-flops stand at the
 heads of the chains, so every chain ends on a rising-edge flip-flop. Each
 chain then takes its rx_clk flip-flops, its spi_sclk flip-flops and its
 core_clk flip-flops in that order. The chain order is written to
-``scan_chains.tsv`` in the flow's build folder. In run r34 chains 3 and 7
+``scan_chains.tsv`` in the flow's build folder. In run r36 chains 3 and 7
 held 1,130 flip-flops and the others 1,129.
 
 In shift the tester must hold:
@@ -306,8 +306,8 @@ The transmit window
 The formatter samples the tx outputs on the rising edge of tx_clk, and they
 must change between 1.0 and 5.0 ns after that edge at the pins
 (``doc/timing.rst``, Transmit window). The layout misses that window, and
-the chip is not signed off on it. Sign-off of run r34 gives -0.483 ns of
-output hold at the slow corner (tx_data[6]) and -0.218 ns of output setup
+the chip is not signed off on it. Sign-off of run r36 gives -0.309 ns of
+output hold at the slow corner (tx_data[6]) and -0.286 ns of output setup
 at the fast corner (tx_valid), with 19 of 21 endpoints short at each. Both
 misses stand in ``signoff/pending``, which records three structures that
 missed the window. It would close with an rx_clk duty cycle of 50% within
@@ -319,9 +319,9 @@ as they stand.
 Views of the last run
 ---------------------
 
-``make signoff`` of the release run r34, a clean checkout of commit
-ed11b5a, ran ``make handoff`` on its back end (``6_final.odb`` with SHA-256
-bab8ba4034d20e35..., ``rsd_chip.gds`` 48638c92072ed1e6...), with the port
+``make signoff`` of the release run r36, a clean checkout of commit
+b7c5372, ran ``make handoff`` on its back end (``6_final.odb`` with SHA-256
+e900f1e845750c7b..., ``rsd_chip.gds`` 134ed28632f66a03...), with the port
 nets' treatment above (``runs/r32_handoff_port_nets.rst``). The views, in
 bytes:
 
@@ -331,22 +331,22 @@ bytes:
    * - file
      - bytes
    * - ``rsd_chip.gds``
-     - 123,596,340
+     - 123,785,832
    * - ``rsd_chip.lef``
      - 25,691
    * - ``rsd_chip.v``
-     - 7,085,628
+     - 7,117,566
    * - ``rsd_chip_func.sdc``, ``rsd_chip_shift.sdc``
      - 15,374 and 711,906
    * - ``rsd_chip_slow_1p08V_125C.lib`` and ``.spef``
-     - 138,362 and 65,299,733
+     - 138,255 and 65,658,604
    * - ``rsd_chip_typ_1p20V_25C.lib`` and ``.spef``
-     - 134,579 and 65,299,681
+     - 134,473 and 65,658,635
    * - ``rsd_chip_fast_1p32V_m40C.lib`` and ``.spef``
-     - 134,731 and 65,299,784
+     - 134,660 and 65,658,652
 
 The shift-mode SDC is large because the timer writes the false path to the
-scan flops' D pins out pin by pin. The copied GDS of run r34 has the
+scan flops' D pins out pin by pin. The copied GDS of run r36 has the
 SHA-256 that sign-off's report of the same run gives for
 ``build/backend/main/rsd_chip.gds``, and ``rsd_chip.v`` that of the back
 end's ``6_final.v``. These digests were compared by hand. The target
@@ -354,7 +354,7 @@ compares neither.
 
 Each session logs the worst slack that its view was written from, in ns.
 Those that are not pad paths equal the back end's ``6_final.rpt`` (setup
-0.103 ns at slow, hold 0.060 ns at fast).
+0.134 ns at slow, hold 0.063 ns at fast).
 
 .. list-table::
    :header-rows: 1
@@ -364,23 +364,23 @@ Those that are not pad paths equal the back end's ``6_final.rpt`` (setup
      - hold
      - wall time (s)
    * - slow_1p08V_125C
-     - 0.103
-     - -0.505
+     - 0.134
+     - -0.321
      - 6.1
    * - typ_1p20V_25C
-     - 0.165
-     - 0.142
-     - 6.1
+     - 0.058
+     - 0.146
+     - 6.3
    * - fast_1p32V_m40C
-     - -0.221
-     - 0.060
-     - 5.3
+     - -0.291
+     - 0.063
+     - 5.4
 
 The failing slacks are the tx outputs' hold at the slow corner and their
 setup at the fast one, and the views carry them as they stand. Sign-off of
-the same layout, with its own extraction, gives -0.483 and -0.218 ns for
-them, and 0.170 ns for the tx outputs' setup at typical, the worst setup
-there, so the views' pad paths lie within 0.022 ns of sign-off's. With the
+the same layout, with its own extraction, gives -0.309 and -0.286 ns for
+them, and 0.067 ns for the tx outputs' setup at typical, the worst setup
+there, so the views' pad paths lie within 0.012 ns of sign-off's. With the
 port nets as extracted, run r31's views had read -0.514, -0.341 and
 0.021 ns, where sign-off of that layout gave -0.546, -0.197 and 0.195 ns. The abstract has the 48 signal pins on Metal5 over the bond pads, and
 VDD, VSS, IOVDD and IOVSS on TopMetal2. Its blockages cover the die on
@@ -397,7 +397,7 @@ Not checked
 - The SPEF against another extractor, and against sign-off's own
   parasitics beyond the nets named above, and its annotation report, which
   the target logs without judging it. The port nets without wire are
-  reported there as partially unannotated (48 in runs r32 and r34).
+  reported there as partially unannotated (48 in runs r32, r34 and r36).
 - Whether derates and clock uncertainty of the constraints enter the arcs.
 - The abstract against the GDS, in a placement or routing at a higher
   level, and whether a router reaches pins that the blockage covers.

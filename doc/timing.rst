@@ -142,7 +142,7 @@ duty cycle of 45% to 55% moves the launch by 0.5 ns either way, and the
 window shrinks to 1.55 to 4.25 ns. The SDC carries that as 0.5 ns more
 uncertainty on the falling-to-rising paths (0.75 ns setup, 0.55 ns hold).
 
-In runs r08 to r34, r27 aside, the tx pad registers (sg13g2_sdfrbpq_1) launch on the
+In runs r08 to r36, r27 aside, the tx pad registers (sg13g2_sdfrbpq_1) launch on the
 falling edge of rx_clk through an inverter at the head of their branch.
 Every output passes a sg13g2_mux2_1 between register and pad: the scan-out
 select on tx_data[7:0] and the mux that holds the other outputs low in test
@@ -649,11 +649,16 @@ with the shift-mode tree delay and the back end's via resistance of
 (tx_sog) and -0.197 ns (tx_data[15]), 19 of 21. The release 1.2 layout
 (run r34, with the scan chains by clock root and the SRAM lead of
 ``runs/r33_scan_roots.rst``, and the same tx structure) gives -0.483 ns
-(tx_data[6]) and -0.218 ns (tx_valid), 19 of 21. The chain on tx_clk is
+(tx_data[6]) and -0.218 ns (tx_valid), 19 of 21. Its chain on tx_clk was
 set at the clock tree stage, on placement estimates, where the two checks
-read -0.31 and -0.33 ns; sign-off reads the hold row 0.27 ns worse than
-the setup row, so a chain about 0.13 ns shorter would leave both near
--0.35 ns, by our reckoning, not laid out. Either way the window is missed.
+read -0.31 and -0.33 ns, and sign-off read the hold row 0.27 ns worse than
+the setup row. The release 1.2 layout (run r36, commit b7c5372) ends the
+chain where hold leads setup by 0.30 ns at the tree stage, the shift
+measured in runs r31 and r34 (``runs/r35_tx_chain_centre.rst``), one cell
+shorter, and sign-off gives -0.309 ns (tx_data[6]) and -0.286 ns
+(tx_valid), 19 of 21. The feasibility table's best trimmed chain for
+structure (0) misses by 0.28 ns; the laid-out rows now miss by 0.31 and
+0.29 ns. The window is still missed.
 
 ``scripts/tx_window.tcl`` puts (0) with r24's loads within 0.03 ns of
 sign-off's path reports of r24:

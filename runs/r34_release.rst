@@ -1,5 +1,9 @@
-r34: release 1.2, clean rebuild and whole sign-off
-==================================================
+r34: clean rebuild and whole sign-off of commit ed11b5a
+=======================================================
+
+This run was made as release 1.2. Run r35 then centred the tx_clk chain,
+and release 1.2 is commit b7c5372, rebuilt and signed off in run r36
+(``runs/r36_release.rst``). Figures here are ed11b5a's.
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit
 ed11b5a with an empty build folder: synthesis, placement, the back end to

@@ -38,3 +38,5 @@ r33c_sram_lead_finer_steps,6_final,-0.361,-6.514,-0.451,0,0,
 r34_release,3_3_place,-0.301,-6.035,-0.442,,0,895969
 r34_release,6_final,-0.361,-6.514,-0.451,0,0,969194
 r35a_tx_chain_centre,6_final,-0.431,-7.798,-0.267,0,0,
+r36_release,3_3_place,-0.301,-6.035,-0.442,,0,895969
+r36_release,6_final,-0.431,-7.798,-0.267,0,0,974026
