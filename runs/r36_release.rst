@@ -135,6 +135,21 @@ Release bars
 
 ``signoff run signoff/rsd_chip.toml --release`` on the same build, with its
 own output folder, counts no pending row and compares the recorded figures
-with ``runs/signoff.csv``::
+with ``runs/signoff.csv``. It ended as it must while the transmit window is
+open, in 29 minutes::
 
-   RELEASE_BARS_PENDING
+   PASS  lock         2 of 2 items passed, 0 s
+   FAIL  slack        37 of 39 items passed, 128 s
+           fail output_hold/func/slow_1p08V_125C: -0.30872 ns ...
+           fail output_setup/func/fast_1p32V_m40C: -0.28622 ns ...
+   PASS  lvs          23 of 23 items passed, 1724 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL rsd_chip (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults
+
+It passed every check but slack, the lock and record checks among them.
+At the release DRC noted that the kit's extra rules were not run ("this is
+a release of over 10,000 cells"); the ``make signoff`` run above printed no
+such note.
+
+CI (``.ci/run``) on a clean clone of commit 89d7ea3, which carries these
+figures, passed 6 of 6 steps in 6 minutes 38 s.
