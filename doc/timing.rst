@@ -646,8 +646,8 @@ repair of ``runs/r28_hold_repair.rst``) gives -0.543 ns (tx_data[6]) and
 -0.197 ns (tx_data[15]), again 19 of 21. The release 1.1 layout (run r31,
 with the shift-mode tree delay and the back end's via resistance of
 ``runs/r30_shift_skew.rst``, and the same tx structure) gives -0.546 ns
-(tx_sog) and -0.197 ns (tx_data[15]), 19 of 21. The release 1.2 layout
-(run r34, with the scan chains by clock root and the SRAM lead of
+(tx_sog) and -0.197 ns (tx_data[15]), 19 of 21. The layout of run r34
+(commit ed11b5a, with the scan chains by clock root and the SRAM lead of
 ``runs/r33_scan_roots.rst``, and the same tx structure) gives -0.483 ns
 (tx_data[6]) and -0.218 ns (tx_valid), 19 of 21. Its chain on tx_clk was
 set at the clock tree stage, on placement estimates, where the two checks
