@@ -17,7 +17,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan global-place stitch place equivalence-proof eq-job early check-floorplan check-flow-faults check-eq-fault ci ci-model ci-function ci-flow ci-early ci-checks ci-bench-gf bench-gf signoff bus-plan clean FORCE
+.PHONY: all synth floorplan global-place stitch place equivalence-proof eq-job early check-floorplan check-flow-faults check-eq-fault ci ci-model ci-function ci-flow ci-early ci-checks ci-bench-gf ci-mutant-proofs check-mutant-proofs bench-gf signoff bus-plan clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -180,7 +180,7 @@ check-flow-faults: $(OUT)/3_2_stitch.odb
 # side, each lane on cores of its own, and each step runs even when an
 # earlier one fails. Every step's log is printed when its lane ends, and the
 # last line counts the steps.
-CI_FUNCTION_STEPS := ci-model ci-function ci-bench-gf
+CI_FUNCTION_STEPS := ci-model ci-function ci-bench-gf ci-mutant-proofs
 CI_FLOW_STEPS := ci-flow ci-early ci-checks
 CI_FUNCTION_CPUS := 0-6
 CI_LOGS := build/ci
@@ -256,6 +256,17 @@ $(BENCH_GF_RUNS): bench-gf-%:
 	  || { tail -20 $$dir/workload.log; exit 1; }; \
 	grep -q "^BENCH PASS" $$dir/workload.log && ! grep -q "BENCH FAIL" $$dir/workload.log \
 	  || { tail -20 $$dir/workload.log; exit 1; }
+
+# MUTANT PROOFS
+# The project's own proofs that sign-off's two surviving mutants change no
+# output, with a bad input for each harness (tests/formal/README.rst).
+check-mutant-proofs:
+	tests/formal/run_all.sh build/formal 6
+
+# CI leaves out the lemmas of the search proof of mutant 107, which take
+# PDR about 20 minutes; its second part, which assumes them, runs.
+ci-mutant-proofs:
+	tests/formal/run_all.sh build/formal 6 mutant107_chien_lemmas
 
 # FULL SIGN-OFF
 # From a clean checkout: the flow, the back end to a sealed and filled GDS,
