@@ -155,6 +155,12 @@ the RTL, and no proof or test stands behind it.
   cleared. The stepping copies are read only after a ch_step, and the first
   ch_step of every drain comes with a ch_start that loads them again.
 
+Later, run r37 proved both with the project's own proofs
+(``runs/r37_mutant_proofs.rst``), and found a case that the reasoning on
+mutant 16 above missed: a reset that falls in the low phase of a write
+cycle cancels the original's write but not the mutant's. It changes no
+output, because a load needs a whole handoff after the reset.
+
 Release bars
 ------------
 
