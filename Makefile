@@ -180,8 +180,8 @@ check-flow-faults: $(OUT)/3_2_stitch.odb
 # side, each lane on cores of its own, and each step runs even when an
 # earlier one fails. Every step's log is printed when its lane ends, and the
 # last line counts the steps.
-CI_FUNCTION_STEPS := ci-model ci-function ci-bench-gf ci-mutant-proofs
-CI_FLOW_STEPS := ci-flow ci-early ci-checks
+CI_FUNCTION_STEPS := ci-model ci-function ci-bench-gf
+CI_FLOW_STEPS := ci-flow ci-early ci-checks ci-mutant-proofs
 CI_FUNCTION_CPUS := 0-6
 CI_LOGS := build/ci
 SIGNOFF_OUT := build/signoff
