@@ -40,3 +40,5 @@ r34_release,6_final,-0.361,-6.514,-0.451,0,0,969194
 r35a_tx_chain_centre,6_final,-0.431,-7.798,-0.267,0,0,
 r36_release,3_3_place,-0.301,-6.035,-0.442,,0,895969
 r36_release,6_final,-0.431,-7.798,-0.267,0,0,974026
+r38_rebuild,3_3_place,-0.301,-6.035,-0.442,,0,895969
+r38_rebuild,6_final,-0.431,-7.798,-0.267,0,0,974026
