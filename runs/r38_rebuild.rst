@@ -46,3 +46,15 @@ Every figure that both runs print is the same:
   plan, the hand-off views' slacks (setup 0.134 / 0.058 / -0.291 ns and
   hold -0.321 / 0.146 / 0.063 ns at slow / typical / fast), and 115 hold
   buffers.
+
+Antennas by the stricter reading
+--------------------------------
+
+Sign-off's antenna check reads the LEF, which gives the bond pads and the
+output pads no gate area, and the kit's antenna deck counts a diffusion
+(a diode, or a driver's output) as protecting a net even where only a
+higher metal joins the two. The kit's antenna deck was run by hand on
+this run's final GDS in a stricter reading (a run-time copy, not
+committed): at each metal a net counts as protected only by a diffusion
+that the metals so far already join to it, and every other net is held
+to a ratio of 200. It found no marker, in 48 minutes.
