@@ -2,11 +2,13 @@
 // on the search, for the project's own mutant proofs
 // (tests/formal/README.rst). Two copies of rsd_chien take the same inputs
 // but for ch_start: copy 0 takes the original's, copy 1 the mutant's.
-// correct_pair.sv proves on the sequencer, for any inputs, what this
-// harness takes as its rules:
+// correct_pair.sv proves on the sequencer, for any inputs but a ch_ready
+// that the reset clears as this search's own does, what this harness
+// takes as its rules:
 // - the original's ch_start is low until a rising edge of clk with reset_n
-//   high has come since reset_n last fell (seen_edge), and the mutant's
-//   equals it from then on; before that the mutant's is free;
+//   high has come since reset_n last fell (seen_edge), and rises only on
+//   a later edge; the mutant's equals it from seen_edge on, and before
+//   that is free;
 // - a ch_step comes only with a ch_start or after one since reset_n last
 //   fell (started), and every ch_start comes with a ch_step.
 // Every other input is free, each through a register on the rising edge

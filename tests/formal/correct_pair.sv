@@ -2,20 +2,22 @@
 // on the drain sequencer, for the project's own mutant proofs
 // (tests/formal/README.rst). rsd_correct and rsd_correct_mutant, the
 // mutated copy that prove_props.sh writes, share every input, and every
-// input is free.
+// input is free, but for ch_ready, which comes from a register that the
+// reset clears at once, as rsd_chien's does.
 //
 // Proved, from a start of zeros, with the clock and the reset free:
 // - every output of the two other than ch_start is equal in every cycle;
 // - the two ch_start differ only while no rising edge of clk with reset_n
 //   high has come since reset_n last fell (seen_edge low), and the
-//   original's ch_start is then low;
+//   original's ch_start is then low, and rises only on an edge after the
+//   one that sets seen_edge;
 // - in the original, a ch_step comes only with a ch_start or after one
 //   since reset_n last fell (started), and every ch_start comes with a
 //   ch_step.
 module correct_pair (
   input  logic        clk,
   input  logic        reset_n,
-  input  logic        ch_ready,
+  input  logic        ch_ready_in,
   input  logic        ch_err_valid,
   input  logic [63:0] ch_err,
   input  logic        ch_uncorrectable,
@@ -24,6 +26,7 @@ module correct_pair (
   input  logic [3:0]  of_free
 );
 
+  logic        ch_ready;
   logic        ch_start [2];
   logic        ch_step [2];
   logic        rd_en [2];
@@ -34,6 +37,14 @@ module correct_pair (
   logic [3:0]  bytes_corrected_inc [2];
   logic        bytes_corrected_valid [2];
   logic        draining [2];
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      ch_ready <= 1'b0;
+    end else begin
+      ch_ready <= ch_ready_in;
+    end
+  end
 
   rsd_correct u_gold (
     .clk                   (clk),
@@ -79,15 +90,21 @@ module correct_pair (
     .draining              (draining[1])
   );
 
+  // seen_edge: a rising edge of clk with reset_n high since reset_n last
+  // fell; seen_before: seen_edge as it was before the last such edge.
+  // started: the original has had a ch_start since reset_n last fell.
   logic seen_edge;
+  logic seen_before;
   logic started;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       seen_edge <= 1'b0;
+      seen_before <= 1'b0;
       started <= 1'b0;
     end else begin
       seen_edge <= 1'b1;
+      seen_before <= seen_edge;
       started <= started || ch_start[0];
     end
   end
@@ -117,6 +134,7 @@ module correct_pair (
     assert (draining[0] == draining[1]);
     if (ch_start[0] != ch_start[1]) assert (!seen_edge);
     if (!seen_edge) assert (!ch_start[0] && !started);
+    if (ch_start[0]) assert (seen_before);
     if (ch_step[0]) assert (ch_start[0] || started);
     if (ch_start[0]) assert (ch_step[0]);
   end

@@ -35,6 +35,7 @@ runs=(
   "bad_handshake_early_start|EXPECT_FAIL=1|prove_props.sh|handshake.sv|$all_rtl|harness=tests/cases/handshake_early_start.sed"
   "bad_solver_handoff_going_on|EXPECT_FAIL=1 FORMAL_BMC_DEPTH=12|prove_props.sh|solver_handoff.sv|$all_rtl|harness=tests/cases/solver_handoff_going_on.sed"
   "bad_correct_pair_start_equal|EXPECT_FAIL=1|prove_props.sh|correct_pair.sv|rsd_correct.sv|$m107|harness=tests/cases/correct_pair_start_equal.sed"
+  "bad_correct_pair_ready_high|EXPECT_FAIL=1|prove_props.sh|correct_pair.sv|rsd_correct.sv|$m107|harness=tests/cases/correct_pair_ready_high.sed"
   "bad_correct_pair_count_zero|EXPECT_FAIL=1|prove_props.sh|correct_pair.sv|rsd_correct.sv|$m107|harness=tests/cases/correct_pair_count_zero.sed"
   "bad_word_reload_late_extra|EXPECT_FAIL=1|prove_props.sh|word_reload.sv|$word_rtl|harness=tests/cases/word_reload_late_extra.sed"
   "bad_chien_pair_late_extra|EXPECT_FAIL=1 FORMAL_BMC_DEPTH=10|prove_props.sh|chien_pair.sv|$chien_rtl|harness=tests/cases/chien_pair_late_extra.sed"
