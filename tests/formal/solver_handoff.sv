@@ -1,6 +1,7 @@
 // The solver's handoff rule, proved on rsd_solver for the project's own
 // mutant proofs (tests/formal/README.rst). With every input free (each
-// through a register on the rising edge of clk, as in rsd_core):
+// through a register on the rising edge of clk, as in rsd_core, and
+// set_free high in reset, as rsd_chien drives it):
 // - a burst of handoff writes starts only in the cycle after set_free, and
 //   goes on in every cycle until a word marked last;
 // - a burst starts at word 0 and counts up by one;
@@ -29,15 +30,21 @@ module solver_handoff (
   logic [10:0]   res_cycles;
   logic          busy;
 
+  // set_free is !ch_ready in rsd_chien: high while reset_n is low, and
+  // changing only on a rising edge of clk.
+  logic ch_ready;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       snap_valid <= 1'b0;
-      set_free <= 1'b0;
+      ch_ready <= 1'b0;
     end else begin
       snap_valid <= snap_valid_in;
-      set_free <= set_free_in;
+      ch_ready <= !set_free_in;
     end
   end
+
+  assign set_free = !ch_ready;
 
   always_ff @(posedge clk) begin
     snap_syn <= snap_syn_in;
