@@ -264,7 +264,7 @@ check-mutant-proofs:
 	tests/formal/run_all.sh build/formal 6
 
 # CI leaves out the lemmas of the search proof of mutant 107, which take
-# PDR about 20 minutes; its second part, which assumes them, runs.
+# PDR 17 to 32 minutes; its second part, which assumes them, runs.
 ci-mutant-proofs:
 	tests/formal/run_all.sh build/formal 6 mutant107_chien_lemmas
 

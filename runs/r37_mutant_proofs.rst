@@ -13,33 +13,39 @@ What ran
 --------
 
 ``make check-mutant-proofs`` (``tests/formal/run_all.sh build/formal 6``)
-on a clean clone of commit 20ed37b, six runs at a time, beside a whole
-sign-off run (r38) on the same machine:
+on a clean clone of commit d4cdccd, six runs at a time, on an otherwise
+idle machine:
 
 .. code-block:: text
 
-   formal mutant107_hold_correct: passed in 5 s
-   formal mutant16_word: passed in 6 s
-   formal mutant107_words: passed in 6 s
-   formal handshake: passed in 7 s
-   formal bad_word_env_load_with_write: passed in 3 s
-   formal mutant107_correct: passed in 9 s
-   formal bad_word_env_load_after_reset: passed in 5 s
+   formal mutant107_words: passed in 2 s
+   formal mutant107_hold_correct: passed in 4 s
+   formal mutant107_correct: passed in 4 s
+   formal mutant16_word: passed in 5 s
+   formal handshake: passed in 5 s
+   formal bad_word_env_load_with_write: passed in 2 s
+   formal bad_word_env_load_after_reset: passed in 1 s
+   formal bad_handshake_early_start: passed in 3 s
    formal bad_correct_pair_start_equal: passed in 3 s
-   formal bad_handshake_early_start: passed in 10 s
-   formal bad_correct_pair_count_zero: passed in 4 s
-   formal bad_word_reload_late_extra: passed in 4 s
-   formal bad_solver_handoff_going_on: passed in 16 s
-   formal mutant107_chien_outputs: passed in 43 s
-   formal bad_chien_pair_late_extra: passed in 33 s
-   formal bad_chien_pair_outputs_valid: passed in 30 s
-   formal solver_handoff: passed in 84 s
-   formal mutant107_chien_lemmas: passed in 1126 s
-   17 passed, 0 failed, 0 skipped
+   formal bad_correct_pair_count_zero: passed in 2 s
+   formal bad_correct_pair_ready_high: passed in 3 s
+   formal bad_word_reload_late_extra: passed in 2 s
+   formal bad_solver_handoff_going_on: passed in 8 s
+   formal bad_chien_pair_late_extra: passed in 18 s
+   formal bad_chien_pair_outputs_valid: passed in 19 s
+   formal mutant107_chien_outputs: passed in 29 s
+   formal solver_handoff: passed in 57 s
+   formal mutant107_chien_lemmas: passed in 1918 s
+   18 passed, 0 failed, 0 skipped
 
 A line of a bad input (``bad_*``) passes when the prover finds its
-counterexample. In all 1,131 s, most of it the lemmas of the search proof (1,120 s in
-the prover).
+counterexample. In all 1,920 s, most of it the lemmas of the search proof
+(1,914 s in the prover). An earlier run, on commit
+20ed37b, before the sequencer harness took ch_ready from a reset register
+and the solver harness drove set_free high in reset, passed 17 of 17 in
+1,131 s, the lemmas in 1,120 s. ``chien_pair.sv`` changed only in its
+comments between the two, and we did not find why the prover took 70%
+longer here. ``run_all.sh`` gives the lemmas 3,600 s.
 
 Every proof starts from zeros, with clk and reset_n free inputs, so that
 the reset may rise or fall in any phase of the clock, and test_enable low.
@@ -71,6 +77,23 @@ What the proofs found
   ch_start changes no output of the search: it loads only the words and
   shared terms, which the original's first ch_start after the reset loads
   again before any step reads them.
+
+Gaps closed in the harnesses
+----------------------------
+
+Reading the harnesses after the first run found two gaps, both closed
+before the run above:
+
+- ``solver_handoff.sv`` drove set_free through a register that the reset
+  clears, where rsd_chien drives it as !ch_ready, high in reset; the
+  proof did not cover the first edge after a reset. It now models
+  set_free as rsd_chien does.
+- ``correct_pair.sv`` took ch_ready free, so it did not show that the
+  original's ch_start stays low on the first edge after a reset, which
+  ``chien_pair.sv`` takes as a rule. ch_ready now comes from a register
+  that the reset clears, as rsd_chien's does, and the harness proves that
+  ch_start rises only on a later edge; ``correct_pair_ready_high.sed`` is
+  its bad input.
 
 Attempts that had no answer
 ---------------------------

@@ -17,8 +17,8 @@ word_rtl="rsd_chien_word.sv rsd_clock_gate.sv"
 chien_rtl="rsd_gf_pkg.sv rsd_chien.sv rsd_chien_word.sv rsd_clock_gate.sv"
 m16=rsd_chien_word.sv=tests/cases/mutant16_chien_word.sed
 m107=mutant:rsd_correct.sv=tests/cases/mutant107_correct.sed
-# The lemmas of the search proof take PDR about 20 minutes.
-LEMMAS="FORMAL_TIMEOUT=${LEMMA_TIMEOUT:-2400}"
+# The lemmas of the search proof took PDR 17 to 32 minutes (run r37).
+LEMMAS="FORMAL_TIMEOUT=${LEMMA_TIMEOUT:-3600}"
 
 # NAME|ENV|SCRIPT ARGUMENTS (after NAME OUTDIR). ENV is empty for a proof.
 runs=(
