@@ -44,8 +44,8 @@ counterexample. In all 1,920 s, most of it the lemmas of the search proof
 20ed37b, before the sequencer harness took ch_ready from a reset register
 and the solver harness drove set_free high in reset, passed 17 of 17 in
 1,131 s, the lemmas in 1,120 s. ``chien_pair.sv`` changed only in its
-comments between the two, and we did not find why the prover took 70%
-longer here. ``run_all.sh`` gives the lemmas 3,600 s.
+comments between the two; why the prover took 70%
+longer here is not known. ``run_all.sh`` gives the lemmas 3,600 s.
 
 Every proof starts from zeros, with clk and reset_n free inputs, so that
 the reset may rise or fall in any phase of the clock, and test_enable low.
