@@ -135,11 +135,18 @@ groups tx_valid, tx_sog and tx_uncorrectable are low and tx_data is zero.
 A correctable group leaves corrected. An uncorrectable group leaves as it
 was received, with tx_uncorrectable high on all its transfers.
 
-The outputs change on the falling edge of rx_clk, and the formatter samples
-them on the rising edge of tx_clk. The read channel's rx_clk must keep a duty
-cycle of 45% to 55%, since the outputs launch on its falling edge and the
-formatter's window of 1.0 to 5.0 ns after tx_clk counts from its rising
-edge.
+The outputs change only after a rising edge of rx_clk, the edge that
+tx_clk forwards, and the formatter samples them on the next rising edge of
+tx_clk, within its window of 1.0 to 5.0 ns after tx_clk. The launch and
+the capture use edges of one sense, so the rx_clk duty cycle (45% to 55%)
+does not enter the window.
+
+In test mode (test_mode = 1) tx_data[7:0] carry the scan chains' outputs
+and tx_data[15:8], tx_valid, tx_sog and tx_uncorrectable are held low.
+Both selections lie ahead of the tx pad registers, so an output takes its
+test-mode value at the first rising edge of rx_clk (core_clk in shift
+mode) after test_mode rises, and each scan output passes the pad register
+as one stage beyond its chain.
 
 If the output FIFO is empty when a transfer is due (only possible with
 core_clk below its specified frequency), tx_valid is low from that

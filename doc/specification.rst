@@ -562,24 +562,23 @@ Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on every clock.
 - Mode ``shift``: test_mode = 1, scan_en = 1. core_clk at 25 MHz clocks
   every register through ``rsd_clock_mux`` cells on the rx_clk and
   spi_sclk roots. rx_data[7:0] carry scan_in[7:0] and tx_data[7:0] carry
-  scan_out[7:0], selected by test_mode in ``rsd_core``.
+  scan_out[7:0], selected by test_mode in ``rsd_tx``.
 
-tx_data, tx_valid, tx_sog and tx_uncorrectable are launched on the falling
-edge of rx_clk through one ``rsd_test_mux`` each, so that the 20 outputs
-see the same path to their pads. The forwarded clock is delayed in the
-layout so that the outputs change between 1.0 and 5.0 ns after tx_clk at
-the pins. The first estimate from synthesized timing (``timing.rst``) puts
-the window for that delay at about 1.9 to 3.0 ns at the slow corner and 1.2
-to 2.9 ns at the fast corner, so we aim at 2.8 ns at the slow corner, where
-a delay chain that scales by about 2.2 between the corners still passes at
-the fast one. The falling-edge launch assumes the duty cycle above: at 55%
-the launch comes only 4.5 ns before the capturing edge.
+The tx pad registers (tx_data, tx_valid, tx_sog, tx_uncorrectable) launch
+on the rising edge of rx_clk, the edge that tx_clk forwards. Their D inputs
+come through one ``rsd_test_mux`` each, which selects scan_out[7:0] onto
+tx_data[7:0] and holds the other outputs low in test mode. Between a pad
+register and its pad the layout puts only a delay chain and a pad driver,
+and it forwards tx_clk from the net that clocks the 19 registers, so that
+the outputs change between 1.0 and 5.0 ns after tx_clk at the pins
+(``timing.rst``).
 
-In shift mode tx_data[7:0] carry the chains' scan outputs, while
-tx_data[15:8], tx_valid, tx_sog and tx_uncorrectable are held low by their
-test muxes, because the falling-edge tx registers would miss the shift
-mode's output budget. Falling-edge flip-flops stand at the start of the
-chains, so that every chain ends on a rising-edge flip-flop.
+The tx pad registers are left out of the scan chains. In shift mode each
+of tx_data[7:0] shows its chain's last flip-flop one core_clk cycle later,
+through its pad register, and the other tx outputs stay low. Every chain
+starts on a falling-edge flip-flop that the layout adds beside its scan
+input, so that the scan input has half a cycle of hold against the
+chain's first rising-edge flip-flop.
 
 RTL freeze
 ----------
@@ -604,6 +603,17 @@ Changes after the freeze:
        framing error. At reset 0, ENABLE (reset value 1) still arrives by
        the fourth rx_clk edge after rst_n, the first at which a group is
        accepted, and the run passes (sign-off run fn_a).
+   * - the tx pad registers launch on the rising edge of rx_clk and take
+       the stage registers' place, and the test muxes stand ahead of them
+     - release 1.2 left the transmit window open (run r36: -0.309 ns output
+       hold at slow, -0.286 ns output setup at fast, pending), and the
+       falling launch has no chain that meets both. The structure was
+       reviewed (``design_review.rst``, TX1 to TX7). Sign-off run fn_b on
+       the changed RTL: bench 17 of 17, coverage 99.45% of lines and
+       98.34% of branches, mutants 29 of 30 and 19 of 20 (survivors 16 and
+       107, proved equivalent in run r37). The tx monitor fails the
+       falling-edge RTL of release 1.2. The mutant proofs were not run
+       again: none of them reads the transmit unit.
 
 Cell count
 ~~~~~~~~~~

@@ -113,55 +113,12 @@ module rsd_core #(
 
   // SCAN PORTS
   // The chains are stitched by the layout, which connects scan_in to
-  // rx_data[7:0] and replaces the ties on scan_out.
-  logic [7:0]  scan_out;
-  logic [15:0] tx_data_launch;
-  logic        tx_valid_launch;
-  logic        tx_sog_launch;
-  logic        tx_uncorrectable_launch;
+  // rx_data[7:0] and replaces the ties on scan_out. The transmit unit's
+  // test muxes select scan_out onto tx_data[7:0] and hold the other tx
+  // outputs low in test mode, ahead of the tx pad registers.
+  logic [7:0] scan_out;
 
   assign scan_out = 8'd0;
-
-  for (genvar i = 0; i < 8; i++) begin : g_scan_out
-    rsd_test_mux u_test_mux (
-      .in0    (tx_data_launch[i]),
-      .in1    (scan_out[i]),
-      .select (test_mode),
-      .out    (tx_data[i])
-    );
-  end
-
-  // The falling-edge tx registers would miss the shift budget, so the
-  // other outputs are held low in test mode behind the same kind of mux.
-  for (genvar i = 8; i < 16; i++) begin : g_tx_data_hold
-    rsd_test_mux u_test_mux (
-      .in0    (tx_data_launch[i]),
-      .in1    (1'b0),
-      .select (test_mode),
-      .out    (tx_data[i])
-    );
-  end
-
-  rsd_test_mux u_tx_valid_hold (
-    .in0    (tx_valid_launch),
-    .in1    (1'b0),
-    .select (test_mode),
-    .out    (tx_valid)
-  );
-
-  rsd_test_mux u_tx_sog_hold (
-    .in0    (tx_sog_launch),
-    .in1    (1'b0),
-    .select (test_mode),
-    .out    (tx_sog)
-  );
-
-  rsd_test_mux u_tx_uncorrectable_hold (
-    .in0    (tx_uncorrectable_launch),
-    .in1    (1'b0),
-    .select (test_mode),
-    .out    (tx_uncorrectable)
-  );
 
   // RECEIVE PORT
   logic        control_enable;
@@ -354,10 +311,12 @@ module rsd_core #(
     .rx_reset_n       (rx_pipe_reset_n),
     .slot_claim       (slot_claim),
     .slot_drop        (slot_drop),
-    .tx_data          (tx_data_launch),
-    .tx_valid         (tx_valid_launch),
-    .tx_sog           (tx_sog_launch),
-    .tx_uncorrectable (tx_uncorrectable_launch),
+    .test_mode        (test_mode),
+    .scan_out         (scan_out),
+    .tx_data          (tx_data),
+    .tx_valid         (tx_valid),
+    .tx_sog           (tx_sog),
+    .tx_uncorrectable (tx_uncorrectable),
     .tx_clk           (tx_clk)
   );
 

@@ -11,6 +11,8 @@ module rsd_tx (
   input  logic        rx_reset_n,
   input  logic        slot_claim,
   input  logic        slot_drop,
+  input  logic        test_mode,
+  input  logic [7:0]  scan_out,
   output logic [15:0] tx_data,
   output logic        tx_valid,
   output logic        tx_sog,
@@ -22,8 +24,8 @@ module rsd_tx (
   // edge at which the pad register samples rx_sog (edge 0). Edge 1 sets
   // slot_claim, edge 2 loads a timer with TIMER_LOAD, the timer reads zero
   // after edge 2 + TIMER_LOAD, the sequencer starts at edge 3 + TIMER_LOAD,
-  // the stage register holds transfer 0 from edge 4 + TIMER_LOAD, the falling
-  // edge puts it on the pins, and edge 5 + TIMER_LOAD samples it. Hence
+  // the pad registers launch transfer 0 at edge 4 + TIMER_LOAD, and the
+  // formatter samples it at edge 5 + TIMER_LOAD of tx_clk. Hence
   // TIMER_LOAD = 2,056 - 5.
   localparam logic [11:0] TIMER_LOAD = 12'd2051;
   localparam int          TIMERS     = 3;
@@ -179,48 +181,92 @@ module rsd_tx (
     end
   end
 
-  // STAGE REGISTERS
-  logic [15:0] stage_data;
-  logic        stage_valid;
-  logic        stage_sog;
-  logic        stage_uncorrectable;
+  // NEXT TRANSFER
+  logic [15:0] next_data;
+  logic        next_valid;
+  logic        next_sog;
+  logic        next_uncorrectable;
 
-  always_ff @(posedge rx_clk or negedge rx_reset_n) begin
-    if (!rx_reset_n) begin
-      stage_data <= '0;
-      stage_valid <= 1'b0;
-      stage_sog <= 1'b0;
-      stage_uncorrectable <= 1'b0;
+  always_comb begin
+    next_valid = transfer;
+    next_sog = transfer & (column == 8'd0) & (quarter == 2'd0);
+    if (!transfer) begin
+      next_data = '0;
+      next_uncorrectable = 1'b0;
+    end else if (quarter == 2'd0) begin
+      next_data = head[15:0];
+      next_uncorrectable = head_uncorrectable;
     end else begin
-      stage_valid <= transfer;
-      stage_sog <= transfer & (column == 8'd0) & (quarter == 2'd0);
-      if (!transfer) begin
-        stage_data <= '0;
-        stage_uncorrectable <= 1'b0;
-      end else if (quarter == 2'd0) begin
-        stage_data <= head[15:0];
-        stage_uncorrectable <= head_uncorrectable;
-      end else begin
-        stage_data <= column_data[16 * quarter +: 16];
-        stage_uncorrectable <= column_uncorrectable;
-      end
+      next_data = column_data[16 * quarter +: 16];
+      next_uncorrectable = column_uncorrectable;
     end
   end
 
+  // TEST MUXES
+  // In test mode tx_data[7:0] take the scan chains' outputs and the other
+  // outputs are held low. The muxes stand ahead of the pad registers, so
+  // that nothing but the layout's delay cells and pad drivers lies between
+  // a pad register and its pad, and each scan output passes the pad
+  // register as one more stage.
+  logic [15:0] pad_data;
+  logic        pad_valid;
+  logic        pad_sog;
+  logic        pad_uncorrectable;
+
+  for (genvar i = 0; i < 8; i++) begin : g_scan_out
+    rsd_test_mux u_test_mux (
+      .in0    (next_data[i]),
+      .in1    (scan_out[i]),
+      .select (test_mode),
+      .out    (pad_data[i])
+    );
+  end
+
+  for (genvar i = 8; i < 16; i++) begin : g_tx_data_hold
+    rsd_test_mux u_test_mux (
+      .in0    (next_data[i]),
+      .in1    (1'b0),
+      .select (test_mode),
+      .out    (pad_data[i])
+    );
+  end
+
+  rsd_test_mux u_tx_valid_hold (
+    .in0    (next_valid),
+    .in1    (1'b0),
+    .select (test_mode),
+    .out    (pad_valid)
+  );
+
+  rsd_test_mux u_tx_sog_hold (
+    .in0    (next_sog),
+    .in1    (1'b0),
+    .select (test_mode),
+    .out    (pad_sog)
+  );
+
+  rsd_test_mux u_tx_uncorrectable_hold (
+    .in0    (next_uncorrectable),
+    .in1    (1'b0),
+    .select (test_mode),
+    .out    (pad_uncorrectable)
+  );
+
   // TX PAD REGISTERS
-  // Launched on the falling edge so that the forwarded clock, delayed in
-  // the layout, samples them near the middle of the cycle.
-  always_ff @(negedge rx_clk or negedge rx_reset_n) begin
+  // Launched on the rising edge of rx_clk, the edge that tx_clk forwards, so
+  // that the rx_clk duty cycle does not narrow the formatter's window. The
+  // layout delays each output against tx_clk.
+  always_ff @(posedge rx_clk or negedge rx_reset_n) begin
     if (!rx_reset_n) begin
       tx_data <= '0;
       tx_valid <= 1'b0;
       tx_sog <= 1'b0;
       tx_uncorrectable <= 1'b0;
     end else begin
-      tx_data <= stage_data;
-      tx_valid <= stage_valid;
-      tx_sog <= stage_sog;
-      tx_uncorrectable <= stage_uncorrectable;
+      tx_data <= pad_data;
+      tx_valid <= pad_valid;
+      tx_sog <= pad_sog;
+      tx_uncorrectable <= pad_uncorrectable;
     end
   end
 

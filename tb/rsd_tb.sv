@@ -54,6 +54,7 @@ module rsd_tb;
 
   rsd_tx_monitor u_monitor (
     .rx_clk           (rx_clk),
+    .core_clk         (core_clk),
     .rst_n            (rst_n),
     .tx_clk           (tx_clk),
     .tx_data          (tx_data),
@@ -130,13 +131,10 @@ module rsd_tb;
   counters_t counter_base = '{default: 0};      // carried across a soft reset
 
   // RESET
-  // tx_data[7:0] carry scan_out in test mode.
-  function automatic logic [15:0] held_data_bits();
-    return test_mode ? 16'hFF00 : 16'hFFFF;
-  endfunction
-
+  // rst_n clears the tx pad registers in test mode too, so tx_data[7:0] are
+  // low in reset although they carry scan_out once it ends.
   task automatic check_outputs_idle(input string context_text);
-    if ({tx_valid, tx_sog, tx_uncorrectable, tx_data & held_data_bits(), irq} !== '0)
+    if ({tx_valid, tx_sog, tx_uncorrectable, tx_data, irq} !== '0)
       fail($sformatf("%s: tx_valid %b tx_sog %b tx_uncorrectable %b tx_data 0x%04h irq %b", context_text,
                      tx_valid, tx_sog, tx_uncorrectable, tx_data, irq));
   endtask
@@ -1060,10 +1058,13 @@ module rsd_tb;
   // TEST: TEST MODE
   // The bench assumes the following of test mode. core_clk drives the rx_clk
   // and spi_sclk roots, and tx_clk forwards the rx_clk root, so it follows
-  // core_clk. tx_data[7:0] carry scan_out, which the layout's chains drive,
-  // so they are not judged. The other tx outputs are held low. rst_n reaches
-  // every register directly, so a pulse with core_clk stopped, followed by a
-  // few capture cycles, leaves the chip as a full reset does.
+  // core_clk. The test muxes stand ahead of the tx pad registers, so the
+  // outputs keep their functional values until the first rising edge of
+  // core_clk after test_mode rises. From that edge tx_data[7:0] carry
+  // scan_out, which the layout's chains drive, so they are not judged, and
+  // the other tx outputs are held low. rst_n reaches every register
+  // directly, so a pulse with core_clk stopped, followed by a few capture
+  // cycles, leaves the chip as a full reset does.
   localparam real SHIFT_PERIOD = 40.0;          // core_clk in shift mode
   localparam int  CAPTURE_EDGES = 4;            // lets the reset synchronizers release
   localparam int  SNAP_FIRST = 3;               // core_clk edges from the last transfer
@@ -1111,7 +1112,7 @@ module rsd_tb;
     rx_abort = 1'b0;
     #20.0;
     start_core_clk();
-    repeat (CAPTURE_EDGES) @(posedge core_clk);
+    check_shift_pins(2 * CAPTURE_EDGES - 1, "capture after rst_n in test mode");
     stop_core_clk();
     set_mode(1'b0, 1'b0);
     start_core_clk();
@@ -1145,6 +1146,7 @@ module rsd_tb;
   endtask
 
   task automatic test_test_mode();
+    logic [18:0] held;
     int sog_edge;
     int later[$];
     int targets[$];
@@ -1167,11 +1169,19 @@ module rsd_tb;
     join
     check_irq(1'b1, "group sent before shift mode");
     stop_core_clk();
-    set_mode(1'b1, 1'b1);
-    #0.1;
-    if ({tx_valid, tx_sog, tx_uncorrectable, tx_data[15:8]} !== '0)
-      fail($sformatf("shift mode entered: tx_valid %b tx_sog %b tx_uncorrectable %b tx_data 0x%04h",
-                     tx_valid, tx_sog, tx_uncorrectable, tx_data));
+    fork
+      set_mode(1'b1, 1'b1);
+      begin
+        @(negedge rx_clk);
+        held = {tx_valid, tx_sog, tx_uncorrectable, tx_data};
+      end
+    join
+    if (held[18] !== 1'b1)
+      fail("shift mode entered with no group leaving, so the hold of the outputs went unchecked");
+    #(SHIFT_PERIOD);
+    if ({tx_valid, tx_sog, tx_uncorrectable, tx_data} !== held)
+      fail($sformatf("shift mode entered: {tx_valid, tx_sog, tx_uncorrectable, tx_data} 0x%05h before the first core_clk edge, expected 0x%05h from before test_mode rose",
+                     {tx_valid, tx_sog, tx_uncorrectable, tx_data}, held));
     core_period = SHIFT_PERIOD;
     start_core_clk();
     check_shift_pins(200, "shift mode");

@@ -2,6 +2,7 @@
 
 module rsd_tx_monitor (
   input logic        rx_clk,
+  input logic        core_clk,
   input logic        rst_n,
   input logic        tx_clk,
   input logic [15:0] tx_data,
@@ -192,6 +193,8 @@ module rsd_tx_monitor (
     end
   endfunction
 
+  bit test_mode_before = 1'b0;                  // test_mode at the rising edge before this one
+
   always @(posedge rx_clk) begin
     rx_edge = rx_edge + 1;
     if (!armed) begin
@@ -203,22 +206,35 @@ module rsd_tx_monitor (
       queue.delete();
     end
     // In test mode tx_data[7:0] carry scan_out, so the bench checks the
-    // other pins itself.
-    if (!armed || test_mode)
+    // other pins itself. The pad registers hold their test-mode values until
+    // the first rising edge after test_mode falls, so that edge samples them.
+    if (!armed || test_mode || test_mode_before)
       ;
     else if (in_slot)
       check_transfer();
     else
       check_idle();
+    test_mode_before = test_mode;
   end
 
   // OUTPUT LAUNCH AND CLOCK FORWARDING
-  // The tx outputs change on the falling edge of rx_clk. A reset may clear
-  // them at any time, so the check pauses while rst_n is low and while a soft
-  // reset is on its way. In test mode the bench checks these pins itself.
+  // The tx pad registers launch on the rising edge of their root, rx_clk in
+  // functional mode and core_clk in test mode, and nothing else may move the
+  // outputs. A reset may clear them at any time, so the check pauses while
+  // rst_n is low and while a soft reset is on its way.
+  realtime rx_rise_time = -1.0;
+  realtime core_rise_time = -1.0;
+
+  always @(posedge rx_clk) rx_rise_time = $realtime;
+  always @(posedge core_clk) core_rise_time = $realtime;
+
   always @(tx_data or tx_valid or tx_sog or tx_uncorrectable) begin
-    if (checking_edges && rst_n && !test_mode && rx_clk && rx_edge > cut_until + 2)
-      fail($sformatf("tx outputs changed while rx_clk was high (edge %0d)", rx_edge));
+    if (!checking_edges || !rst_n || rx_edge <= cut_until + 2)
+      ;
+    else if (test_mode && $realtime != core_rise_time)
+      fail($sformatf("tx outputs changed away from a rising edge of core_clk in test mode (edge %0d)", rx_edge));
+    else if (!test_mode && $realtime != rx_rise_time)
+      fail($sformatf("tx outputs changed away from a rising edge of rx_clk (edge %0d)", rx_edge));
   end
 
   always @(rx_clk) begin

@@ -72,6 +72,8 @@ module tb_rsd_tx;
   logic        tx_sog;
   logic        tx_uncorrectable;
   logic        tx_clk;
+  logic        test_mode = 1'b0;
+  logic [7:0]  scan_out = '0;
 
   rsd_rx u_rx (
     .control_enable (1'b1),
@@ -141,29 +143,55 @@ module tb_rsd_tx;
   endfunction
 
   // OUTPUT CHECK
-  // The formatter samples on the rising edge. The outputs changed on the
-  // falling edge before it.
-  int latency_min = 1 << 30;
-  int latency_max = 0;
-  int slots_seen = 0;
+  // The formatter samples at a rising edge what the pad registers launched
+  // at the one before, read here 1 ns ahead of the edge. With test_mode high
+  // at the launching edge, tx_data[7:0] carry scan_out as it stood at that
+  // edge and the other outputs are low.
+  int          latency_min = 1 << 30;
+  int          latency_max = 0;
+  int          slots_seen = 0;
+  int          test_checks = 0;
+  logic        seen_valid;
+  logic        seen_sog;
+  logic        seen_uncorrectable;
+  logic [15:0] seen_data;
+  logic        launched_test = 1'b0;
+  logic [7:0]  launched_scan = '0;
+
+  function automatic void check_test_output();
+    checks++;
+    test_checks++;
+    if (seen_valid !== 1'b0 || seen_sog !== 1'b0 || seen_uncorrectable !== 1'b0
+        || seen_data !== {8'h00, launched_scan}) begin
+      errors++;
+      if (errors < 20) begin
+        $display("ERROR edge %0d in test mode: tx valid %b sog %b unc %b data %h, expected 0 0 0 %h", edge_index,
+                 seen_valid, seen_sog, seen_uncorrectable, seen_data, {8'h00, launched_scan});
+      end
+    end
+  endfunction
 
   function automatic void check_output();
     output_t item;
+    if (launched_test) begin
+      check_test_output();
+      return;
+    end
     item = '{sog: 1'b0, uncorrectable: 1'b0, data: 16'h0000};
     if (expected_output.exists(edge_index)) begin
       item = expected_output[edge_index];
     end
     checks++;
-    if (tx_valid !== expected_output.exists(edge_index) || tx_sog !== item.sog
-        || tx_uncorrectable !== item.uncorrectable || tx_data !== item.data) begin
+    if (seen_valid !== expected_output.exists(edge_index) || seen_sog !== item.sog
+        || seen_uncorrectable !== item.uncorrectable || seen_data !== item.data) begin
       errors++;
       if (errors < 20) begin
-        $display("ERROR edge %0d: tx valid %b sog %b unc %b data %h, expected %0d %b %b %h", edge_index, tx_valid,
-                 tx_sog, tx_uncorrectable, tx_data, expected_output.exists(edge_index), item.sog, item.uncorrectable,
-                 item.data);
+        $display("ERROR edge %0d: tx valid %b sog %b unc %b data %h, expected %0d %b %b %h", edge_index, seen_valid,
+                 seen_sog, seen_uncorrectable, seen_data, expected_output.exists(edge_index), item.sog,
+                 item.uncorrectable, item.data);
       end
     end
-    if (tx_sog === 1'b1 && slot_source.exists(edge_index)) begin
+    if (seen_sog === 1'b1 && slot_source.exists(edge_index)) begin
       int latency;
       latency = edge_index - slot_source[edge_index];
       latency_min = (latency < latency_min) ? latency : latency_min;
@@ -174,16 +202,75 @@ module tb_rsd_tx;
     end
   endfunction
 
+  // LAUNCH EDGE
+  // The outputs may change only at a rising edge of rx_clk, or when
+  // rx_reset_n clears them, and tx_clk is rx_clk forwarded.
+  realtime rise_time = -1.0;
+  int      launch_errors = 0;
+
+  always @(posedge rx_clk) begin
+    rise_time = $realtime;
+  end
+
+  always @(tx_data or tx_valid or tx_sog or tx_uncorrectable) begin
+    if (rx_reset_n === 1'b1 && $realtime != rise_time) begin
+      errors++;
+      launch_errors++;
+      if (launch_errors <= 5) begin
+        $display("ERROR at %0.3f ns: tx outputs changed away from a rising edge of rx_clk", $realtime);
+      end
+    end
+  end
+
+  always @(rx_clk) begin
+    #0.5;
+    if (tx_clk !== rx_clk) begin
+      errors++;
+      $display("ERROR at %0.3f ns: tx_clk %b, rx_clk %b", $realtime, tx_clk, rx_clk);
+    end
+  end
+
   // DRIVER
+  // test_mode and scan_out change with the receive port's inputs, after the
+  // falling edge.
+  bit         drive_test = 1'b0;
+  logic [7:0] drive_scan = '0;
+
   task automatic beat(logic valid, logic sog, logic [15:0] data);
     @(negedge rx_clk);
     rx_valid = valid;
     rx_sog = sog;
     rx_data = data;
+    test_mode = drive_test;
+    scan_out = drive_scan;
+    #4.0;
+    seen_valid = tx_valid;
+    seen_sog = tx_sog;
+    seen_uncorrectable = tx_uncorrectable;
+    seen_data = tx_data;
     @(posedge rx_clk);
     edge_index++;
     check_output();
+    launched_test = test_mode;
+    launched_scan = scan_out;
     model_beat(valid, sog, data);
+  endtask
+
+  // Test mode in the middle of a slot, with a new scan_out every cycle. The
+  // transfers launched meanwhile are lost at the pins.
+  task automatic test_mode_burst(int cycles);
+    checks++;
+    if (!expected_output.exists(edge_index + 1) || !expected_output.exists(edge_index + cycles + 1)) begin
+      errors++;
+      $display("ERROR: test mode from edge %0d does not lie inside a slot", edge_index + 1);
+    end
+    drive_test = 1'b1;
+    for (int c = 0; c < cycles; c++) begin
+      drive_scan = 8'($urandom);
+      beat(1'b0, 1'b0, 16'h0000);
+    end
+    drive_test = 1'b0;
+    drive_scan = '0;
   endtask
 
   task automatic idle(int cycles);
@@ -350,7 +437,15 @@ module tb_rsd_tx;
     idle(3);
     repeat (2) group();
 
-    idle(LATENCY + 100);
+    idle(LATENCY - 2040 + 500);
+    $display("edge %0d: test mode for 40 cycles in the middle of the first group's slot", edge_index + 1);
+    test_mode_burst(40);
+    idle(2040 - 540 + 100);
+    checks++;
+    if (test_checks != 40) begin
+      errors++;
+      $display("ERROR: %0d edges judged in test mode, expected 40", test_checks);
+    end
     checks++;
     if (underruns_seen != underruns_expected) begin
       errors++;
