@@ -4,8 +4,8 @@ create_clock -name rx_clk -period 10.0 [get_ports rx_clk]
 create_clock -name spi_sclk -period 50.0 [get_ports spi_sclk]
 
 # tx_clk is rx_clk forwarded to the formatter, so the tx outputs count from
-# the tx_clk pin. The layout delays it against the tx pad registers' clock,
-# by about 2.8 ns at the slow corner, to centre the data on its edge.
+# the tx_clk pin. The layout delays each output against it, by about 3.5 ns
+# at the slow corner, to centre the data between its edges.
 create_generated_clock -name tx_clk -source [get_ports rx_clk] -divide_by 1 [get_ports tx_clk]
 
 # TEST CONTROLS
@@ -21,28 +21,30 @@ set rx_inputs [get_ports {rx_data[*] rx_valid rx_sog}]
 set_input_delay -clock rx_clk -max 4.5 $rx_inputs
 set_input_delay -clock rx_clk -min 1.0 $rx_inputs
 
-# rx_data[7:0] also carry scan_in, so each reaches the scan input (SCD) of
-# its chain's head, a falling-edge tx register. The kit's scan flops keep
-# their SCD setup and hold checks without a condition on SCE, so the case
-# analysis on scan_en cannot remove them, although with SCE at 0 the flop
-# takes D and never reads SCD. The equivalence proof of the stitched netlist
-# holds scan_en at 0 and finds it equal to the RTL, where rx_data reaches no
-# tx register. Those inputs reach no other falling-edge register of rx_clk,
-# so the cut below holds exactly these eight paths.
+# rx_data[7:0] also carry scan_in, so each reaches the D pin of its chain's
+# head, a falling-edge flop that the layout adds and whose output reaches
+# only the scan input (SCD) of the chain's first scan flop. With scan_en at
+# 0 no scan flop reads SCD, so in functional mode the head flops' values are
+# never used. The equivalence proof of the stitched netlist holds scan_en at
+# 0 and finds it equal to the RTL, which has no head flops. Those inputs
+# reach no other falling-edge register of rx_clk, so the cut below holds
+# exactly these eight paths.
 set_false_path -from [get_ports {rx_data[0] rx_data[1] rx_data[2] rx_data[3] rx_data[4] rx_data[5] rx_data[6] rx_data[7]}] \
   -fall_to [get_clocks rx_clk]
 
 # TRANSMIT PORT
-# The tx pad registers launch on the falling edge of rx_clk. rx_clk may run
-# at a duty cycle of 45% to 55%, which moves that edge by 0.5 ns either way,
-# so the half-cycle paths carry 0.5 ns more uncertainty on both checks.
+# The tx pad registers launch on the rising edge of rx_clk that tx_clk
+# forwards, so the rx_clk duty cycle does not enter the window.
 set tx_outputs [get_ports {tx_data[*] tx_valid tx_sog tx_uncorrectable}]
 set_output_delay -clock tx_clk -max 5.0 $tx_outputs
 set_output_delay -clock tx_clk -min -1.0 $tx_outputs
-set_clock_uncertainty -fall_from [get_clocks rx_clk] -rise_to [get_clocks tx_clk] -setup 0.75
-set_clock_uncertainty -fall_from [get_clocks rx_clk] -rise_to [get_clocks tx_clk] -hold 0.55
-set_clock_uncertainty -rise_from [get_clocks rx_clk] -fall_to [get_clocks rx_clk] -setup 0.75
-set_clock_uncertainty -rise_from [get_clocks rx_clk] -fall_to [get_clocks rx_clk] -hold 0.55
+
+# The head flops' falling-edge launch into the first scan flops' SCD pins
+# is a half-cycle path. rx_clk may run at a duty cycle of 45% to 55%, which
+# moves that edge by 0.5 ns either way, so these paths carry 0.5 ns more
+# uncertainty on both checks.
+set_clock_uncertainty -fall_from [get_clocks rx_clk] -rise_to [get_clocks rx_clk] -setup 0.75
+set_clock_uncertainty -fall_from [get_clocks rx_clk] -rise_to [get_clocks rx_clk] -hold 0.55
 
 # SPI PORT
 # spi_miso is launched on the rising edge at which the host samples the

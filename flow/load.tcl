@@ -65,6 +65,20 @@ proc core_net_of_port {port} {
   error "no core-side net on input pad $port"
 }
 
+# Brackets in the patterns stand for themselves, as in bus names.
+proc ports_matching {patterns} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match [string map {[ \\[ ] \\]} $pattern] [$bterm getName]]} {
+        lappend found [$bterm getName]
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
 # The netlist leaves out the cells that carry no logic: bond pads, corners
 # and I/O fillers.
 proc save_stage {stage} {

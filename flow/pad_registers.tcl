@@ -43,27 +43,18 @@ proc source_cell {net} {
 
 proc is_register {inst} {
   global pad_register_masters
-  return [string match $pad_register_masters [[$inst getMaster] getName]]
-}
-
-# Brackets in the patterns stand for themselves, as in bus names.
-proc ports_matching {patterns} {
-  set found {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match [string map {[ \\[ ] \\]} $pattern] [$bterm getName]]} {
-        lappend found [$bterm getName]
-        break
-      }
+  foreach pattern $pad_register_masters {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      return 1
     }
   }
-  return [lsort -dictionary $found]
+  return 0
 }
 
 # CELLS OF EACH PAD
 # An input pad's register is the one whose D pin its core pin drives. An
-# output pad's test mux drives its core pin, and the mux's data input comes
-# from the pad's register.
+# output pad's register drives its core pin, and takes its D pin from the
+# pad's test mux.
 array unset pad_cells
 foreach port [ports_matching $pad_register_inputs] {
   set pin [pad_pin_of_port $port p2c]
@@ -80,15 +71,15 @@ foreach port [ports_matching $pad_register_inputs] {
 }
 foreach port [ports_matching $pad_register_outputs] {
   set pin [pad_pin_of_port $port c2p]
-  set mux [source_cell [$pin getNet]]
-  if {$mux == "" || ![string match $pad_register_mux_master [[$mux getMaster] getName]]} {
-    error "output $port is not driven by a test mux"
-  }
-  set register [source_cell [[$mux findITerm A0] getNet]]
+  set register [source_cell [$pin getNet]]
   if {$register == "" || ![is_register $register]} {
-    error "test mux [$mux getName] of $port is not fed by a register"
+    error "output $port is not driven by a register"
   }
-  set pad_cells($port) [list $pin [list $mux $register]]
+  set mux [source_cell [[$register findITerm D] getNet]]
+  if {$mux == "" || ![string match $pad_register_mux_master [[$mux getMaster] getName]]} {
+    error "register [$register getName] of $port does not take its D pin from a test mux"
+  }
+  set pad_cells($port) [list $pin [list $register $mux]]
 }
 
 # PLACEMENT

@@ -32,32 +32,41 @@ proc pad_of_port {port} {
   error "no pad on port $port"
 }
 
-# The scan-out mux is found behind the output pad, through buffers and
-# pairs of inverters that repair may have put in.
-proc mux_behind_pad {port} {
-  global scan_out_mux_master
-  set net [[[pad_of_port $port] findITerm c2p] getNet]
+# A scan output's register drives its pad, maybe through buffers and pairs
+# of inverters, and takes its D pin from the test mux that the chain's last
+# flop joins.
+proc source_through_buffers {net what} {
   set inverted 0
   while {1} {
     set driver [driver_of $net]
     if {$driver == ""} {
-      error "no driver behind the pad of $port"
+      error "no driver behind $what"
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[string match $scan_out_mux_master $master]} {
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {^sg13g2_(buf|dlygate)} $master]} {
       if {$inverted} {
-        error "$port is the inverse of its scan-out mux"
+        error "$what is the inverse of [$inst getName]"
       }
       return $inst
     }
-    if {[string match sg13g2_inv_* $master]} {
-      set inverted [expr {!$inverted}]
-    } elseif {![string match sg13g2_buf_* $master]} {
-      error "$port is driven by $master [$inst getName], not by a scan-out mux"
-    }
     set net [[$inst findITerm A] getNet]
   }
+}
+
+proc tail_of_port {port} {
+  global scan_out_mux_master scan_masters
+  set register [source_through_buffers [[[pad_of_port $port] findITerm c2p] getNet] "the pad of $port"]
+  if {[$register findITerm D] == "NULL" || [lsearch -exact $scan_masters [[$register getMaster] getName]] >= 0} {
+    error "$port is driven by [$register getName], not by a plain pad register"
+  }
+  set mux [source_through_buffers [[$register findITerm D] getNet] "[$register getName]/D"]
+  if {![string match $scan_out_mux_master [[$mux getMaster] getName]]} {
+    error "[$register getName] of $port takes D from [$mux getName], not from a test mux"
+  }
+  return [list $mux $register]
 }
 
 set heads {}
@@ -70,7 +79,7 @@ foreach port $scan_in_ports {
   lappend heads $net
 }
 foreach port $scan_out_ports {
-  lappend tails [mux_behind_pad $port]
+  lappend tails [tail_of_port $port]
 }
 if {[llength $heads] != $scan_chains || [llength $tails] != $scan_chains} {
   error "want $scan_chains scan inputs and outputs"
@@ -179,15 +188,16 @@ foreach inst [$block getInsts] {
   }
 }
 puts "scan flops by clock root: $root_counts"
-set total [expr {[llength $rising] + [llength $falling]}]
-puts "scan flops: $total, [llength $falling] falling-edge"
+set total [llength $rising]
+puts "scan flops: $total"
+if {[llength $falling] > 0} {
+  error "[llength $falling] scan flops are clocked on the falling edge, and the chains take rising-edge flops only"
+}
 
 # PARTITION
-# Chains take equal shares. Falling-edge flops go at the head of each chain:
-# a rising-edge flop behind them reads the value that they took half a
-# cycle before, so no captured bit is overwritten before it shifts on.
-# Chain i takes the i-th band of rising-edge flops counted from the south,
-# as its scan input and output pads are the i-th from the south.
+# Chains take equal shares. Chain i takes the i-th band of flops counted
+# from the south, as its scan input and output pads are the i-th from the
+# south.
 proc shares {count parts} {
   set result {}
   for {set i 0} {$i < $parts} {incr i} {
@@ -197,19 +207,66 @@ proc shares {count parts} {
 }
 
 set length [shares $total $scan_chains]
-set falling_share [shares [llength $falling] $scan_chains]
-set falling [lsort -real -index 2 $falling]
 set rising [lsort -real -index 2 $rising]
-set falling_at 0
 set rising_at 0
 for {set i 0} {$i < $scan_chains} {incr i} {
-  set own_falling [lindex $falling_share $i]
-  set own_rising [expr {[lindex $length $i] - $own_falling}]
-  set chain_falling($i) [lrange $falling $falling_at [expr {$falling_at + $own_falling - 1}]]
-  set chain_rising($i) [lrange $rising $rising_at [expr {$rising_at + $own_rising - 1}]]
-  incr falling_at $own_falling
-  incr rising_at $own_rising
+  set chain_rising($i) [lrange $rising $rising_at [expr {$rising_at + [lindex $length $i] - 1}]]
+  incr rising_at [lindex $length $i]
 }
+
+# HEAD FLOPS
+# A falling-edge flop beside each scan input heads its chain, so that the
+# scan input has half a cycle of hold against the first rising-edge flop,
+# whatever the tree's insertion delay. One inverter on the rx_clk root
+# clocks all eight, next to the rx pad registers, whose branch they join.
+proc pad_register_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] == "D"} {
+      return [$iterm getInst]
+    }
+  }
+  error "no pad register on [$net getName]"
+}
+
+set rx_pad_net [[[pad_of_port rx_clk] findITerm p2c] getNet]
+set rx_root ""
+foreach iterm [$rx_pad_net getITerms] {
+  if {[string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] == "A0"} {
+    set rx_root [[[$iterm getInst] findITerm X] getNet]
+  }
+}
+if {$rx_root == ""} {
+  error "no clock mux behind the rx_clk pad"
+}
+
+set head_clock [odb::dbNet_create $block scan_head_clock]
+set head_inverter [odb::dbInst_create $block [[ord::get_db] findMaster $scan_head_inverter] scan_head_clock_inv]
+[$head_inverter findITerm A] connect $rx_root
+[$head_inverter findITerm Y] connect $head_clock
+set head_x 0
+set head_y 0
+for {set i 0} {$i < $scan_chains} {incr i} {
+  set head [odb::dbInst_create $block [[ord::get_db] findMaster $scan_head_master] scan_head_$i]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $scan_head_tie] scan_head_tie_$i]
+  set tie_net [odb::dbNet_create $block scan_head_tie_net_$i]
+  [$tie findITerm L_HI] connect $tie_net
+  [$head findITerm RESET_B] connect $tie_net
+  [$head findITerm D] connect [lindex $heads $i]
+  [$head findITerm CLK] connect $head_clock
+  lassign [[pad_register_of [lindex $heads $i]] getLocation] x y
+  set x [expr {$x + round($scan_head_offset * $dbu)}]
+  foreach inst [list $head $tie] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+  set head_x [expr {$head_x + $x}]
+  set head_y [expr {$head_y + $y}]
+  set head_flop($i) $head
+}
+$head_inverter setLocation [expr {$head_x / $scan_chains}] [expr {$head_y / $scan_chains}]
+$head_inverter setPlacementStatus PLACED
+global_connect
 
 # ORDER
 # Each band is walked in rows that turn at its ends, and the last row always
@@ -253,12 +310,8 @@ proc net_x {net} {
 }
 
 for {set i 0} {$i < $scan_chains} {incr i} {
-  set order [lmap cell [lsort -real -index 1 $chain_falling($i)] {lindex $cell 0}]
-  if {[llength $order] > 0} {
-    set last_x [lindex [[lindex $order end] getLocation] 0]
-  } else {
-    set last_x [net_x [lindex $heads $i]]
-  }
+  set order {}
+  set last_x [lindex [$head_flop($i) getLocation] 0]
   # Each root's share of the band gets rows in proportion to its flops, each
   # starts at the end nearer to where the one before it stopped, and only
   # the last root's snake must end running west to east.
@@ -301,65 +354,37 @@ proc output_net {inst} {
   return $net
 }
 
-# The last falling-edge flop of a chain is a tx pad register, whose output
-# also drives its pad's test mux. Where the chain goes on from it over more
-# than scan_isolate_distance, a buffer beside it drives the rest of the way,
-# so that the pad's path carries no long wire. The link is a half-cycle path
-# in shift mode and needs no hold delay. (Run r33a, without the buffers, left
-# links of up to 1.5 mm on these registers, and the spread of the tx outputs
-# at the slow corner grew from 0.20 to 1.26 ns at the tree stage.)
-set scan_isolate_master sg13g2_buf_1
-set scan_isolate_distance 100.0
-proc distance_um {a b} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [$a getLocation] ax ay
-  lassign [$b getLocation] bx by
-  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double($dbu)}]
-}
-set isolated 0
-
 set released {}
 set chains_file [open $build_dir/scan_chains.tsv w]
-puts $chains_file "chain\tposition\tinstance\tedge\tscan_in\tscan_out"
+puts $chains_file "chain\tposition\tinstance\tedge\tscan_in\tscan_out\trole"
+proc chain_row {file chain position inst edge role} {
+  global scan_in_ports scan_out_ports
+  puts $file "$chain\t$position\t[string map {\\ {}} [$inst getName]]\t$edge\t[lindex $scan_in_ports $chain]\t[lindex $scan_out_ports $chain]\t$role"
+}
 for {set i 0} {$i < $scan_chains} {incr i} {
-  set previous [lindex $heads $i]
-  set position 0
-  set falling_count [llength $chain_falling($i)]
+  chain_row $chains_file $i 0 $head_flop($i) fall head
+  set previous [output_net $head_flop($i)]
+  set position 1
   foreach inst $chain($i) {
     set scan_data [$inst findITerm SCD]
     if {[$scan_data getNet] != "NULL"} {
       $scan_data disconnect
     }
-    if {$falling_count > 0 && $position == $falling_count
-        && [distance_um [lindex $chain($i) [expr {$position - 1}]] $inst] > $scan_isolate_distance} {
-      set source [lindex $chain($i) [expr {$position - 1}]]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_isolate_master] "scan_isolate_$i"]
-      lassign [$source getLocation] sx sy
-      $buffer setLocation $sx $sy
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $previous
-      set previous [odb::dbNet_create $block "scan_isolate_${i}_out"]
-      [$buffer findITerm X] connect $previous
-      $buffer setDoNotTouch 1
-      incr isolated
-    }
     $scan_data connect $previous
     set previous [output_net $inst]
-    set edge [expr {[lsearch -exact [lmap cell $chain_falling($i) {lindex $cell 0}] $inst] >= 0 ? "fall" : "rise"}]
-    puts $chains_file "$i\t$position\t[string map {\\ {}} [$inst getName]]\t$edge\t[lindex $scan_in_ports $i]\t[lindex $scan_out_ports $i]"
+    chain_row $chains_file $i $position $inst rise scan
     incr position
   }
-  set mux_pin [[lindex $tails $i] findITerm $scan_out_mux_pin]
+  lassign [lindex $tails $i] mux register
+  set mux_pin [$mux findITerm $scan_out_mux_pin]
   if {[$mux_pin getNet] != "NULL"} {
     lappend released [$mux_pin getNet]
     $mux_pin disconnect
   }
   $mux_pin connect $previous
+  chain_row $chains_file $i $position $register rise pad
 }
 close $chains_file
-if {$isolated > 0} {
-  global_connect
-}
 
 # Tie cells and buffers that fed only the scan-out muxes' spare inputs go.
 foreach net [lsort -unique $released] {
@@ -390,8 +415,7 @@ set lengths {}
 for {set i 0} {$i < $scan_chains} {incr i} {
   lappend lengths [llength $chain($i)]
 }
-puts "scan chains: [join $lengths { }]"
-puts "scan links from a tx pad register buffered: $isolated"
+puts "scan chains: [join $lengths { }] scan flops, each with a head flop and a pad register"
 if {$unstitched > 0} {
   error "$unstitched scan flops are left out of the chains"
 }

@@ -7,6 +7,32 @@ array set twin $scan_swap
 
 set scan_enable [core_net_of_port $scan_enable_port]
 
+# TX PAD REGISTERS
+# The registers that drive the transmit pads stay plain flops and out of the
+# chains. Their test muxes already put the scan outputs on their D pins.
+set pad_drivers {}
+foreach port [ports_matching $pad_register_outputs] {
+  set bterm [$block findBTerm $port]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set pad [$iterm getInst]
+    if {[string match sg13g2_IOPad* [[$pad getMaster] getName]]} {
+      foreach driver [[[$pad findITerm c2p] getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+          lappend pad_drivers [$driver getInst]
+        }
+      }
+    }
+  }
+}
+foreach inst $pad_drivers {
+  if {![info exists twin([[$inst getMaster] getName])]} {
+    error "transmit pad [$inst getName] is driven by [[$inst getMaster] getName], not by a flop"
+  }
+}
+if {[llength $pad_drivers] != [llength [ports_matching $pad_register_outputs]]} {
+  error "[llength $pad_drivers] flops drive the [llength [ports_matching $pad_register_outputs]] transmit pads"
+}
+
 # SWAP
 # dbInst::swapMaster wants equal pin lists, so each flop is made anew from
 # its twin under a temporary name, takes over the old pins' nets and group,
@@ -14,7 +40,7 @@ set scan_enable [core_net_of_port $scan_enable_port]
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![info exists twin($master_name)]} {
+  if {![info exists twin($master_name)] || $inst in $pad_drivers} {
     continue
   }
   set name [$inst getName]
@@ -37,11 +63,11 @@ foreach inst [$block getInsts] {
 
 set left 0
 foreach inst [$block getInsts] {
-  if {[info exists twin([[$inst getMaster] getName])]} {
+  if {[info exists twin([[$inst getMaster] getName])] && $inst ni $pad_drivers} {
     incr left
   }
 }
-puts "scan swap: $swapped flops swapped, $left left"
+puts "scan swap: $swapped flops swapped, $left left, [llength $pad_drivers] tx pad registers kept"
 if {$left > 0 || $swapped == 0} {
   error "scan swap incomplete"
 }

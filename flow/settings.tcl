@@ -101,19 +101,24 @@ set scan_out_mux_master sg13g2_mux2_*
 set scan_out_mux_pin A1
 set scan_sync_first_stage {sync[^.]*\.stage\M}
 set scan_rows_per_chain 5
+set scan_head_master sg13g2_dfrbpq_1
+set scan_head_inverter sg13g2_inv_2
+set scan_head_tie sg13g2_tiehi
+set scan_head_offset 12.0  ;# um inwards from the scan input's pad register
 set scan_enable_max_fanout 8
 
 # PAD REGISTERS
 # Each signal pad of the receive and transmit ports gets its own register,
-# and each transmit pad its test mux, in the row beside the pad's core pin.
+# and each transmit pad also the test mux ahead of its register, in the row
+# beside the pad's core pin.
 # They are fixed before global placement, so that every output sees the same
 # short path to its pad.
 set pad_register_inputs {rx_data[*] rx_valid rx_sog}
 set pad_register_outputs {tx_data[*] tx_valid tx_sog tx_uncorrectable}
-set pad_register_masters sg13g2_sdf*
+set pad_register_masters {sg13g2_sdf* sg13g2_dfrbpq_*}
 set pad_register_mux_master sg13g2_mux2_*
 set pad_register_edge_space 2.0   ;# um from the core edge
-set pad_register_cell_space 1.92  ;# um between a mux and its register
+set pad_register_cell_space 1.92  ;# um between a register and its mux
 
 # VIA RESISTANCE
 # The back end's extraction read each via of Via1 to Via4 at 2 ohm, where

@@ -510,25 +510,44 @@ def main():
             chains[int(row["chain"])].append(row)
     scan_masters = set(settings["scan_swap"][1::2])
     scan_flops = {name.replace("\\", "") for name, component in cells.items() if component["master"] in scan_masters}
-    plain_flops = [name for name, component in cells.items() if component["master"] in settings["scan_swap"][0::2]]
-    check.expect(not plain_flops, f"{len(plain_flops)} flops have no scan twin, such as {plain_flops[:3]}")
+    plain_flops = {name.replace("\\", "") for name, component in cells.items() if component["master"] in settings["scan_swap"][0::2]}
+
+    # The flops that drive the tx pads stay plain, and so do the chains'
+    # falling-edge heads.
+    output_patterns = [re.compile(re.escape(pattern).replace(r"\*", ".*") + "$") for pattern in settings["pad_register_outputs"]]
+    pad_registers = set()
+    for port, port_net in design["pins"].items():
+        if not any(pattern.match(port) for pattern in output_patterns):
+            continue
+        pads = [inst for inst, pin in design["nets"].get(port_net, []) if design["components"].get(inst, {}).get("master", "").startswith("sg13g2_IOPad")]
+        core_nets = [net for net, connections in design["nets"].items() if pads and (pads[0], "c2p") in connections]
+        drivers = [inst for net in core_nets for inst, pin in design["nets"][net] if pin == "Q"]
+        check.expect(len(drivers) == 1, f"tx pad {port} is driven by {len(drivers)} flops, not one")
+        pad_registers.update(driver.replace("\\", "") for driver in drivers)
+    heads = {row["instance"] for rows in chains.values() for row in rows if row.get("role") == "head"}
+    check.expect(plain_flops == heads | pad_registers,
+                 f"plain flops other than the tx pad registers and chain heads: {sorted(plain_flops - heads - pad_registers)[:3]}, "
+                 f"missing: {sorted((heads | pad_registers) - plain_flops)[:3]}")
+
     lengths = [len(chains[index]) for index in sorted(chains)]
-    check.note(f"scan chains: {' '.join(str(length) for length in lengths)}")
+    check.note(f"scan chains: {' '.join(str(length) for length in lengths)} rows, with their heads and pad registers")
     check.expect(len(chains) == int(settings["scan_chains"]), f"{len(chains)} scan chains, expected {settings['scan_chains']}")
     check.expect(lengths and max(lengths) - min(lengths) <= 1, f"scan chains are unbalanced: {lengths}")
-    listed = [row["instance"] for rows in chains.values() for row in rows]
+    listed = [row["instance"] for rows in chains.values() for row in rows if row.get("role") == "scan"]
     check.expect(len(listed) == len(set(listed)), "a flop stands in two chain places")
-    check.expect(set(listed) == scan_flops, f"chains list {len(set(listed))} flops, the layout holds {len(scan_flops)} scan flops")
+    check.expect(set(listed) == scan_flops, f"chains list {len(set(listed))} scan flops, the layout holds {len(scan_flops)}")
     first_stage = re.compile(settings["scan_sync_first_stage"].text.replace("\\M", r"\b"))
     for index, rows in chains.items():
-        edges = [row["edge"] for row in rows]
-        check.expect(edges == sorted(edges, key=lambda edge: edge != "fall"),
-                     f"chain {index}: falling-edge flops are not all at its head")
+        roles = [row.get("role") for row in rows]
+        check.expect(roles[0] == "head" and rows[0]["edge"] == "fall" and roles[-1] == "pad"
+                     and all(role == "scan" and row["edge"] == "rise" for role, row in zip(roles[1:-1], rows[1:-1])),
+                     f"chain {index}: not a falling-edge head, rising-edge scan flops and a pad register")
+        check.expect(rows[-1]["instance"] in pad_registers, f"chain {index} ends on {rows[-1]['instance']}, not on a tx pad register")
         check.expect(rows[0]["scan_in"] == settings["scan_in_ports"][index] and rows[0]["scan_out"] == settings["scan_out_ports"][index],
                      f"chain {index} runs from {rows[0]['scan_in']} to {rows[0]['scan_out']}")
-        check.expect(not first_stage.search(rows[-1]["instance"]), f"chain {index} ends on synchronizer stage {rows[-1]['instance']}")
-
-    # ROUTING LAYERS
+        scan_rows = [row for row in rows if row.get("role") == "scan"]
+        check.expect(scan_rows and not first_stage.search(scan_rows[-1]["instance"]),
+                     f"chain {index} ends on synchronizer stage {scan_rows[-1]['instance'] if scan_rows else '(none)'}")
     low, high = settings["signal_layers"].split("-")
     allowed = [f"Metal{level}" for level in range(1, 6)]
     check.expect(low in allowed and high in allowed, f"signal layers {settings['signal_layers']} leave Metal1 to Metal5")

@@ -1,4 +1,4 @@
-// Scan shift through every chain of a chip netlist, against the lengths of the chain file.
+// Scan shift through every row of every chain of a chip netlist, against the chain file.
 `timescale 1ns / 1ps
 
 module tb_scan_shift;
@@ -6,7 +6,7 @@ module tb_scan_shift;
   localparam int      CHAINS = 8;
   localparam int      MAX_CYCLES = 16384;
   localparam int      MIN_WINDOW = 256;        // bits compared at the longest measured latency
-  localparam int      EXTRA_CYCLES = 300;      // shifted beyond twice the longest latency
+  localparam int      EXTRA_CYCLES = 300;      // shifted beyond twice the longest chain or latency
   localparam realtime SHIFT_PERIOD = 40ns;
   localparam realtime STROBE = 15ns;           // after the rising edge of core_clk
   localparam realtime DRIVE = 16ns;
@@ -70,9 +70,10 @@ module tb_scan_shift;
   end
 
   // CHAIN FILE
-  // One word a chain: length in bits 31:16, expected latency in 15:0. The
-  // latency counts rising edges of core_clk from the cycle in which a bit is
-  // driven on scan_in to the cycle in which it is strobed on scan_out.
+  // One word a chain: its rows in bits 31:16 (head flop, scan flops and tx
+  // pad register), expected latency in 15:0. The latency counts rising
+  // edges of core_clk from the cycle in which a bit is driven on scan_in to
+  // the cycle in which it is strobed on scan_out.
   logic [31:0] chain_words[CHAINS];
   int          length[CHAINS];
   int          latency[CHAINS];
@@ -97,6 +98,9 @@ module tb_scan_shift;
       latency[c] = chain_words[c][15:0];
       if (latency[c] > longest) begin
         longest = latency[c];
+      end
+      if (length[c] > longest) begin
+        longest = length[c];
       end
     end
     cycles = 2 * longest + EXTRA_CYCLES;
@@ -130,7 +134,10 @@ module tb_scan_shift;
   // SHIFT
   // Outputs are strobed and inputs driven within the tester's 16 ns after the
   // rising edge, so the falling-edge flops at a chain's head take scan_in in
-  // the cycle in which it is driven.
+  // the cycle in which it is driven. The tx outputs that carry no chain are
+  // held low by their test muxes from the first rising edge on.
+  int held_errors = 0;
+
   initial begin
     $timeformat(-9, 1, " ns", 0);
     #1ns;
@@ -140,6 +147,13 @@ module tb_scan_shift;
       #(STROBE);
       for (int c = 0; c < CHAINS; c++) begin
         scan_out_bits[c][t] = tx_data[c];
+      end
+      if ({tx_data[15:8], tx_valid, tx_sog, tx_uncorrectable} !== '0) begin
+        held_errors++;
+        if (held_errors <= 4) begin
+          $display("FAIL held outputs at cycle %0d: tx_data[15:8] %h tx_valid %b tx_sog %b tx_uncorrectable %b",
+                   t, tx_data[15:8], tx_valid, tx_sog, tx_uncorrectable);
+        end
       end
       #(DRIVE - STROBE);
       for (int c = 0; c < CHAINS; c++) begin
@@ -188,7 +202,7 @@ module tb_scan_shift;
       if (found == 0) begin
         measured = " none";
       end
-      $display("scan_shift: chain %0d (rx_data[%0d] to tx_data[%0d]) length %0d, latency expected %0d, measured%s; %0d of %0d bits wrong, %0d unknown",
+      $display("scan_shift: chain %0d (rx_data[%0d] to tx_data[%0d]) %0d rows, latency expected %0d, measured%s; %0d of %0d bits wrong, %0d unknown",
                c, c, c, length[c], latency[c], measured, mismatches, cycles - latency[c], unknowns);
       if (mismatches > 0) begin
         failures++;
@@ -199,8 +213,11 @@ module tb_scan_shift;
         $display("FAIL chain %0d: the pattern matches at %0d latencies", c, found);
       end
     end
-    if (failures > 0) begin
-      $error("scan_shift: FAILED, %0d of %0d chains", failures, CHAINS);
+    if (held_errors > 0) begin
+      $display("FAIL held outputs: %0d of %0d cycles not low", held_errors, cycles);
+    end
+    if (failures > 0 || held_errors > 0) begin
+      $error("scan_shift: FAILED, %0d of %0d chains, held outputs wrong in %0d cycles", failures, CHAINS, held_errors);
     end else begin
       $display("scan_shift: PASSED, %0d chains, %0d shift cycles", CHAINS, cycles);
     end
