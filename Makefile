@@ -17,7 +17,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan global-place stitch place equivalence-proof eq-job early check-floorplan check-flow-faults check-eq-fault ci ci-model ci-function ci-flow ci-early ci-checks ci-bench-gf ci-mutant-proofs check-mutant-proofs bench-gf signoff bus-plan clean FORCE
+.PHONY: all synth floorplan global-place stitch place equivalence-proof eq-job early check-floorplan check-tx-chains check-tx-chains-faults check-flow-faults check-eq-fault ci ci-model ci-function ci-flow ci-early ci-checks ci-bench-gf ci-mutant-proofs check-mutant-proofs bench-gf signoff bus-plan clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -97,6 +97,35 @@ $(OUT)/3_3_place.report: $(OUT)/3_3_place.odb $(OUT)/3_2_stitch.checks flow/repo
 check-floorplan: $(OUT)/3_3_place.odb
 	python3 scripts/check_floorplan.py --def $(OUT)/3_3_place.def --settings $(SETTINGS) \
 	  --chains $(OUT)/scan_chains.tsv --report $(OUT)/3_3_place.floorplan.rpt
+
+# TX PATHS
+# The final netlist against the chains that the ECO stage recorded. Each bad
+# input must fail the check with a FAIL line for the port that it alters.
+TX_CHAINS_NETLIST ?= build/backend/$(RUN)/6_final.v
+TX_CHAINS_FILE ?= build/backend/$(RUN)/tx_chains.tsv
+TX_FAULTS := build/checks/tx_chain_faults
+
+check-tx-chains:
+	@echo "check-tx-chains: $(TX_CHAINS_NETLIST) against $(TX_CHAINS_FILE)"
+	@python3 scripts/check_tx_chains.py --netlist $(TX_CHAINS_NETLIST) --chains $(TX_CHAINS_FILE)
+
+check-tx-chains-faults: check-tx-chains
+	@rm -rf $(TX_FAULTS) && mkdir -p $(TX_FAULTS)
+	@python3 tests/cases/tx_chain_faults.py --netlist $(TX_CHAINS_NETLIST) --chains $(TX_CHAINS_FILE) --out $(TX_FAULTS)
+	@failed=0; \
+	for input in cut.v moved.tsv; do \
+	  name=$${input%.*}; port=$$(cat $(TX_FAULTS)/$$name.port); \
+	  case $$input in \
+	    *.v) files="TX_CHAINS_NETLIST=$(TX_FAULTS)/$$input TX_CHAINS_FILE=$(TX_CHAINS_FILE)" ;; \
+	    *.tsv) files="TX_CHAINS_NETLIST=$(TX_CHAINS_NETLIST) TX_CHAINS_FILE=$(TX_FAULTS)/$$input" ;; \
+	  esac; \
+	  if $(MAKE) --no-print-directory check-tx-chains $$files > $(TX_FAULTS)/$$name.log 2>&1; then \
+	    echo "$$input: MISSED, the check passed"; failed=1; \
+	  elif awk -v line="FAIL $$port:" 'index($$0, line) == 1 {print; found = 1} END {exit !found}' $(TX_FAULTS)/$$name.log; then \
+	    echo "$$input: caught ($$port)"; \
+	  else cat $(TX_FAULTS)/$$name.log; echo "$$input: failed without a FAIL line for $$port"; failed=1; fi; \
+	done; \
+	exit $$failed
 
 # EQUIVALENCE
 # The last netlist of the flow, scan chains stitched, against the RTL.
@@ -282,6 +311,7 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory check-scan check-reset-x CHECK_STAGE=6_final CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan bench-gf || status=1; \
+	$(MAKE) --no-print-directory check-tx-chains || status=1; \
 	$(MAKE) --no-print-directory bus-plan handoff hold-buffers || status=1; \
 	exit $$status
 

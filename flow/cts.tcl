@@ -181,30 +181,16 @@ while {[llength [$net getITerms]] == 1 && [$net getBTerms] == ""} {
 # branch, wherever the placer put them, and the rx pad registers a branch of
 # their own beside the west one. Other registers take the side of the column
 # they stand on, and a clock inverter or buffer takes the branch of most of
-# what it drives. These three branches hang on one trunk buffer. The
-# inverter that clocks the tx registers has its own buffer at the channel's
-# east end, straight from the mux, because the falling edge that they launch
-# on already leaves the rx_clk pad later than the rising one.
+# what it drives. These three branches hang on one trunk buffer. The tx
+# registers have their own buffer at the channel's east end, straight from
+# the mux, and their branch is built by hand below, since tx_clk leaves it.
 set trunk_y [expr {[channel_middle 1] - 1.89}]
 set core_west [microns [[$block getCoreArea] xMin]]
 place_inst -name [$rx_mux getName] -location [list [expr {$core_west + 20.0}] $trunk_y]
 
 set tx_registers {}
 foreach port [get_ports {tx_data* tx_valid tx_sog tx_uncorrectable}] {
-  set mux [source_cell [[pad_pin [get_full_name $port] c2p] getNet]]
-  lappend tx_registers [source_cell [[$mux findITerm A0] getNet]]
-}
-set tx_inverters {}
-foreach register $tx_registers {
-  set inverter [source_cell [[$register findITerm CLK] getNet]]
-  if {$inverter == "" || ![string match sg13g2_inv_* [[$inverter getMaster] getName]]} {
-    error "tx register [$register getName] is not clocked through an inverter"
-  }
-  lappend tx_inverters $inverter
-}
-set tx_inverters [lsort -unique $tx_inverters]
-if {[llength $tx_inverters] != 1} {
-  error "the tx registers are clocked from [llength $tx_inverters] inverters, not one"
+  lappend tx_registers [source_cell [[pad_pin [get_full_name $port] c2p] getNet]]
 }
 
 # A pad register takes its D pin from an input pad, maybe through buffers
@@ -232,8 +218,8 @@ proc is_pad_register {inst} {
 set rx_west_cells {u_core.u_rx.*}
 set rx_east_cells {u_core.u_tx.*}
 proc rx_side {inst} {
-  global rx_west_cells rx_east_cells column_middle tx_inverters tx_registers
-  if {$inst in $tx_inverters || $inst in $tx_registers} {
+  global rx_west_cells rx_east_cells column_middle tx_registers
+  if {$inst in $tx_registers} {
     return tx
   }
   if {[is_pad_register $inst]} {
@@ -334,12 +320,76 @@ proc clock_levels {roots} {
 set tree_max_skew 0.25
 set tree_options [list -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 -sink_clustering_size 8 -no_gate_clones -max_skew $tree_max_skew]
+set tx_branch_net [[[$rx_buffer(tx) findITerm X] getNet] getName]
 set levels [clock_levels [lmap port {core_clk rx_clk spi_sclk} {[pad_pin $port p2c] getNet}]]
 for {set level [tcl::mathfunc::max {*}[dict values $levels]]} {$level >= 0} {incr level -1} {
-  set nets [lmap {net depth} $levels {expr {$depth == $level ? [$net getName] : [continue]}}]
+  set nets [lmap {net depth} $levels {expr {$depth == $level && [$net getName] != $tx_branch_net ? [$net getName] : [continue]}}]
   puts "clock level $level: [llength $nets] nets"
   clock_tree_synthesis -clk_nets $nets {*}$tree_options
 }
+
+# TX REGISTER BRANCH
+# tx_clk leaves at the middle of a spine along the east pads, through the
+# same buffer as each leaf that clocks the tx registers, so that one leaf
+# buffer and its wire is all that lies below the tap on either side. The
+# registers north and south of the tx_clk pad take leaves of their own,
+# contiguous groups of at most tx_leaf_fanout, and the chains on their
+# data paths make up the rest per output.
+proc shares {count parts} {
+  set result {}
+  for {set i 0} {$i < $parts} {incr i} {
+    lappend result [expr {($count * ($i + 1)) / $parts - ($count * $i) / $parts}]
+  }
+  return $result
+}
+
+set tx_leaf_master sg13g2_buf_8
+set tx_leaf_fanout 5
+set tx_pad_y [microns [[[$tx_pad_input getInst] getBBox] yCenter]]
+set core_east [microns [[$block getCoreArea] xMax]]
+set tx_spine_x [expr {$core_east - 15.0}]
+set tx_spine_driver [new_cell sg13g2_buf_16 tx_clk_spine [list $tx_spine_x $tx_pad_y]]
+set tx_spine_net [odb::dbNet_create $block tx_clk_spine_net]
+[$tx_spine_driver findITerm A] connect [$block findNet $tx_branch_net]
+[$tx_spine_driver findITerm X] connect $tx_spine_net
+set tx_leaves {}
+foreach side {north south} {
+  set group {}
+  foreach register $tx_registers {
+    set y [microns [[$register getBBox] yCenter]]
+    if {($side == "north") == ($y > $tx_pad_y)} {
+      lappend group [list $register $y]
+    }
+  }
+  set group [lsort -real -index 1 $group]
+  set count [expr {([llength $group] + $tx_leaf_fanout - 1) / $tx_leaf_fanout}]
+  set at 0
+  foreach share [shares [llength $group] $count] {
+    set members [lrange $group $at [expr {$at + $share - 1}]]
+    incr at $share
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set index [llength $tx_leaves]
+    set leaf [new_cell $tx_leaf_master tx_clk_leaf_$index [list $tx_spine_x $y]]
+    set leaf_net [odb::dbNet_create $block tx_clk_leaf_net_$index]
+    [$leaf findITerm A] connect $tx_spine_net
+    [$leaf findITerm X] connect $leaf_net
+    foreach member $members {
+      set pin [[lindex $member 0] findITerm CLK]
+      $pin disconnect
+      $pin connect $leaf_net
+    }
+    lappend tx_leaves $leaf
+  }
+}
+if {[llength [[$block findNet $tx_branch_net] getITerms]] != 2} {
+  error "the tx branch net $tx_branch_net drives more than the spine"
+}
+set tx_driver [new_cell $tx_leaf_master tx_clk_drive [list $tx_spine_x [expr {$tx_pad_y + 10.0}]]]
+set tx_net [odb::dbNet_create $block tx_clk_forward]
+[$tx_driver findITerm A] connect $tx_spine_net
+[$tx_driver findITerm X] connect $tx_net
+$tx_pad_input connect $tx_net
+puts "tx_clk spine: [llength $tx_leaves] leaves of [join [lmap leaf $tx_leaves {expr {[llength [[[$leaf findITerm X] getNet] getITerms]] - 1}}] { }] registers"
 
 # SRAM AND TEST CLOCK BRANCHES
 # Head buffers under the core_clk pad drive the six A_CLK pins and the two
@@ -384,33 +434,12 @@ lappend added {*}[balance [sta_pin [$rx_buffer(west) findITerm A]] [sta_pin [$rx
 # PORT REGISTERS
 # The registers on rx_clk's port paths, the rx pad registers and the tx
 # registers, must stay near the mean arrival of all its registers at every
-# corner. The tx registers launch on the falling edge, whose delay through
-# the rx_clk pad grows with the board's edge (0.68 to 1.14 ns at the slow
-# corner, against 0.14 ns for the rising edge). The trunk of the other
-# branches is delayed until the tx registers meet their mean at the slow
-# corner, and then the pad registers' branch until they meet it too. The
-# pad's difference shrinks less than a delay cell towards the fast corner,
-# so the tx registers end a little late there.
+# corner. The trunk of the other branches is delayed until the tx registers
+# meet their mean at the slow corner, and then the pad registers' branch
+# until they meet it too.
 set tx_clock_pins [lmap register $tx_registers {sta_pin [$register findITerm CLK]}]
 set rx_rest_pins [concat $rx_west_pins $rx_east_pins]
-
-# Mean arrival of the launching falling edge at pins that see the clock
-# inverted, counted from that edge.
-proc falling_arrival {pins scene} {
-  set half [expr {[get_property [get_clocks rx_clk] period] / 2.0}]
-  set times {}
-  foreach pin $pins {
-    with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
-    if {[regexp -line {^\(rx_clk v\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-      lappend times [expr {($early + $late) / 2.0 - $half}]
-    }
-  }
-  if {$times == {}} {
-    error "no falling rx_clk edge reaches [llength $pins] pins in $scene"
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-set gap {expr {[falling_arrival $tx_clock_pins slow] - [mean_arrival $rx_rest_pins slow]}}
+set gap {expr {[mean_arrival $tx_clock_pins slow] - [mean_arrival $rx_rest_pins slow]}}
 lappend added {*}[balance [sta_pin [$rx_trunk findITerm A]] [sta_pin [$rx_buffer(tx) findITerm A]] rx_clk_trunk $gap]
 set gap {expr {[mean_arrival $rx_rest_pins slow] - [mean_arrival $rx_pads_pins slow]}}
 lappend added {*}[balance [sta_pin [$rx_buffer(pads) findITerm A]] [sta_pin [$rx_trunk findITerm A]] rx_clk_pads $gap]
@@ -482,45 +511,41 @@ foreach clock {rx spi} mux [list $rx_mux $spi_mux] {
   lappend added {*}[add_delay [sta_pin [$mux findITerm A1]] ${clock}_shift $gap $shift_cells]
 }
 
-# TX CLOCK
-# tx_clk leaves the tx branch at the input of the inverter that clocks the
-# tx registers, so that it shares their clock path that far, and runs
-# through delay cells and a buffer to the pad. Setup and hold of the tx
-# outputs pull against each other, so the chain ends where the worse of
-# them, over both corners, is best at sign-off.
-#
-# This stage reads both on placement estimates, in one session with both
-# corners, where the forwarded clock's latency mixes them. Sign-off reads
-# the routed layout one corner at a time, and its port nets carry no wire.
-# Between the two, the hold row (slow) fell against the setup row (fast)
-# by 0.319 ns in run r31 (here -0.36 and -0.33 ns, at sign-off -0.546 and
-# -0.197 ns) and by 0.285 ns in run r34 (-0.31 and -0.33, then -0.483 and
-# -0.218). The chain therefore stops where hold leads setup by their mean,
-# tx_window_shift, so that the two rows meet at sign-off.
-set tx_window_shift 0.30
+# TX OUTPUTS
+# Each output leaves its register through a chain of delay cells and a
+# buf_8 beside its pad. Adding delay at the slow corner costs setup there
+# and gains hold at the fast corner, by the chain cells' ratio between the
+# corners with the derates (tx_chain_ratio). The chain is centred where the
+# setup slack at slow equals that ratio times the hold slack at fast, the
+# middle of the range of chain delay that meets both. This stage reads both
+# corners on placement estimates, and the routed ECO stage (tx_chains.tcl)
+# sets the final length one output at a time as sign-off times it.
 set tx_ports [get_ports {tx_data* tx_valid tx_sog tx_uncorrectable}]
-set tx_launch_net [[[lindex $tx_inverters 0] findITerm A] getNet]
+set tx_chain_ratio 2.6
+set tx_drivers {}
+foreach port $tx_ports {
+  set pad_input [pad_pin [get_full_name $port] c2p]
+  set pad_y [microns [[[$pad_input getInst] getBBox] yCenter]]
+  set name [string map {[ _ ] {}} [get_full_name $port]]
+  set inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [sta_pin $pad_input] \
+    -location [list [expr {$core_east - 20.0}] $pad_y] -buffer_name ${name}_drive -net_name ${name}_drive]
+  lappend tx_drivers [$block findInst [get_full_name $inst]]
+}
+estimate_parasitics -placement
 
-proc tx_gap {} {
-  global tx_ports tx_window_shift
-  set setup {}
-  set hold {}
-  foreach scene {slow fast} {
-    lappend setup [worst_slack_to $tx_ports $scene max]
-    lappend hold [worst_slack_to $tx_ports $scene min]
-  }
-  return [expr {([tcl::mathfunc::min {*}$hold] - [tcl::mathfunc::min {*}$setup] - $tx_window_shift) / 2.0}]
+proc port_gap {port} {
+  global tx_chain_ratio
+  set setup [worst_slack_to $port slow max]
+  set hold [worst_slack_to $port fast min]
+  return [expr {($setup - $tx_chain_ratio * $hold) / 2.0}]
 }
 
-set tx_pad_y [microns [[[$tx_pad_input getInst] getBBox] yCenter]]
-set core_east [microns [[$block getCoreArea] xMax]]
-set tx_driver [new_cell sg13g2_buf_8 tx_clk_drive [list [expr {$core_east - 20.0}] $tx_pad_y]]
-set tx_net [odb::dbNet_create $block tx_clk_forward]
-[$tx_driver findITerm A] connect $tx_launch_net
-[$tx_driver findITerm X] connect $tx_net
-$tx_pad_input connect $tx_net
-estimate_parasitics -placement
-lappend added {*}[add_delay [sta_pin [$tx_driver findITerm A]] tx_clk_delay {tx_gap}]
+set tx_chain_cells {}
+foreach port $tx_ports driver $tx_drivers {
+  set name [string map {[ _ ] {}} [get_full_name $port]]
+  lappend tx_chain_cells {*}[add_delay [sta_pin [$driver findITerm A]] ${name}_delay "port_gap [get_full_name $port]"]
+}
+lappend added {*}$tx_chain_cells {*}$tx_drivers $tx_spine_driver $tx_driver {*}$tx_leaves
 
 # Early and late arrival of a rising or falling edge at a pin, over all
 # clock edges that reach it.
@@ -569,7 +594,7 @@ foreach scene {slow fast} {
     [format "rx_clk %s: west %.3f ns, east %.3f ns" $scene \
       [mean_arrival $rx_west_pins $scene] [mean_arrival $rx_east_pins $scene]] \
     [format "rx_clk port registers %s: rx pad registers %.3f ns, tx registers %.3f ns, other registers %.3f ns" $scene \
-      [mean_arrival $rx_pads_pins $scene] [falling_arrival $tx_clock_pins $scene] [mean_arrival $rx_rest_pins $scene]] \
+      [mean_arrival $rx_pads_pins $scene] [mean_arrival $tx_clock_pins $scene] [mean_arrival $rx_rest_pins $scene]] \
     [format "core_clk %s: registers %.3f ns, SRAMs %.3f ns" $scene \
       [mean_arrival $core_pins $scene] [mean_arrival $sram_pins $scene]] \
     [format "tx outputs %s: setup %.3f ns, hold %.3f ns" $scene \
@@ -589,8 +614,15 @@ foreach scene {shift_slow shift_fast} {
 close $report
 
 # Repair leaves the hand-built cells alone.
-foreach inst [concat $added [list $sram_head $test_head $tx_driver $rx_trunk] [lmap side $branches {set rx_buffer($side)}]] {
+foreach inst [concat $added [list $sram_head $test_head $rx_trunk] [lmap side $branches {set rx_buffer($side)}]] {
   set_dont_touch [get_cells [$inst getName]]
+}
+foreach inst [concat $tx_registers $tx_chain_cells $tx_drivers $tx_leaves [list $tx_spine_driver $tx_driver]] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
 }
 report_stage 4_1_tree
 

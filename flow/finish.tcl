@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
-open_stage 5_3_eco
+open_stage 5_4_tx
 
 set block [ord::get_db_block]
 
