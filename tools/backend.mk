@@ -21,10 +21,10 @@ BACKEND_HOLD_OPTIONS := -hold_missed_only
 
 backend_layout = BACKEND_BUILD=$(abspath $(BACKEND)) BACKEND_FUNC_SDC=$(abspath $(FUNC_SDC)) \
   BACKEND_SHIFT_SDC=$(abspath $(SHIFT_SDC)) BACKEND_THREADS=$(BACKEND_THREADS) \
-  BACKEND_HOLD_OPTIONS="$(BACKEND_HOLD_OPTIONS)" \
+  BACKEND_HOLD_OPTIONS="$(BACKEND_HOLD_OPTIONS)" TX_TIMER="laypnr -exit" \
   $(call timed,$(2)) laypnr -exit $(1)
 
-.PHONY: backend backend-cts backend-grt backend-route backend-eco backend-final backend-gds \
+.PHONY: backend backend-cts backend-grt backend-route backend-eco backend-tx backend-final backend-gds \
   backend-fill backend-picture backend-density backend-drc backend-clean
 
 backend: backend-fill backend-picture
@@ -32,6 +32,7 @@ backend-cts: $(BACKEND)/4_1_cts.odb
 backend-grt: $(BACKEND)/5_1_grt.odb
 backend-route: $(BACKEND)/5_2_route.odb
 backend-eco: $(BACKEND)/5_3_eco.odb
+backend-tx: $(BACKEND)/5_4_tx.odb
 backend-final: $(BACKEND)/6_final.odb
 backend-gds: $(BACKEND)/6_final.gds
 backend-fill: $(BACKEND)/$(TOP).gds
@@ -56,7 +57,9 @@ $(eval $(call backend_stage,4_1_cts,cts,3_3_place))
 $(eval $(call backend_stage,5_1_grt,global_route,4_1_cts))
 $(eval $(call backend_stage,5_2_route,detail_route,5_1_grt))
 $(eval $(call backend_stage,5_3_eco,eco,5_2_route))
-$(eval $(call backend_stage,6_final,finish,5_3_eco))
+$(eval $(call backend_stage,5_4_tx,tx_chains,5_3_eco))
+$(eval $(call backend_stage,6_final,finish,5_4_tx))
+$(BACKEND)/5_4_tx.odb: flow/tx_timing.tcl flow/parasitics.tcl
 
 # GDS
 # The LEF and GDS of every cell kind: standard cells, pads, bond pads and

@@ -42,13 +42,14 @@ check_sim = cd $(1) && timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) poppy s
 # check_file(path): a missing input fails the check.
 check_file = test -s $(1) || (echo "missing input: $(1)"; exit 1)
 
-# expect_failure(target, variables, folder, pattern): the check must fail on
-# a bad input, with the bench's own message in its log.
+# expect_failure(target, variables, folder, pattern[, log]): the check must
+# fail on a bad input, with the check's own message in its log (folder/log,
+# sim.log unless named).
 define expect_failure
 	@if $(MAKE) --no-print-directory -f $(CHECKS_ROOT)/tools/checks.mk $(1) $(2) > $(3).out 2>&1; then \
 	  cat $(3).out; echo "$(1) passed a bad input ($(3))"; exit 1; \
 	fi
-	@grep -q "$(4)" $(3)/sim.log || (cat $(3).out; echo "$(1) stopped before its check ($(3))"; exit 1)
+	@grep -q "$(4)" $(3)/$(or $(5),sim.log) || (cat $(3).out; echo "$(1) stopped before its check ($(3))"; exit 1)
 	@grep -h "^FAIL" $(3).out | head -4
 	@echo "$(1) failed on the bad input, as it must ($(3))"
 endef
@@ -60,29 +61,44 @@ checks: check-scan check-reset-x
 check-faults: check-scan-faults check-reset-x-faults
 
 # SCAN SHIFT
-# The chain file and the netlist come from one run of the flow.
+# The chain file and the netlist come from one run of the flow. The chains'
+# structure is read from the netlist first, and the shift runs whatever it
+# finds, so that a fault shows in both.
 SCAN_OUT ?= $(CHECKS_OUT)/scan
+SCAN_CELLS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(CHECK_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+  $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 check-scan:
 	@$(call check_file,$(CHECK_NETLIST))
 	@$(call check_file,$(SCAN_CHAINS))
 	@rm -rf $(SCAN_OUT) && mkdir -p $(SCAN_OUT)
 	@echo "check-scan: $(CHECK_NETLIST) against $(SCAN_CHAINS)"
-	@python3 $(CHECKS_ROOT)/tests/scan/scan_chains.py --chains $(SCAN_CHAINS) \
-	  --netlist $(CHECK_NETLIST) --out $(SCAN_OUT)/chains.hex
-	@$(call check_sim,$(SCAN_OUT),tb_scan_shift,-nospecify $(CHECK_NETLIST) $(SCAN_BENCH) \
+	@python3 $(CHECKS_ROOT)/tests/scan/scan_chains.py --chains $(SCAN_CHAINS) --netlist $(CHECK_NETLIST) \
+	  --cells $(SCAN_CELLS) --out $(SCAN_OUT)/chains.hex > $(SCAN_OUT)/chains.log 2>&1; structure=$$?; \
+	  cat $(SCAN_OUT)/chains.log; \
+	  test -s $(SCAN_OUT)/chains.hex || exit 1; \
+	  $(call check_sim,$(SCAN_OUT),tb_scan_shift,-nospecify $(CHECK_NETLIST) $(SCAN_BENCH) \
 	  +chains=$(SCAN_OUT)/chains.hex); status=$$?; \
 	  grep -hi "^scan_shift\|^FAIL\|error" $(SCAN_OUT)/sim.log; \
-	  grep -q "^scan_shift: PASSED" $(SCAN_OUT)/sim.log && test $$status -eq 0
+	  grep -q "^scan_shift: PASSED" $(SCAN_OUT)/sim.log && test $$status -eq 0 && test $$structure -eq 0
 
-# A bad input proves something only where the good one passes.
+# A bad input proves something only where the good one passes. The cut and
+# the moved flop must show in the shift, the pad row fed from the wrong flop
+# and the head flop under rst_n in the structure; the shift cannot see the
+# latter.
 check-scan-faults: check-scan
 	@mkdir -p $(CHECKS_OUT)/scan_faults
 	@python3 $(CHECKS_ROOT)/tests/cases/scan_faults.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) \
 	  --chain $(SCAN_FAULT_CHAIN) --out $(CHECKS_OUT)/scan_faults
 	$(call expect_failure,check-scan,CHECK_NETLIST=$(CHECKS_OUT)/scan_faults/cut.v \
-	  SCAN_CHAINS=$(SCAN_CHAINS) SCAN_OUT=$(CHECKS_OUT)/scan_faults/cut,$(CHECKS_OUT)/scan_faults/cut,^FAIL chain $(SCAN_FAULT_CHAIN))
+	  SCAN_CHAINS=$(SCAN_CHAINS) SCAN_OUT=$(CHECKS_OUT)/scan_faults/cut,$(CHECKS_OUT)/scan_faults/cut,^FAIL chain $(SCAN_FAULT_CHAIN):)
 	$(call expect_failure,check-scan,CHECK_NETLIST=$(CHECK_NETLIST) \
-	  SCAN_CHAINS=$(CHECKS_OUT)/scan_faults/moved.tsv SCAN_OUT=$(CHECKS_OUT)/scan_faults/moved,$(CHECKS_OUT)/scan_faults/moved,^FAIL chain $(SCAN_FAULT_CHAIN))
+	  SCAN_CHAINS=$(CHECKS_OUT)/scan_faults/moved.tsv SCAN_OUT=$(CHECKS_OUT)/scan_faults/moved,$(CHECKS_OUT)/scan_faults/moved,^FAIL chain $(SCAN_FAULT_CHAIN):)
+	$(call expect_failure,check-scan,CHECK_NETLIST=$(CHECKS_OUT)/scan_faults/pad_skip.v \
+	  SCAN_CHAINS=$(SCAN_CHAINS) SCAN_OUT=$(CHECKS_OUT)/scan_faults/pad_skip,$(CHECKS_OUT)/scan_faults/pad_skip,^FAIL chain $(SCAN_FAULT_CHAIN) position [0-9]* (pad): .*A1 comes from,chains.log)
+	$(call expect_failure,check-scan,CHECK_NETLIST=$(CHECKS_OUT)/scan_faults/head_reset.v \
+	  SCAN_CHAINS=$(SCAN_CHAINS) SCAN_OUT=$(CHECKS_OUT)/scan_faults/head_reset,$(CHECKS_OUT)/scan_faults/head_reset,^FAIL chain $(SCAN_FAULT_CHAIN) position 0 (head): .*RESET_B comes from,chains.log)
+	$(call expect_failure,check-scan,CHECK_NETLIST=$(CHECKS_OUT)/scan_faults/head_fanout.v \
+	  SCAN_CHAINS=$(SCAN_CHAINS) SCAN_OUT=$(CHECKS_OUT)/scan_faults/head_fanout,$(CHECKS_OUT)/scan_faults/head_fanout,^FAIL chain $(SCAN_FAULT_CHAIN) position 0 (head): .*not the next row,chains.log)
 
 # RESET
 check-reset-x: check-reset-x-rtl check-reset-x-netlist
