@@ -139,9 +139,10 @@ rising launch with the offset on each data path. That change of the
 transmit port's launch and forwarding was reviewed by one reviewer who had
 no part in it and saw only the requirements, the specification with the
 change and the floorplan document. The structure was laid out in run r27
-and missed the window, so ``main`` keeps the falling launch, and the
-findings below are recorded against the structure as reviewed. Rows that
-need the adopted structure to be settled stay open.
+and missed the window, and ``main`` kept the falling launch until release
+1.3. The findings below were recorded against the structure as reviewed.
+The last column says how the structure of release 1.3 (next section)
+settles each of them.
 
 .. list-table::
    :header-rows: 1
@@ -168,79 +169,85 @@ need the adopted structure to be settled stay open.
      - should fix
      - Give the target and its tolerance, and measure each output's offset
        at both corners.
-     - run r27 (setup at slow and hold at fast miss by 0.28 ns together,
-       so no length fits). Open
+     - run r39: W from +0.280 to +0.474 ns per output on r27; run r40
+       (release 1.3 structure): every chain set on the routed layout by
+       sign-off's timing, S +0.225 ns or more, H +0.073 ns or more.
+       Closed
    * - T3
      - The delay cell, its step, the stage that inserts it, its protection
        from repair and the tap are not specified.
      - should fix
      - State them, and check the routed netlist's tx paths by script.
-     - ``flow/cts.tcl`` of commit 4d93ea5 (dlygate4sd3_1, then
-       dlygate4sd1_1, at the clock-tree stage, kept from repair). No
-       netlist check written. Open
+     - ``flow/tx_chains.tcl`` (stage 5_4_tx, cells dlygate4sd3_1 to buf_1,
+       chains and nets kept from repair) and ``make check-tx-chains``, which
+       compares the final netlist with the chains the stage recorded and
+       fails on ``tests/cases/tx_chain_faults.py``'s bad inputs. Closed
    * - T4
      - The floorplan's clock trees still give the delay chain on tx_clk.
      - should fix
      - Document fix with the structure.
-     - not needed while the falling launch stays
+     - ``floorplan.rst`` Clock trees: the hand-built tx branch. Closed
    * - T5
      - The pad-register rule leaves no room for delay cells or pad drivers,
        and the 0.13 ns spread figure belongs to the old structure.
      - should fix
      - Document fix and a new spread figure from the layout.
-     - run r27 (cells placed by legalization beside the fixed registers).
-       Open
+     - ``floorplan.rst`` Pad registers: the chain and buf_8 between register
+       and pad. Closed
    * - T6
      - The bus plan's tx output row lists the stage registers.
      - should fix
      - Regenerate the row on the adopted layout.
-     - not needed while the falling launch stays
+     - bus plan of the release run (``floorplan.rst`` Bus plan). Closed
+       with the release
    * - T7
      - With no falling-edge tx registers the chains no longer start on
        falling-edge flops, and the documents do not say what heads them.
      - should fix
      - Count the falling-edge flops and check their chain positions.
-     - run r27: no falling-edge flop is left (stitch log "9015, 0
-       falling-edge"), and shift hold on the scan inputs fails by 0.757 ns.
-       Open
+     - a falling-edge head flop per chain (``floorplan.rst`` Scan), checked
+       by ``check-floorplan`` and the scan check. Closed
    * - T8
      - In shift mode tx_clk carries core_clk, and the timing of the scan
        outputs against it is not stated.
      - should fix
      - Document fix and a shift-mode timing report of tx_data[7:0].
-     - run r27 shift timing (output checks met, hold on scan inputs
-       failed). Open
+     - shift-mode output checks of run r40's sign-off timing (met).
+       Closed
    * - T9
      - A bench that checks only latency cannot see which edge launches the
        data.
      - should fix
      - A bench check that the outputs change only at a rising rx_clk edge.
-     - tx monitor of commit 4d93ea5; it fails on the falling-edge RTL
-       (``test=workload``)
+     - tx monitor: fails the falling-edge RTL of release 1.2 ("tx outputs
+       changed away from a rising edge of rx_clk"). Closed
    * - T10
      - The reset of the pad registers, once they take the stage registers'
        place, is not stated.
      - should fix
      - State it and check it in the four-state reset simulation.
-     - not run on commit 4d93ea5. Open
+     - ``make check-reset-x`` on the RTL and on run r40's final netlist: 0
+       unknown samples, each tx bit named. Closed
    * - T11
      - The solve budget S is one cycle conservative (2,056 - 1,019 =
        1,037), and the latency table lacks the column register.
      - note
      - Document fix.
-     - bench latency 2,056 on every run of commit 4d93ea5. Open (document)
+     - bench latency 2,056 on every run of release 1.3's RTL. Open
+       (document)
    * - T12
      - The RTL-freeze section cites no run for the change.
      - should fix
      - Cite the bench, coverage and proof runs.
-     - bench runs of commit 4d93ea5 only. Not adopted
+     - the specification's RTL-freeze table cites the bench, coverage and
+       mutant run of the change. Closed
    * - T13
      - The duty cycle matters only where a falling-edge endpoint of rx_clk
        remains.
      - note
      - State the edge, and report falling-edge endpoints.
-     - ``doc/interface.rst`` states the duty cycle as a requirement on the
-       read channel's clock, which the falling launch in ``main`` needs
+     - no falling-edge endpoint of rx_clk is left on a port path; the duty
+       cycle requirement stays as stated in ``interface.rst``. Closed
    * - T14
      - rsd_test_mux is not in the wrapper list, and the kit cells of the
        chain are not named.
@@ -251,4 +258,76 @@ need the adopted structure to be settled stay open.
      - The cell and register counts are from before the change.
      - note
      - Take the next synthesis report's counts.
-     - run r27 synthesis: 9,015 registers. Not adopted
+     - synthesis of release 1.3's RTL: 36,993 cells, 9,015 registers.
+       Closed
+
+Review of the spine tap and routed chain structure
+--------------------------------------------------
+
+Release 1.3 changes the transmit port again: the test muxes move ahead of
+the rising-edge pad registers, tx_clk leaves a spine along the east pads,
+each chain is set on the routed layout, and each scan chain starts on a
+falling-edge head flop. One reviewer who had no part in it read only the
+requirements, the specification, the floorplan document and the timing
+document, and worked the cases below. Nothing was laid out before the
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - TX1
+     - If the pad registers stand behind the stage registers, tx_sog is
+       sampled at edge 2,057, not 2,056.
+     - high
+     - The pad registers take the stage registers' place, as the
+       specification now says.
+     - bench latency 2,056 on every run (sign-off run of the changed RTL,
+       bench 17 of 17). Closed
+   * - TX2
+     - The closure rests on the model, and r27 came out 0.9 ns of W under
+       it by its worst two outputs.
+     - high
+     - Measure r27 per output, and lay out a trial with the routed stage
+       before taking the structure.
+     - run r39 (r27's W is +0.280 to +0.474 ns per output) and run r40
+       (every output meets both checks at sign-off). Closed
+   * - TX3
+     - The documents give three different tx_clk paths, and the range
+       table is 0.11 ns off its own terms.
+     - low
+     - One path in every document, and the laid-out row beside the table.
+     - ``timing.rst`` Laid out, ``floorplan.rst`` Clock trees. The model
+       rows are kept as computed. Open (document)
+   * - TX4
+     - The held-low outputs are now timed in shift mode, which the timing
+       document denies.
+     - low
+     - Reword.
+     - ``timing.rst`` Port budgets; shift output checks of run r40 met.
+       Closed
+   * - TX5
+     - The pad register hop at the end of each chain crosses from the
+       core_clk tree into the rx_clk tree in shift mode.
+     - low
+     - State it and cover it in shift repair and sign-off.
+     - shift hold of run r40's sign-off timing (met at slow and fast).
+       Closed
+   * - TX6
+     - The cut from rx_data[7:0] to the chain heads is a false path inside
+       rx_clk with no listed reason or check.
+     - low
+     - List it and check that the heads drive only SCD pins.
+     - ``timing.rst`` Exceptions; the scan check fails a head whose output
+       reaches any other pin (bad input ``head_fanout.v``), and the
+       equivalence proof holds scan_en at 0. Closed
+   * - TX7
+     - The bus plan still puts the chain heads at the east edge.
+     - low
+     - Correct the note.
+     - ``floorplan.rst`` Bus plan. Closed

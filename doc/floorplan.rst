@@ -738,11 +738,12 @@ Pad registers
 -------------
 
 Every rx and tx signal pad has its own register in the row beside the
-pad's core pin, and every tx pad its test mux next to that register
-(``flow/pad_registers.tcl``). They are fixed before global placement, so
-the rx inputs and the tx outputs each see the same short path to their
-pads. The outputs then differ from each other by 0.13 ns at the slow
-corner (run r07).
+pad's core pin, and every tx pad the test mux that feeds its register
+next to it (``flow/pad_registers.tcl``). They are fixed before global
+placement, so the rx inputs and the tx outputs each see the same short
+path to their pads. Between a tx pad register and its pad the clock-tree
+stage puts only the output's delay chain and a buf_8 beside the pad, and
+the chain's cells stand together between the two.
 
 Bands
 -----
@@ -830,14 +831,18 @@ Clock trees
 - rx_clk enters at the west centre. Its tree is built in four branches by
   unit: the rx pad registers along the west pads, the rest of the west
   side (input FIFO write side), the east side (output FIFO read side), and
-  the tx registers with the tx_clk forward point. The trunk to the east
-  crosses the column at channel 1, and a trunk delay keeps the port
-  registers within 0.5 ns of the clock's mean arrival (run r08).
-- tx_clk is rx_clk forwarded through a delay chain (``timing.rst``). The
-  tree stage ends it where the tx outputs' hold at slow leads their setup
-  at fast by 0.30 ns, the shift that routing and sign-off took off hold
-  against setup in runs r31 and r34, so that the two meet at sign-off
-  (``runs/r35_tx_chain_centre.rst``; 8 cells in run r36).
+  the tx pad registers. The trunk to the east crosses the column at
+  channel 1, and a trunk delay keeps the port registers within 0.5 ns of
+  the clock's mean arrival (run r08).
+- The tx branch is built by hand (``flow/cts.tcl``). A buf_16 at the east
+  end of channel 1 drives a buf_16 at the east core edge level with the
+  tx_clk pad, whose output is a spine along the east pads. The spine feeds
+  four buf_8 leaves, two for the ten registers north of the tx_clk pad and
+  two for the nine south of it, each beside the middle of its group of at
+  most five, and one more buf_8 that drives the tx_clk pad. tx_clk thus
+  leaves at the spine, with one buf_8 and its wire below the tap on either
+  side. The fanout limit of 8 rules out a single leaf for all 19 registers.
+- spi_sclk gets its own tree from the south.
 - spi_sclk gets its own tree from the south.
 - In shift mode ``rsd_clock_mux`` cells put core_clk on the rx_clk and
   spi_sclk roots. Clock gates (sg13g2_slgcp_1 behind ``rsd_clock_gate``)
@@ -855,24 +860,29 @@ Clock trees
 Scan
 ----
 
-Every flip-flop is swapped for its scan twin after the floorplan (9,034 in
-run r04), and eight chains are stitched by location after the first global
-placement, 1,129 or 1,130 flip-flops each. Chain i starts at the core side
-of the rx_data[i] pad and ends at the scan-out input of the tx_data[i] test
-mux. The 19 falling-edge flip-flops, the tx pad registers, stand at the
-heads of the chains, so that every chain ends on a rising-edge flip-flop,
-and no chain ends on the first stage of a synchronizer. Chain i takes the
-i-th band of the rising-edge flip-flops from the south, and walks the
-band's flip-flops clock root by root: those clocked from rx_clk, then
-spi_sclk, then core_clk (355, 98 and 8,581 in all). Each chain therefore
-crosses between roots at most twice, and always from a tree that arrives
-later in shift mode into the core_clk tree; chains stitched by location
-alone crossed on 251 links and needed 131 hold buffers there (run r33).
-Where a chain goes on from its last tx pad register over more than
-100 um, a buffer beside the register drives the link (7 chains), so that
-the pad path keeps its short wire. scan_en is buffered to a fanout of 8.
-The chain order is written to ``scan_chains.tsv`` in the flow's build
-folder, which the scan shift check reads.
+Every flip-flop but the 19 tx pad registers is swapped for its scan twin
+after the floorplan (8,996 in the first layout of this structure), and
+eight chains are stitched by location after the first global placement,
+1,124 or 1,125 scan flip-flops each. Chain i starts at the core side of
+the rx_data[i] pad and ends at the scan-out input of the tx_data[i] test
+mux, whose pad register is one more stage. Chain i takes the i-th band of
+the flip-flops from the south, walks the band's flip-flops clock root by
+root (those clocked from rx_clk, then spi_sclk, then core_clk), so that it
+crosses between roots at most twice and always from a tree that arrives
+later in shift mode into the core_clk tree (run r33), and never ends on
+the first stage of a synchronizer.
+
+Each chain is headed by a falling-edge flip-flop (sg13g2_dfrbpq_1, reset
+tied off) that the stitching adds 12 um inside the rx_data[i] pad
+register, clocked through one inverter on the rx_clk root. The scan input
+is thus captured half a cycle after the edge that the tester launches
+it from, so shift hold at the scan inputs does not depend on the tree's
+insertion delay (run r27 lost 0.757 ns there without it). In functional
+mode the head flip-flops feed only SCD pins and are cut from rx_data in
+``constraints/func.sdc``. scan_en is buffered to a fanout of 8. The chain
+order, with the role of each row (head, scan, pad), is written to
+``scan_chains.tsv`` in the flow's build folder, which the scan shift check
+reads.
 
 Bus plan
 --------
@@ -1085,8 +1095,8 @@ Notes on the buses as built:
 - The register port's hold is cut by the constraints, since the SPI
   registers cross from spi_sclk to core_clk behind a synchronized toggle.
 - The scan inputs on rx_data[7:0] run from the west pads to the chain
-  heads among the tx registers at the east edge. They are not a functional
-  bus and are not in the table.
+  heads beside the rx pad registers. They are not a functional bus and are
+  not in the table.
 
 Latency allowance
 -----------------

@@ -125,9 +125,10 @@ Delays are at the pin, against the clock edge at the pin, in ns.
 
 The shift budgets are 40% of the 40 ns period. The locked limits give them
 for rx_data and tx_data. We hold the other ports to the same budget in
-``signoff/rsd_chip.toml``. tx_data[15:8], tx_valid, tx_sog and
-tx_uncorrectable are held low by their test muxes in shift mode, so their
-budget has no timed path there.
+``signoff/rsd_chip.toml``. In shift mode tx_data[15:8], tx_valid, tx_sog
+and tx_uncorrectable are held low by their test muxes ahead of the pad
+registers, so their paths from the pad registers to the pins are timed
+against the shift budget like those of tx_data[7:0].
 
 Transmit window
 ---------------
@@ -142,13 +143,44 @@ duty cycle of 45% to 55% moves the launch by 0.5 ns either way, and the
 window shrinks to 1.55 to 4.25 ns. The SDC carries that as 0.5 ns more
 uncertainty on the falling-to-rising paths (0.75 ns setup, 0.55 ns hold).
 
-In runs r08 to r36, r27 aside, the tx pad registers (sg13g2_sdfrbpq_1) launch on the
-falling edge of rx_clk through an inverter at the head of their branch.
-Every output passes a sg13g2_mux2_1 between register and pad: the scan-out
-select on tx_data[7:0] and the mux that holds the other outputs low in test
-mode. tx_clk leaves the tree at the input of that inverter and reaches its
-pad through eight sg13g2_dlygate4sd3_1, a dlygate4sd1_1, a buf_2 and a
-buf_8.
+In runs r08 to r36, r27 aside, the tx pad registers (sg13g2_sdfrbpq_1)
+launched on the falling edge of rx_clk through an inverter at the head of
+their branch, with a test mux between register and pad and tx_clk
+delayed by a chain. That structure misses the window at any chain length
+(table below, row (0)), and release 1.2 signed off with it at -0.309 ns
+(output hold at slow) and -0.286 ns (output setup at fast).
+
+The present structure is row (a)+(b) with the chain on each data path:
+
+- The 19 tx pad registers (sg13g2_dfrbpq_1, out of the scan chains)
+  launch on the rising edge of rx_clk, the edge that tx_clk forwards. The
+  test muxes stand ahead of them.
+- Each register drives a chain of delay cells and a buf_8 beside its pad,
+  and nothing else lies between register and pad.
+- The registers hang on four buf_8 leaves of a spine along the east pads,
+  and tx_clk leaves the spine at its middle through a fifth buf_8 into its
+  pad (``floorplan.rst``). Below the tap there is one buf_8 and its wire
+  on each side.
+- The clock-tree stage sizes each chain on placement estimates. The
+  routed stage ``5_4_tx`` (``flow/tx_chains.tcl``) then times the tx
+  outputs as sign-off does, one corner per session with the port nets
+  unwired, and moves each chain towards the middle of its range by adding,
+  removing or changing delay cells (dlygate4sd3_1, dlygate4sd2_1,
+  dlygate4sd1_1, buf_1), routing only what changed. The chain cells and
+  their nets are kept from every repair.
+
+For one output, adding delay d (slow corner) to its chain costs about
+1.05 d of setup slack at the slow corner and gains about 1.05 d / r of
+hold slack at the fast corner, where r, about 2.6, is the chain cells'
+slow-to-fast ratio with the derates. The range of chain delay that meets
+both checks therefore has the width
+
+   W = S + r H
+
+with S the output setup slack at slow and H the output hold slack at fast,
+whatever the chain's length. W is the figure of merit of an output: a
+negative W means that no chain meets both checks. The stage aims each
+chain at the middle of its range, where S = r H.
 
 Terms
 ~~~~~
@@ -474,8 +506,7 @@ below), and routing moved slow hold by 0.15 ns in r08, so the structure
 closes the window on paper, and only narrowly. With the scan-out selection
 ahead of the pad registers, each of tx_data[7:0] also shifts out through
 its pad register, one stage after its chain's last flop, which the scan
-tests would have to count. No change of the RTL, the flow or the
-constraints is made here.
+shift check counts.
 
 SPI timing
 ----------
@@ -583,9 +614,16 @@ Exceptions
      - func
      - level read by the host without a clock of ours
    * - uncertainty of 0.75 / 0.55 ns on the falling-to-rising paths of
-       rx_clk and tx_clk
+       rx_clk (scan chain heads to the first scan flops' SCD pins)
      - func
      - rx_clk duty cycle of 45% to 55%
+   * - false path from rx_data[7:0] to the falling edge of rx_clk
+     - func
+     - these inputs reach the chain heads, the only falling-edge flops,
+       whose outputs go only to SCD pins that no flop reads with scan_en
+       low; checked by the equivalence proof of the stitched netlist with
+       scan_en at 0 and by the scan check, which fails a head whose output
+       reaches anything but its chain's first SCD pin
    * - false path to the D pin of every scan flop
      - shift
      - with scan_en high each scan flop takes SCD, and the library's D
@@ -595,7 +633,8 @@ Exceptions
 
 The zero input delays on rst_n and spi_cs_n and the zero output delay on irq
 only mark the pins where their bounds start or end. There is no false path
-across a whole clock and no clock group. The false path to the scan flops'
+across a whole clock and no clock group. The false path to the chain heads
+lies inside rx_clk in functional mode, and the false path to the scan flops'
 D pins lies inside core_clk in shift mode; sign-off's exception check
 leaves its truth to the project, and the shift bench is its check: a D pin
 that some flop did read in shift mode would put a functional value into the
@@ -691,23 +730,59 @@ With the kit's own copy of the core library in ``libs.ref`` (revision
 the tables above is lower by 0.022 ns or less, and the best candidate's by
 0.011 ns or less.
 
-The best structure that keeps the test muxes, a rising launch with delay
+The best structure that kept the test muxes, a rising launch with delay
 cells and the mux on each data path, buf_8 pad drivers and tx_clk from the
-tx registers' shared buffer (0.118 ns in the table, family
-``a_data_driver`` of the script), was laid out in run r27
-(``runs/r27_tx_rising_launch.rst``, commit 4d93ea5). Sign-off gave -0.145 ns
-of output setup at the slow corner and -0.138 ns of output hold at the fast
-corner, 0.28 ns short together, so no chain length meets both. The derates
-on the 8.5 ns of data path and 4.0 ns of clock path after the tap take
-0.6 ns of the window at slow, and the registers' tree below the tap is
-0.09 ns longer than the forwarding path. The layout also broke shift-mode
-hold on the scan inputs (-0.757 ns), which the falling-edge chain heads
-had covered. The structure is not adopted, and the falling launch stays.
+tx registers' shared buffer (family ``a_data_driver`` of the script), was
+laid out in run r27 (commit 4d93ea5) and signed off at -0.145 ns output
+setup at slow and -0.138 ns output hold at fast. Rebuilt and measured per
+output in run r39, every output had a range of chain delay that meets both
+checks (W from +0.280 to +0.474 ns, mean +0.450 ns, against 0.433 in the
+model). The chains had stopped up to 0.27 ns past their middles, because
+the clock-tree stage could not take delay back, and one output had a cell
+too few after a buffer went onto its register's output.
 
-The window would close with an rx_clk duty cycle of 50% within 1.5%, or
-with 0.5 ns less setup at the formatter (4.5 ns in place of 5.0 ns). Both
-change the customer's interface and are not made here. The miss stands in
-``signoff/pending``.
+Laid out
+~~~~~~~~
+
+The present structure was laid out in run r40 and timed by sign-off
+(``--only parasitics,slack,electrical``). Every tx output meets both
+checks, and W is 0.466 to 0.509 ns (mean 0.484 ns) with r = 2.6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - model, (a)+(b) each data path
+     - r27, rebuilt in r39
+     - r40
+   * - worst output setup, slow (ns)
+     - +0.064
+     - -0.145
+     - +0.225 (tx_data[10])
+   * - worst output hold, fast (ns)
+     - +0.140
+     - -0.138
+     - +0.073 (tx_uncorrectable)
+   * - smallest W (ns)
+     - 0.435
+     - 0.280
+     - 0.466 (tx_data[5])
+   * - chain cells per output
+     - 6 and a trim
+     - 4 to 7
+     - 6 to 9
+
+The routed stage left every chain within 0.033 ns of its middle by the back
+end's own timing. The back end read each tx output within 0.023 ns of
+sign-off (72 of 76 figures within 0.02 ns, the rest 0.020 to 0.023 ns at
+slow setup). The same session read sign-off's own extraction to within
+0.0002 ns, so the residue lies in the two extractions of the same layout.
+With S near 0.25 ns and H near 0.09 ns the middle of the range is where
+S = r H, so hold at fast keeps the smaller figure by design.
+
+Before release 1.3 the window was missed, and it would have closed only
+with an rx_clk duty cycle of 50% within 1.5%, or with 0.5 ns less setup at
+the formatter. Neither was needed.
 
 Port slacks
 -----------
