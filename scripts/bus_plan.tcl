@@ -144,7 +144,6 @@ set buses [list \
   [list "tx output" data [list \
     {"output FIFO" {^u_core\.u_tx\.u_output_fifo\.storage\[} {}} \
     {"column register" {^u_core\.u_tx\.column_(data|uncorrectable)} {^(D|GATE)$}} \
-    {"stage register" {^u_core\.u_tx\.stage_} {^(D|GATE)$}} \
     {"pad registers" {^u_core\.u_tx\.tx_(data|valid|sog|uncorrectable)} {^(D|GATE)$}} \
     {pads {^u_pad_tx_(data_[0-9]+|valid|sog|uncorrectable)\.u_pad$} {^c2p$}}]] \
   [list "rx_clk trunk" clock [list \

@@ -277,15 +277,20 @@ class Connectivity:
                 return (name, pin), inversions
         return None, inversions
 
-    def sinks(self, net):
-        """The pins that net reaches through buffers and delay cells."""
+    def sinks(self, net, inversions=0):
+        """The pins that net reaches through buffers, delay cells and
+        inverters, each with the number of inversions on the way."""
         found = []
         for name, pin in self.loads.get(net, []):
-            if BUFFER.match(self.master(name)) and pin == "A":
+            master = self.master(name)
+            if BUFFER.match(master) and pin == "A":
                 output = self.pin(name, "X")
-                found.extend(self.sinks(output) if output is not None else [])
+                found.extend(self.sinks(output, inversions) if output is not None else [])
+            elif INVERTER.match(master) and pin == "A":
+                output = self.pin(name, "Y")
+                found.extend(self.sinks(output, inversions + 1) if output is not None else [])
             else:
-                found.append((name, pin))
+                found.append((name, pin, inversions))
         return found
 
     def pad_on_port(self, port, pattern):
@@ -386,8 +391,8 @@ def check_structure(chains, connectivity):
                 # In functional mode the heads are cut from rx_data, which
                 # holds only while their outputs reach no pin but SCD.
                 sinks = connectivity.sinks(connectivity.pin(name, "Q"))
-                if len(chain) < 2 or sinks != [(chain[1][0], "SCD")]:
-                    problems.append(f"Q reaches {', '.join(describe(sink) for sink in sinks) or 'nothing'}, "
+                if len(chain) < 2 or [sink[:2] for sink in sinks] != [(chain[1][0], "SCD")] or sinks[0][2] % 2:
+                    problems.append(f"Q reaches {', '.join(describe(sink[:2]) for sink in sinks) or 'nothing'}, "
                                     f"not the next row's SCD alone")
             elif role == "scan":
                 if not SCAN_FLOP.match(master):
