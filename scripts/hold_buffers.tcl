@@ -185,16 +185,13 @@ if {[dict size $rx_pads] == 0 || [dict size $tx_pads] == 0} {
   error "found [dict size $rx_pads] rx and [dict size $tx_pads] tx pads"
 }
 
-# A tx pad register drives its test mux's A0, and the mux drives the pad.
+# A tx pad register drives its pad through the output's delay chain and
+# pad driver.
 set tx_registers [dict create]
 dict for {pad port} $tx_pads {
-  set mux [source_behind [[$pad findITerm c2p] getNet]]
-  if {$mux == "" || ![string match $pad_register_mux_master [[$mux getMaster] getName]]} {
-    error "no test mux in front of the $port pad"
-  }
-  set register [source_behind [[$mux findITerm A0] getNet]]
+  set register [source_behind [[$pad findITerm c2p] getNet]]
   if {$register == "" || ![[$register getMaster] isSequential]} {
-    error "no register behind the $port test mux"
+    error "no register behind the $port pad"
   }
   dict set tx_registers $register $port
 }
