@@ -759,24 +759,29 @@ each band's cell density against the 60% ceiling.
      - holds
      - density, run r04
      - density, run r29
+     - density, run r41
    * - west
      - rx pad registers, input FIFO, deinterleaver, syndrome array
      - 53.3%
      - 46.5%
+     - 47.0%
    * - north
      - solver
      - 54.8%
      - 44.8%
+     - 49.0%
    * - east
      - search, correction, output FIFO, tx pad registers
      - 54.3%
      - 47.4%
+     - 46.6%
    * - south
      - SPI port and registers
      - 54.3%
      - 46.9%
+     - 43.4%
 
-Run r04 had the first outline, runs r24 to r36 the outline at RTL freeze.
+Run r04 had the first outline, runs r24 to r41 the outline at RTL freeze.
 
 Power grid
 ----------
@@ -826,8 +831,8 @@ Clock trees
   The delay that sets the lead never leaves it more than 0.03 ns short:
   at the fast corner the SRAM inputs' hold slack before repair lies near
   zero, and a lead 0.12 ns short took 162 hold buffers into the SRAM
-  inputs, against 49 with the lead at 0.99 ns (run r33) and 27 in the
-  release layout (run r36).
+  inputs, against 49 with the lead at 0.99 ns (run r33), 27 in the
+  release 1.2 layout (run r36) and 40 in release 1.3's (run r41).
 - rx_clk enters at the west centre. Its tree is built in four branches by
   unit: the rx pad registers along the west pads, the rest of the west
   side (input FIFO write side), the east side (output FIFO read side), and
@@ -888,8 +893,8 @@ Bus plan
 --------
 
 The table lists every bus whose routed span is over 500 um in the release
-1.2 layout (run r36, commit b7c5372), with the slacks from that run's
-sign-off SPEFs, as ``make signoff`` wrote it. ``scripts/bus_plan.tcl`` finds each bus
+1.3 layout (run r41, the clean rebuild of commit 1f1c791), with the slacks
+from that run's sign-off SPEFs, as ``make signoff`` wrote it. ``scripts/bus_plan.tcl`` finds each bus
 by the names of its registers, follows it through the logic between them,
 and reads the placed pins, the routed wires and the timing. ``make
 bus-plan`` runs it once at the slow corner and once at the fast, on the
@@ -921,141 +926,139 @@ which the hold buffers are counted apart.
      - worst hold slack fast (ns)
    * - rx input
      - 18
-     - west pads (x 314, y 375 to 2,223) to the input FIFO at x 982 to
-       1,113, y 1,767 to 2,055, north of the column. Span 2,660 um,
-       longest net 1,342 um. In the column: 18,801 um north of it, 1,668
-       um on Metal5 over the SRAMs, 1,670 um south, 423 um in channel 0
-       and 801 um in channel 2
-     - Metal5 37%, Metal2 22%, Metal3 20%, Metal4 19%, Metal1 2%
+     - west pads (x 314, y 375 to 2,223) to the input FIFO at x 767 to
+       1,052, y 482 to 614, south of the column. Span 2,587 um, longest
+       net 1,603 um. In the column: 15,271 um south of it
+     - Metal4 27%, Metal2 24%, Metal3 24%, Metal5 22%, Metal1 2%
      - pad registers (18) beside the pads at x 360
-     - 179, of which 64 hold
-     - 4.102 (est.)
-     - 0.321 (est.)
+     - 101, of which 22 hold
+     - 4.702 (est.)
+     - 0.305 (est.)
    * - write bus
      - 42 (32 data, 8 address, 2 control)
-     - deinterleaver at x 678 to 1,155, y 1,329 to 1,699, to the six
-       SRAMs. Span 1,584 um, longest net 1,060 um. In the column:
-       channels 0, 1 and 2 with 18,695, 14,425 and 19,109 um, 7,056 um
-       north, 7,743 um south, 1,701 um in the SRAM rows (1,579 um of it
-       on Metal5)
-     - Metal3 31%, Metal4 22%, Metal2 21%, Metal5 21%, Metal1 5%
+     - deinterleaver at x 680 to 1,165, y 611 to 954, to the six SRAMs.
+       Span 1,564 um, longest net 905 um. In the column: channels 0, 1 and
+       2 with 13,150, 13,771 and 21,863 um, 1,281 um north, 9,111 um
+       south, 1,826 um in the SRAM rows (1,741 um of it on Metal5)
+     - Metal3 27%, Metal4 25%, Metal5 21%, Metal2 20%, Metal1 7%
      - write stations (162 flops) along the channels, x 701 to 1,101
-     - 110, of which 27 hold
-     - 0.790 (est.)
-     - 0.105 (est.)
+     - 111, of which 40 hold
+     - 2.299 (est.)
+     - 0.117 (est.)
    * - read bus
      - 3 x 64 to 64
-     - SRAM outputs to the correction at x 1,163 to 1,395, y 743 to
-       1,000. Span 1,514 um, longest net 814 um. In the column: channels
-       0, 1 and 2 with 9,652, 11,163 and 9,565 um, 13,095 um in the SRAM
-       rows (7,976 um of it on Metal5)
-     - Metal3 28%, Metal4 28%, Metal2 24%, Metal5 15%, Metal1 5%
-     - capture flops (192) in the channels, merge station (64) at x 1,130
-       to 1,193, y 883 to 1,090
-     - 16, no hold
-     - 2.059 (est.)
-     - 0.293 (est.)
+     - SRAM outputs to the correction at x 1,177 to 1,387, y 644 to 924.
+       Span 1,606 um, longest net 699 um. In the column: channels 0, 1 and
+       2 with 9,884, 10,100 and 9,673 um, 13,404 um in the SRAM rows
+       (7,414 um of it on Metal5)
+     - Metal4 30%, Metal3 28%, Metal2 23%, Metal5 18%, Metal1 2%
+     - capture flops (192) in the channels, merge station (64) at x 1,131
+       to 1,252, y 860 to 1,037
+     - 14, no hold
+     - 2.041 (est.)
+     - 0.234 (est.)
    * - syndrome handoff
      - 1,024
-     - syndrome array at x 356 to 981, y 1,544 to 2,236, to the solver at
-       x 358 to 1,013, y 1,204 to 2,239. Span 1,693 um, longest net 823
-       um. North of the column, but for 88 um in channel 0
-     - Metal3 42%, Metal2 40%, Metal4 9%, Metal1 5%, Metal5 4%
+     - syndrome array at x 389 to 1,127, y 1,680 to 2,239, to the solver at
+       x 389 to 1,156, y 1,253 to 2,239. Span 1,755 um, longest net 893
+       um. North of the column, but for 38 um in the SRAM rows
+     - Metal3 43%, Metal2 37%, Metal4 12%, Metal1 5%, Metal5 3%
      - none (one-cycle copy)
-     - 6, no hold
-     - 4.300 (est.)
-     - 0.161 (est.)
+     - 12, no hold
+     - 4.371 (est.)
+     - 0.168 (est.)
    * - error-value path
      - 72 (64 data, 5 index, 3 flags)
-     - solver handoff registers at x 452 to 1,195, y 634 to 1,888, to the
-       search at x 1,064 to 1,564, y 848 to 2,236. Span 2,714 um, longest
-       net 857 um. In the column: 24,133 um north, 2,119 um in channel 0,
-       1,667 um on Metal5 over the SRAMs
-     - Metal3 33%, Metal4 26%, Metal5 21%, Metal2 18%, Metal1 1%
+     - solver handoff registers at x 477 to 1,177, y 599 to 1,937, to the
+       search at x 1,130 to 1,557, y 818 to 2,213. Span 2,695 um, longest
+       net 846 um. In the column: 22,146 um north, 66 um south
+     - Metal3 33%, Metal4 30%, Metal5 18%, Metal2 17%, Metal1 1%
      - none
      - 267, no hold
-     - 2.739 (est.)
-     - 0.206 (est.)
+     - 2.608 (est.)
+     - 0.223 (est.)
    * - tx output
      - 19 (tx_clk apart)
-     - output FIFO at x 1,202 to 1,575, y 649 to 1,007, to the east pads
-       (x 1,617, y 375 to 2,223). Span 2,264 um, longest net 1,212 um.
-       East of the column, but for 417 um in channel 2
-     - Metal2 36%, Metal3 31%, Metal4 25%, Metal1 4%, Metal5 4%
-     - column register (49) at x 1,387 to 1,489, stage register (19) at x
-       1,523 to 1,552, pad registers (19) beside the pads at x 1,555
-     - 25, no hold
-     - 0.838 (est.)
-     - 0.286 (est.)
+     - output FIFO at x 1,194 to 1,578, y 569 to 898, to the east pads
+       (x 1,617, y 375 to 2,223). Span 2,279 um, longest net 1,368 um.
+       East of the column
+     - Metal2 33%, Metal3 33%, Metal4 28%, Metal1 3%, Metal5 2%
+     - column register (49) at x 1,310 to 1,513, pad registers (19) beside
+       the pads at x 1,564
+     - 170, no hold
+     - 0.225 (est.)
+     - 0.073 (est.)
    * - rx_clk trunk
      - clock
-     - rx_clk pad (x 314, y 1,255) to the east branch root at x 1,563, y
-       853. Span 1,651 um, longest net 720 um. Crosses the column in
-       channel 1 (843 um)
-     - Metal5 74%, Metal4 20%, Metal3 5%
+     - rx_clk pad (x 314, y 1,255) to the east branch root at x 1,434, y
+       596. Span 1,841 um, longest net 854 um. Crosses the column in
+       channel 1 (419 um)
+     - Metal5 56%, Metal4 40%, Metal3 3%, Metal2 1%
      - none
-     - 9, no hold
-     - 2.923 (est.), registers on the east branch
-     - 0.181 (est.), registers on the east branch
+     - 6, no hold
+     - 3.091 (est.), registers on the east branch
+     - 0.177 (est.), registers on the east branch
    * - status
      - 57
-     - unit registers at x 1,125 to 1,518, y 407 to 1,382, to the
-       register file at x 1,163 to 1,499, y 357 to 674. Span 1,418 um,
-       longest net 835 um. East of the column (16 um south of it)
-     - Metal2 38%, Metal3 38%, Metal4 14%, Metal1 7%, Metal5 3%
-     - none
-     - 19, no hold
-     - 0.881 (est.)
-     - 0.238 (est.)
-   * - register port
-     - 19
-     - SPI port at x 1,216 to 1,345, y 599 to 659, to the register file
-       at x 1,201 to 1,393, y 380 to 664. Span 557 um, longest net 215 um
-     - Metal3 61%, Metal2 27%, Metal4 6%, Metal1 5%, Metal5 1%
+     - unit registers at x 808 to 1,410, y 429 to 754, to the register
+       file at x 947 to 1,367, y 357 to 606. Span 999 um, longest net 335
+       um. In the column: 11,347 um south of it
+     - Metal3 46%, Metal2 25%, Metal5 14%, Metal4 10%, Metal1 5%
      - none
      - 28, no hold
-     - 3.493 (est.)
+     - 0.920 (est.)
+     - 0.239 (est.)
+   * - register port
+     - 19
+     - SPI port at x 1,313 to 1,390, y 500 to 565, to the register file
+       at x 986 to 1,355, y 410 to 573. Span 608 um, longest net 308 um.
+       In the column: 4,528 um south of it
+     - Metal3 50%, Metal2 32%, Metal4 13%, Metal1 4%, Metal5 2%
+     - none
+     - 27, no hold
+     - 2.879 (est.)
      - cut (spi_sclk to core_clk)
    * - transfer bus
      - 21
-     - deinterleaver at x 813 to 1,122, y 1,498 to 1,907, to the syndrome
-       array at x 360 to 967, y 1,291 to 2,236. Span 1,707 um, longest
-       net 916 um. North of the column, but for 455 um in channel 0
-     - Metal3 41%, Metal2 23%, Metal5 18%, Metal4 15%, Metal1 3%
+     - deinterleaver at x 665 to 1,142, y 591 to 1,964, to the syndrome
+       array at x 396 to 1,113, y 996 to 2,239. Span 2,394 um, longest
+       net 1,218 um. In the column: 126,661 um north, 695 um south, 236 um
+       in channel 1, 47 um in the SRAM rows (22 um of it on Metal5)
+     - Metal3 40%, Metal5 24%, Metal2 19%, Metal4 14%, Metal1 3%
      - none
-     - 368, no hold
-     - 0.778 (est.)
-     - 0.316 (est.)
+     - 382, no hold
+     - 1.845 (est.)
+     - 0.348 (est.)
    * - read request
      - 9
-     - correction at x 1,127 to 1,153, y 770 to 838, to the read stations
-       at x 873 to 1,153, y 773 to 1,521. Span 1,377 um, longest net 933
-       um. In the column: channels 0, 1 and 2 with 3,480, 3,183 and 4,632
-       um, 1,754 um south
-     - Metal3 38%, Metal2 19%, Metal4 19%, Metal5 18%, Metal1 6%
+     - correction at x 1,129 to 1,173, y 750 to 795, to the read stations
+       at x 863 to 1,162, y 773 to 1,521. Span 1,401 um, longest net 1,064
+       um. In the column: channels 0, 1 and 2 with 3,571, 3,626 and 4,078
+       um, 1,735 um south, 418 um on Metal5 over the SRAMs
+     - Metal3 35%, Metal4 25%, Metal5 24%, Metal2 14%, Metal1 3%
      - none
-     - 9, no hold
-     - 2.745 (est.)
-     - 0.300 (est.)
+     - 8, no hold
+     - 3.469 (est.)
+     - 0.299 (est.)
    * - error values
      - 67
-     - search at x 1,163 to 1,362, y 848 to 1,095, to the correction at x
-       1,128 to 1,496, y 565 to 1,000. Span 903 um, longest net 444 um
-     - Metal3 33%, Metal2 32%, Metal4 27%, Metal1 4%, Metal5 4%
+     - search at x 1,151 to 1,403, y 830 to 1,193, to the correction at x
+       1,137 to 1,419, y 520 to 1,158. Span 965 um, longest net 389 um. In
+       the column: 417 um on Metal5 over the SRAMs, 18 um in channel 1
+     - Metal2 35%, Metal3 31%, Metal4 22%, Metal5 7%, Metal1 5%
      - none
-     - 15, no hold
-     - 2.334 (est.)
-     - 0.250 (est.)
+     - 12, no hold
+     - 2.197 (est.)
+     - 0.284 (est.)
    * - output FIFO write
      - 67
-     - correction at x 1,173 to 1,451, y 641 to 999, to the output FIFO
-       at x 1,201 to 1,561, y 591 to 1,007. Span 804 um, longest net 415
-       um
-     - Metal3 43%, Metal2 28%, Metal4 16%, Metal5 9%, Metal1 4%
+     - correction at x 1,173 to 1,425, y 565 to 924, to the output FIFO
+       at x 1,193 to 1,564, y 493 to 898. Span 822 um, longest net 463 um
+     - Metal3 40%, Metal2 26%, Metal4 23%, Metal5 7%, Metal1 5%
      - none
-     - 311, no hold
-     - 1.886 (est.)
-     - 0.200 (est.)
+     - 284, no hold
+     - 2.766 (est.)
+     - 0.211 (est.)
 
 Every slack is an estimate. The kit's extraction rules for the router's
 extractor hold one typical corner, and the sign-off writes the slow and fast
@@ -1067,15 +1070,15 @@ The back end's own extraction takes the same via resistance since run r30f
 every corner, but it has no arcs and no load. Widths, routes, layers,
 stations and repeaters come from the DEF and are not estimates.
 
-The register read bus (register file to SPI port) spans 370 um and is left
+The register read bus (register file to SPI port) spans 466 um and is left
 out. It carries no repeater and no hold buffer. Shift mode is not timed
 here.
 
 Notes on the buses as built:
 
-- The input FIFO was placed north of the column, about 650 um east of the
+- The input FIFO was placed south of the column, about 450 um east of the
   pads, where the plan had it in the west band. The rx input therefore
-  runs most of the core's width, a third of it on Metal5. Its 64 hold
+  runs more than half the core's width, 22% of it on Metal5. Its 22 hold
   buffers (18 runs, one per pad register) are what functional mode needs
   against the rx_clk insertion delay (``runs/r28_hold_repair.rst``). On
   sign-off's SPEF of run r34 the sampled pad paths would miss hold at the
@@ -1083,15 +1086,17 @@ Notes on the buses as built:
   extraction reads them within 0.015 ns of that (``runs/r34_release.rst``).
 - The write stations spread along each channel instead of standing at its
   west mouth. Each buffer's 54 station flops run the whole length of its
-  channel. The write bus's 27 hold buffers are those of the SRAM inputs.
+  channel. The write bus's 40 hold buffers are those of the SRAM inputs.
 - The merge station stands east of the column between channels 1 and 2,
-  by their east mouths as planned, and the read bus has 16 repeaters.
+  by their east mouths as planned, and the read bus has 14 repeaters.
 - The rx_clk trunk crosses the column in channel 1 as planned, but mostly
   on Metal5, not on Metal3.
-- The tx output meets its setup at slow and its hold at fast. At the other
-  two checks it misses the tx window by sign-off's figures, -0.309 ns of
-  hold at slow and -0.286 ns of setup at fast (``doc/timing.rst``). Its
-  hold buffers went with the shift-mode cut of run r28.
+- The tx output meets its setup at slow (+0.225 ns) and its hold at fast
+  (+0.073 ns) at sign-off of run r41, and the other two checks with ample
+  margin, +2.177 ns of hold at slow and +2.804 ns of setup at fast
+  (``doc/timing.rst``). Most of its 170 repeaters are the delay chains and
+  buf_8 pad drivers behind the pad registers. Its hold buffers went with
+  the shift-mode cut of run r28.
 - The register port's hold is cut by the constraints, since the SPI
   registers cross from spi_sclk to core_clk behind a synchronized toggle.
 - The scan inputs on rx_data[7:0] run from the west pads to the chain
@@ -1127,7 +1132,7 @@ spend none of it.
    * - output FIFO write, synchronizer, read
      - output FIFO write, tx output
      - 5
-   * - tx pad register (falling edge) and the formatter's sampling edge
+   * - tx pad register (in the stage register's place) and the formatter's sampling edge
      - tx output
      - 1
    * - all stations
@@ -1142,14 +1147,15 @@ worst case in ``test=workload``), 642 rx cycles, which leaves 374 rx cycles
 of the solve's budget unused. Every bench run measures the latency at
 exactly 2,056 (``doc/latency.rst``).
 
-The input FIFO stands north of the column and not in the west band beside
-the rx pads, because placement puts it by its connections. Its read side
-is an 8-entry mux of 19 bits into the deinterleaver, which stands north of
-the column, while its write side takes the 18 rx pad registers only. By
+The input FIFO is not in the west band beside the rx pads, because
+placement puts it by its connections: north of the column in release 1.2
+(run r36) and south of it in release 1.3 (run r41, x 767 to 1,052, y 482
+to 614). Its read side is an 8-entry mux of 19 bits into the
+deinterleaver, while its write side takes the 18 rx pad registers only. By
 our reckoning, not laid out, a FIFO moved to the west band would shorten
-the rx input bus by about 650 um and lengthen the read path into the
-deinterleaver by as much, in core_clk (7.3 ns) where the rx input has
+the rx input bus by some hundreds of um and lengthen the read path into
+the deinterleaver by as much, in core_clk (7.3 ns) where the rx input has
 rx_clk's 10 ns. The FIFO stays where placement puts it. The rx input's
 hold buffers fell from 162 in run r23 to 64 in run r29, once shift mode no
 longer asked for them (``runs/r26_hold_buffer_classes.rst`` and
-``runs/r28_hold_repair.rst``).
+``runs/r28_hold_repair.rst``), and to 22 in run r41.

@@ -120,8 +120,10 @@ each port net's connections with no capacitance or resistance, so that the
 views time the pad paths as sign-off does (run r32). The layout's own
 timing still reads those nets as extracted, and its pad paths come out
 later than sign-off's: 0.862 against 0.676 ns from the rx_clk pad to its
-core pin at the fast corner (run r32), and -0.430 against -0.286 ns of tx
-output setup at fast in the back end's final report (run r36). On the rx
+core pin at the fast corner (run r32), and 0.180 against 0.225 ns of tx
+output setup at slow in the back end's final report (run r41). The routed
+tx chain stage times the tx outputs with the port nets unwired, one corner
+a session, and read them within 0.023 ns of sign-off (run r40). On the rx
 pad paths, where the data and the clock both cross such a net, the back
 end's hold slack at slow came within 0.015 ns of sign-off's on the five
 paths sampled in run r34 (``runs/r34_release.rst``).
@@ -219,7 +221,7 @@ pin on Metal5 over its bond pad and each supply pin on TopMetal2. The
 netlist keeps the bond pads, pad corners and I/O fillers as instances, and
 ``views/bondpad_70x70.v`` models the bond pad, which has no function. The
 netlist's ports are the 48 signal pins. It has no supply ports, and its
-supply pads appear without connections (run r36). Sign-off's DRC of run r36
+supply pads appear without connections (run r41). Sign-off's DRC of run r41
 notes 778 markers of the kit's Pad.fR rules where a bond pad meets its pad
 cell, inside the kit's cells, and does not count them.
 
@@ -277,14 +279,15 @@ operation. With both high the chip is in scan shift
 register at 25 MHz through the clock muxes on the rx_clk and spi_sclk
 roots, which stop those two clocks, and tx_clk carries core_clk.
 
-There are 8 chains of 1,129 or 1,130 flip-flops each
-(``doc/floorplan.rst``, Scan). Chain i shifts in on rx_data[i] and out on
-tx_data[i], for i from 0 to 7. The falling-edge flip-flops stand at the
-heads of the chains, so every chain ends on a rising-edge flip-flop. Each
-chain then takes its rx_clk flip-flops, its spi_sclk flip-flops and its
-core_clk flip-flops in that order. The chain order is written to
-``scan_chains.tsv`` in the flow's build folder. In run r36 chains 3 and 7
-held 1,130 flip-flops and the others 1,129.
+There are 8 chains (``doc/floorplan.rst``, Scan). Chain i shifts in on
+rx_data[i] and out on tx_data[i], for i from 0 to 7. Each starts on a
+falling-edge head flip-flop beside its scan input, takes its rx_clk,
+spi_sclk and core_clk scan flip-flops in that order, and ends in the test
+mux of the tx_data[i] pad register, which is one more stage: a chain of n
+scan flip-flops shows its first bit at tx_data[i] after n + 1 core_clk
+edges. The chain order is written to ``scan_chains.tsv`` in the flow's
+build folder, with the role of each row. In the release layout chains 1,
+3, 5 and 7 hold 1,125 scan flip-flops and the others 1,124.
 
 In shift the tester must hold:
 
@@ -294,8 +297,9 @@ In shift the tester must hold:
   strobed within the budgets of ``doc/timing.rst`` (Port budgets), 40% of
   the period
 
-tx_data[15:8], tx_valid, tx_sog and tx_uncorrectable are held low by their
-test muxes. spi_miso and irq follow the chain contents. rx_data[15:8],
+tx_data[15:8], tx_valid, tx_sog and tx_uncorrectable are held low by the
+test muxes ahead of their pad registers from the first core_clk edge in
+test mode. spi_miso and irq follow the chain contents. rx_data[15:8],
 rx_valid, rx_sog, spi_cs_n and spi_mosi are not used (``doc/floorplan.rst``,
 Pad list). Only the shift is constrained and timed. No capture mode has
 constraints, and the hand-off carries no test patterns.
@@ -305,23 +309,21 @@ The transmit window
 
 The formatter samples the tx outputs on the rising edge of tx_clk, and they
 must change between 1.0 and 5.0 ns after that edge at the pins
-(``doc/timing.rst``, Transmit window). The layout misses that window, and
-the chip is not signed off on it. Sign-off of run r36 gives -0.309 ns of
-output hold at the slow corner (tx_data[6]) and -0.286 ns of output setup
-at the fast corner (tx_valid), with 19 of 21 endpoints short at each. Both
-misses stand in ``signoff/pending``, which records three structures that
-missed the window. It would close with an rx_clk duty cycle of 50% within
-1.5%, or with 4.5 ns of setup at the formatter in place of 5.0 ns. Both
-change the customer's interface and are not made (``doc/timing.rst``,
-Routed result of the transmit window). The Liberty views carry the misses
-as they stand.
+(``doc/timing.rst``, Transmit window). The tx pad registers launch on the
+rising edge of rx_clk, and tx_clk leaves the spine that clocks them, so
+the rx_clk duty cycle (45% to 55%) does not enter the window. Sign-off of
+run r41 gives +0.225 ns of output setup at the slow corner (tx_data[10])
+and +0.073 ns of output hold at the fast corner (tx_uncorrectable), with
++2.177 and +2.804 ns at the other two checks. A board that adds skew
+between tx_clk and the tx data beyond the window's limits takes it from
+those margins.
 
 Views of the last run
 ---------------------
 
-``make signoff`` of the release run r36, a clean checkout of commit
-b7c5372, ran ``make handoff`` on its back end (``6_final.odb`` with SHA-256
-e900f1e845750c7b..., ``rsd_chip.gds`` 134ed28632f66a03...), with the port
+``make handoff`` ran on the back end of the release run r41, a clean
+checkout of commit 1f1c791 (``6_final.odb`` with SHA-256
+639bee0e0c9a8da4..., ``rsd_chip.gds`` 23cc7de931c0d709...), with the port
 nets' treatment above (``runs/r32_handoff_port_nets.rst``). The views, in
 bytes:
 
@@ -331,30 +333,27 @@ bytes:
    * - file
      - bytes
    * - ``rsd_chip.gds``
-     - 123,785,832
+     - 121,938,098
    * - ``rsd_chip.lef``
      - 25,691
    * - ``rsd_chip.v``
-     - 7,117,566
+     - 7,073,698
    * - ``rsd_chip_func.sdc``, ``rsd_chip_shift.sdc``
-     - 15,374 and 711,906
+     - 15,173 and 709,557
    * - ``rsd_chip_slow_1p08V_125C.lib`` and ``.spef``
-     - 138,255 and 65,658,604
+     - 129,394 and 62,218,307
    * - ``rsd_chip_typ_1p20V_25C.lib`` and ``.spef``
-     - 134,473 and 65,658,635
+     - 127,704 and 62,218,339
    * - ``rsd_chip_fast_1p32V_m40C.lib`` and ``.spef``
-     - 134,660 and 65,658,652
+     - 128,464 and 62,218,244
 
 The shift-mode SDC is large because the timer writes the false path to the
-scan flops' D pins out pin by pin. The copied GDS of run r36 has the
-SHA-256 that sign-off's report of the same run gives for
-``build/backend/main/rsd_chip.gds``, and ``rsd_chip.v`` that of the back
-end's ``6_final.v``. These digests were compared by hand. The target
-compares neither.
+scan flops' D pins out pin by pin. The copied GDS has the SHA-256 of the
+back end's ``rsd_chip.gds``, and ``rsd_chip.v`` that of the back end's
+``6_final.v``. These digests were compared by hand. The target compares
+neither.
 
 Each session logs the worst slack that its view was written from, in ns.
-Those that are not pad paths equal the back end's ``6_final.rpt`` (setup
-0.134 ns at slow, hold 0.063 ns at fast).
 
 .. list-table::
    :header-rows: 1
@@ -362,27 +361,22 @@ Those that are not pad paths equal the back end's ``6_final.rpt`` (setup
    * - session
      - setup
      - hold
-     - wall time (s)
    * - slow_1p08V_125C
-     - 0.134
-     - -0.321
-     - 6.1
+     - 0.212
+     - 0.062
    * - typ_1p20V_25C
-     - 0.058
-     - 0.146
-     - 6.3
+     - 1.901
+     - 0.130
    * - fast_1p32V_m40C
-     - -0.291
-     - 0.063
-     - 5.4
+     - 2.801
+     - 0.054
 
-The failing slacks are the tx outputs' hold at the slow corner and their
-setup at the fast one, and the views carry them as they stand. Sign-off of
-the same layout, with its own extraction, gives -0.309 and -0.286 ns for
-them, and 0.067 ns for the tx outputs' setup at typical, the worst setup
-there, so the views' pad paths lie within 0.012 ns of sign-off's. With the
-port nets as extracted, run r31's views had read -0.514, -0.341 and
-0.021 ns, where sign-off of that layout gave -0.546, -0.197 and 0.195 ns. The abstract has the 48 signal pins on Metal5 over the bond pads, and
+Sign-off of the same layout, with its own extraction, gives 0.225 and
+0.042 ns at slow, 1.907 and 0.128 ns at typical and 2.804 and 0.055 ns at
+fast. The worst setup at slow and fast is a tx output, and the views read
+it within 0.013 ns of sign-off. The worst hold at slow is an rx pad path
+in sign-off (0.042 ns) and reads 0.020 ns better in the view; the cause
+was not traced. The abstract has the 48 signal pins on Metal5 over the bond pads, and
 VDD, VSS, IOVDD and IOVSS on TopMetal2. Its blockages cover the die on
 every layer, on Metal5 up to the seal-ring offset.
 
@@ -397,7 +391,7 @@ Not checked
 - The SPEF against another extractor, and against sign-off's own
   parasitics beyond the nets named above, and its annotation report, which
   the target logs without judging it. The port nets without wire are
-  reported there as partially unannotated (48 in runs r32, r34 and r36).
+  reported there as partially unannotated (48 in runs r32 to r41).
 - Whether derates and clock uncertainty of the constraints enter the arcs.
 - The abstract against the GDS, in a placement or routing at a higher
   level, and whether a router reaches pins that the blockage covers.

@@ -696,8 +696,8 @@ chain where hold leads setup by 0.30 ns at the tree stage, the shift
 measured in runs r31 and r34 (``runs/r35_tx_chain_centre.rst``), one cell
 shorter, and sign-off gives -0.309 ns (tx_data[6]) and -0.286 ns
 (tx_valid), 19 of 21. The feasibility table's best trimmed chain for
-structure (0) misses by 0.28 ns; the laid-out rows now miss by 0.31 and
-0.29 ns. The window is still missed.
+structure (0) misses by 0.28 ns; the laid-out rows missed by 0.31 and
+0.29 ns. Release 1.3 left structure (0) for the one laid out below.
 
 ``scripts/tx_window.tcl`` puts (0) with r24's loads within 0.03 ns of
 sign-off's path reports of r24:
