@@ -46,3 +46,4 @@ r40_tx_spine_tap,3_3_place,0.051,0.000,-0.526,,0,898716
 r40_tx_spine_tap,6_final,0.181,0.000,0.053,0,0,972078
 r41_release,3_3_place,0.051,0.000,-0.526,,0,898716
 r41_release,6_final,0.181,0.000,0.053,0,0,972078
+r42_rebuild,6_final,0.181,0.000,0.053,0,0,972078
