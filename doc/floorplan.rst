@@ -745,6 +745,79 @@ path to their pads. Between a tx pad register and its pad the clock-tree
 stage puts only the output's delay chain and a buf_8 beside the pad, and
 the chain's cells stand together between the two.
 
+Spare cells
+-----------
+
+A late functional fix should cost a metal respin, not a new base, so the
+core carries spare cells from release 1.4 on. They stand in 29 clusters,
+each one row of abutting cells that holds what a fix of a few gates needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in each cluster
+     - use
+   * - sg13g2_dfrbpq_1
+     - 3
+     - a register with reset, of the kind the pad registers and chain heads use
+   * - sg13g2_inv_1
+     - 3
+     - inversion, or a gate's output made the other polarity
+   * - sg13g2_buf_2
+     - 2
+     - a repeater on a rerouted net
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 3 each
+     - gating, decodes
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1 each
+     - a gate and an OR or AND in one stage
+   * - sg13g2_mux2_1, sg13g2_xor2_1
+     - 1 each
+     - a select, or an inverted bit
+   * - sg13g2_tielo
+     - 6
+     - hold the inputs, at most seven pins each
+
+The mix follows the design's. In run r41's final netlist flip-flops are a
+fifth of the cells and 59% of their area, NAND2, NOR2, AOI and OAI gates
+and inverters most of the rest, and XNOR2 and XOR2 the GF multipliers. A cluster is 84.5 um long and
+319 um2, so the 29 clusters (696 cells, 9,260 um2) are 1.0% of the 897,400
+um2 of logic that placement reads without them (run r43).
+
+Clusters stand on a grid of 4 columns and 6 rows over the core. The six
+grid points inside the SRAM column are left out, and each buffer channel
+gets a cluster in its middle instead. Eight more clusters stand where a fix
+is likeliest: beside the north and south halves of the rx and of the tx
+pad registers (80 um inside the core edge), beside INT_STATUS and the SPI
+port, beside the held read word and the counters (two), and beside the
+correction unit's drain sequencer. The last four take their places from
+run r41's placement of that logic. Each cluster goes to the free row span
+nearest its point, clear of the pads, SRAM halos, pad registers and
+blockages.
+
+``flow/spares.tcl`` places and fixes the clusters at the start of global
+placement, after the pad registers and before any logic is placed. They
+enter the layout there, after synthesis, so synthesis never sees them.
+Every gate and tie is kept from repair. The flip-flops are not, since a
+kept flip-flop stops the clock tree builder, and repair has no reason to
+touch them. Their clock, D and reset pins sit on the ties, so no clock
+tree reaches them, and scan stitching takes only scan flops, so they stay
+out of the chains. Fill closes around them. The stage writes the plan
+(``spares.tsv``), and ``make check-spares`` holds the final layout to it.
+The check fails when a planned spare is missing, moved or not fixed, when
+a free spare's input leaves its tie or its output drives a net, and when
+the plan lacks a grid point, channel, pad half or site of the settings.
+It counts the spares by class in ``build/reports``. Two bad inputs
+(``tests/cases/spares_*.def.sed``) remove a spare and join a spare's output
+to a net, and each must fail it.
+
+The clusters, as run r43 placed them (die coordinates of each row span's
+lower left corner):
+
+.. include:: spares.inc
+
 Bands
 -----
 

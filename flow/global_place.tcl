@@ -3,6 +3,7 @@ load_design 2_3_pdn
 
 set_dont_use $dont_use_cells
 source [file join [file dirname [info script]] pad_registers.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 # GLOBAL PLACEMENT
 set options [list -density $place_density -pad_left 1 -pad_right 1]

@@ -162,6 +162,35 @@ proc kit_via_resistance {} {
   return $layers
 }
 
+# SPARES
+# Each cluster holds what a fix of a few gates needs, in one row. Its inputs
+# sit on tie-low cells of at most spare_tie_fanout pins each, and its outputs
+# are open. 29 clusters of 319 um2 make 1.0% of the logic area.
+set spare_cluster {
+  sg13g2_dfrbpq_1 3
+  sg13g2_inv_1 3
+  sg13g2_buf_2 2
+  sg13g2_nand2_1 3
+  sg13g2_nor2_1 3
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_mux2_1 1
+  sg13g2_xor2_1 1
+}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 7
+set spare_grid {4 6}              ;# columns and rows over the core
+set spare_search 150.0            ;# um from the target point
+set spare_pad_inset 80.0          ;# um inside the core edge
+
+# Core coordinates (um) from run r41's placement.
+set spare_sites {
+  regs_status 915 190 "INT_STATUS, INT_ENABLE and the SPI port"
+  regs_read 805 85 "held read word and counters"
+  regs_counters 685 125 "counters and last result"
+  drain 888 433 "drain sequencer of the correction unit"
+}
+
 # PLACE
 set dont_use_cells {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set place_density 0.60

@@ -524,9 +524,12 @@ def main():
         drivers = [inst for net in core_nets for inst, pin in design["nets"][net] if pin == "Q"]
         check.expect(len(drivers) == 1, f"tx pad {port} is driven by {len(drivers)} flops, not one")
         pad_registers.update(driver.replace("\\", "") for driver in drivers)
+    # Spare flops stay out of the chains too; scripts/check_spares.py
+    # holds them to their plan.
     heads = {row["instance"] for rows in chains.values() for row in rows if row.get("role") == "head"}
-    check.expect(plain_flops == heads | pad_registers,
-                 f"plain flops other than the tx pad registers and chain heads: {sorted(plain_flops - heads - pad_registers)[:3]}, "
+    spares = {name for name in plain_flops if name.startswith("spare_")}
+    check.expect(plain_flops == heads | pad_registers | spares,
+                 f"plain flops other than the tx pad registers, chain heads and spares: {sorted(plain_flops - heads - pad_registers - spares)[:3]}, "
                  f"missing: {sorted((heads | pad_registers) - plain_flops)[:3]}")
 
     lengths = [len(chains[index]) for index in sorted(chains)]
