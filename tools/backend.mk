@@ -164,3 +164,46 @@ handoff:
 
 backend-clean:
 	rm -rf $(BACKEND)
+
+# METAL ECO
+# Release 1.5 is the final layout of this run with flow/metal_eco.tcl's
+# change, which rewires spare cells and reroutes only the nets it touched.
+# Its GDS is streamed, sealed and filled as the base's is.
+ECO := build/backend/eco
+ECO_LOGS := $(ECO)/logs
+eco_timed = /usr/bin/time -a -o $(ECO_LOGS)/times.txt -f "$(1) %e %M" $(BACKEND_PIN)
+
+.PHONY: eco eco-stage
+eco: $(ECO)/$(TOP).gds $(ECO)/$(TOP).png
+eco-stage: $(ECO)/6_final.odb
+
+$(ECO)/6_0_base.odb: $(BACKEND)/6_final.odb
+	@mkdir -p $(ECO_LOGS)
+	cp $(BACKEND)/6_final.odb $@
+	cp $(BACKEND)/6_final.def $(ECO)/6_0_base.def
+
+$(ECO)/6_final.odb: $(ECO)/6_0_base.odb flow/metal_eco.tcl $(BACKEND_INPUTS)
+	@echo "eco: 6_final"
+	@BACKEND_BUILD=$(abspath $(ECO)) BACKEND_FUNC_SDC=$(abspath $(FUNC_SDC)) BACKEND_SHIFT_SDC=$(abspath $(SHIFT_SDC)) \
+	  BACKEND_THREADS=$(BACKEND_THREADS) $(call eco_timed,6_final) laypnr -exit flow/metal_eco.tcl \
+	  > $(ECO_LOGS)/6_final.log 2>&1 || (tail -20 $(ECO_LOGS)/6_final.log; exit 1)
+	@grep -h "^eco: .* spares used" $(ECO_LOGS)/6_final.log
+	@cat $(ECO)/6_final.rpt
+
+$(ECO)/6_final.gds: $(ECO)/6_final.odb flow/gds.py
+	@echo "eco: gds"
+	@$(call eco_timed,gds) klayout -zz -r flow/gds.py -rd design=$(ECO)/6_final.def \
+	  -rd lefs="$(BACKEND_LEFS)" -rd cells="$(BACKEND_GDS)" -rd layer_map=$(PLATFORM)/sg13g2.map \
+	  -rd out=$@ > $(ECO_LOGS)/gds.log 2>&1 || (tail -20 $(ECO_LOGS)/gds.log; exit 1)
+	@tail -1 $(ECO_LOGS)/gds.log
+
+$(ECO)/$(TOP).gds: $(ECO)/6_final.gds flow/sealring_fill.sh flow/tile_fill.py
+	@echo "eco: seal ring and fill"
+	@$(call eco_timed,sealring_fill) flow/sealring_fill.sh $< $@ $(ECO) \
+	  > $(ECO_LOGS)/sealring_fill.log 2>&1 || (tail -20 $(ECO_LOGS)/sealring_fill.log; exit 1)
+	@tail -3 $(ECO_LOGS)/sealring_fill.log
+
+$(ECO)/$(TOP).png: $(ECO)/6_final.odb flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(ECO)/6_final.def) PICTURE_PNG=$(abspath $@) \
+	  $(call eco_timed,picture) openroad -exit -no_init flow/picture.tcl > $(ECO_LOGS)/picture.log 2>&1 \
+	  || (tail -20 $(ECO_LOGS)/picture.log; exit 1)
