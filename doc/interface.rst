@@ -212,14 +212,16 @@ cleared by soft reset.
    * - 0x00
      - ID
      - RO
-     - 0x52534431
-     - identification
+     - 0x52534432
+     - identification: 0x52534432 from release 1.5, 0x52534431 in
+       releases up to 1.4
    * - 0x01
      - CONTROL
      - RW
      - 0x00000001
      - bit 0 ENABLE: accept new groups. bit 1 SOFT_RESET: while 1, the
-       decode pipeline is held in reset
+       decode pipeline is held in reset, and from release 1.5 INT_STATUS
+       is held at zero
    * - 0x02
      - STATUS
      - RO
@@ -296,7 +298,18 @@ cleared by soft reset.
      - 0
      - longest solve since rst_n, in core cycles
 
-irq is high while any bit is set in both INT_STATUS and INT_ENABLE.
+irq is high while any bit is set in both INT_STATUS and INT_ENABLE. It is
+registered, so it follows INT_STATUS and INT_ENABLE one core_clk cycle
+later.
+
+From release 1.5, INT_STATUS is held at zero while CONTROL.SOFT_RESET is 1.
+It reads zero from the first core_clk edge after the write that sets
+SOFT_RESET, and irq is low from the second. Events in that time are lost,
+so nothing of the aborted pipeline shows in INT_STATUS after soft reset
+ends. The first event that can set a bit is one in the cycle after the
+write that clears SOFT_RESET. In releases up to 1.4 INT_STATUS keeps its
+bits through a soft reset and takes the events that arrive while it is
+held.
 
 Concurrent requests
 -------------------
@@ -319,6 +332,11 @@ Concurrent requests
        meet, and the bench asserts it
    * - a slot claim and a slot drop in one rx_clk cycle
      - the drop is applied first, so the new group always finds a timer
+   * - a soft reset meets an event or a write of ones to INT_STATUS
+     - from release 1.5 the soft reset wins: while SOFT_RESET is 1 an
+       event sets no bit and a clear has nothing to clear. An event in the
+       cycle of the write that sets SOFT_RESET sets its bit, which is
+       cleared at the next core_clk edge
    * - a soft reset during an SPI frame
      - the frame completes; soft reset does not touch the SPI port or the
        registers

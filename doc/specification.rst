@@ -511,7 +511,7 @@ reset alone, on a group in flight:
      - the decode pipeline in core_clk and rx_clk domains: framing, FIFOs,
        syndromes, solver, search, correction, slot timers, buffer roles
      - all lost; tx_valid, tx_sog and tx_uncorrectable low; registers and
-       counters kept
+       counters kept, but from release 1.5 INT_STATUS is held at zero
    * - spi_cs_n high
      - the SPI frame logic only
      - none; a frame cut short does nothing
