@@ -11,10 +11,11 @@ gds = "build/backend/eco/rsd_chip.gds"
 
 # METAL ONLY
 # Against release 1.4's final layout: the same cells in the same places,
-# fill included, the same ports, pins, outline and clock trees. Only the
-# metal and via layers of the signal routing may change.
+# fill included, the same ports, pins, outline and clock trees, and the
+# grid's top layers untouched. The change rewires spare cells on Metal1 to
+# Metal5 and their vias, which are left free.
 [frozen]
 start = "build/backend/main/6_final.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.5 changes INT_STATUS under soft reset and the ID in metal alone, on release 1.4's spare cells"
