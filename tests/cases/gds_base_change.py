@@ -13,7 +13,7 @@ layout.read(source)
 top = layout.top_cells()[0]
 index = layout.layer(*ACTIV)
 box = db.DBox(900.0, 1000.0, 901.0, 1001.0)
-top.shapes(index).insert(db.Box.from_dbox(box, layout.dbu) if hasattr(db.Box, "from_dbox") else box.to_itype(layout.dbu))
+top.shapes(index).insert(box.to_itype(layout.dbu))
 layout.write(target)
 print(f"layer {ACTIV[0]}/{ACTIV[1]}")
 print(f"added {box} um to {top.name} in {target}")
