@@ -346,12 +346,27 @@ signoff:
 
 .PHONY: signoff-base signoff-eco
 signoff-base:
-	@status=0; 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; 	$(MAKE) --no-print-directory check-scan check-reset-x CHECK_STAGE=6_final CHECK_NETLIST=$(FINAL_NETLIST) || status=1; 	$(MAKE) --no-print-directory check-floorplan bench-gf || status=1; 	$(MAKE) --no-print-directory check-tx-chains check-spares || status=1; 	$(MAKE) --no-print-directory bus-plan handoff hold-buffers || status=1; 	echo "signoff-base: release 1.4 $$(test $$status -eq 0 && echo passed || echo FAILED)"; 	exit $$status
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
+	$(MAKE) --no-print-directory check-scan check-reset-x CHECK_STAGE=6_final CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan bench-gf || status=1; \
+	$(MAKE) --no-print-directory check-tx-chains check-spares || status=1; \
+	$(MAKE) --no-print-directory bus-plan handoff hold-buffers || status=1; \
+	echo "signoff-base: release 1.4 $$(test $$status -eq 0 && echo passed || echo FAILED)"; \
+	exit $$status
 
 signoff-eco:
-	@status=0; 	$(MAKE) --no-print-directory eco-source eco-synth eco || exit 1; 	signoff run $(ECO_CONFIG) -j $(ECO_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_eco || status=1; 	$(MAKE) --no-print-directory eco-equivalence eco-layers || status=1; 	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(ECO_BACKEND)/6_final.def \
-	  SPARES_USED=$(ECO_BACKEND)/eco_spares.tsv SPARES_REPORT=build/reports/spares_eco.txt || status=1; 	$(MAKE) --no-print-directory check-scan check-reset-x CHECK_STAGE=6_final CHECK_NETLIST=$(ECO_NETLIST) \
-	  CHECKS_OUT=$(abspath build/checks/eco) CHECK_CPUS=$(ECO_CHECK_CPUS) RESET_RTL="$(abspath $(ECO_RTL))" || status=1; 	echo "signoff-eco: release 1.5 $$(test $$status -eq 0 && echo passed || echo FAILED)"; 	exit $$status
+	@status=0; \
+	$(MAKE) --no-print-directory eco-source eco-synth eco || exit 1; \
+	signoff run $(ECO_CONFIG) -j $(ECO_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_eco || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence eco-layers eco-bench-frozen || status=1; \
+	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(ECO_BACKEND)/6_final.def \
+	  SPARES_USED=$(ECO_BACKEND)/eco_spares.tsv SPARES_REPORT=build/reports/spares_eco.txt || status=1; \
+	$(MAKE) --no-print-directory check-scan check-reset-x CHECK_STAGE=6_final CHECK_NETLIST=$(ECO_NETLIST) \
+	  CHECKS_OUT=$(abspath build/checks/eco) CHECK_CPUS=$(ECO_CHECK_CPUS) RESET_RTL="$(abspath $(ECO_RTL))" || status=1; \
+	$(MAKE) --no-print-directory handoff RUN=eco || status=1; \
+	echo "signoff-eco: release 1.5 $$(test $$status -eq 0 && echo passed || echo FAILED)"; \
+	exit $$status
 
 # BUS PLAN
 # The bus table at the slow and fast corners, from the routed DEF and the
@@ -418,9 +433,9 @@ check-spares-faults:
 	exit $$failed
 
 # RELEASE 1.5 SOURCES
-# The RTL and bench stay frozen at release 1.4. Release 1.5's change is
-# eco/release_1p5.patch, which is applied to a copy, and its design file
-# names the copy's sources.
+# The RTL and benches stay frozen at release 1.4. Release 1.5's change is
+# eco/release_1p5.patch, which is applied to a copy of the RTL, the bench
+# and the unit benches, and its design file names the copy's sources.
 ECO_PATCH := eco/release_1p5.patch
 ECO_SRC := build/eco/src
 ECO_DESIGN := build/eco/design.json
@@ -431,8 +446,9 @@ ECO_BACKEND := build/backend/eco
 
 eco-source: $(ECO_DESIGN)
 $(ECO_DESIGN): $(ECO_PATCH) design.json $(RTL) $(wildcard tb/*.sv)
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
 	@cp -r rtl tb design.json $(ECO_SRC)/
+	@cp -r tests/unit $(ECO_SRC)/tests/
 	@cd $(ECO_SRC) && patch -p1 --batch --no-backup-if-mismatch < $(abspath $(ECO_PATCH))
 	@python3 -c "import json, sys; design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + '/'; \
 	  design['files'] = [prefix + name for name in design['files']]; \

@@ -331,3 +331,82 @@ review.
      - low
      - Correct the note.
      - ``floorplan.rst`` Bus plan. Closed
+
+Review of the spare cells and the metal ECO
+-------------------------------------------
+
+Releases 1.4 and 1.5 add spare cells and make one change of the
+specification in metal. One reviewer who had no part in them read the
+documents, the patch, the spare and ECO scripts, their checks and the
+results of run r43, and worked the cases below by simulation of the
+patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Release 1.4's sign-off in run r43 fails its record check: core
+       setup at slow is +0.046 ns against +0.225 recorded, and the wire
+       length 3.4% longer.
+     - medium
+     - Record the new figures, with the spares as the change since
+       release 1.3.
+     - ``runs/signoff.csv`` recorded by run r44. Closed; the setup margin
+       stays in the open items
+   * - E2
+     - The interface gave INT_STATUS and irq latencies from the write, but
+       counted the write from the SPI frame elsewhere; a simulation of the
+       patched RTL clears INT_STATUS at the fifth core_clk edge after the
+       40th spi_sclk edge, not the first.
+     - medium
+     - Count from the write reaching CONTROL, and give the bound from the
+       40th spi_sclk edge.
+     - ``interface.rst`` Registers; the bench watches irq from eight
+       core_clk periods after the 40th edge. Closed
+   * - E3
+     - An event in the cycle of the write that sets SOFT_RESET gives one
+       cycle of irq with INT_STATUS already zero.
+     - low
+     - State it, and tell hosts to clear INT_ENABLE first.
+     - ``interface.rst`` Registers. Closed as specified behaviour
+   * - E4
+     - The concurrent-requests row on soft reset during an SPI frame still
+       said soft reset leaves every register alone.
+     - low
+     - Name INT_STATUS as the exception.
+     - ``interface.rst`` Concurrent requests. Closed
+   * - E5
+     - With rx_clk stopped during soft reset, an underrun pulse arrives
+       about 33 ns after SOFT_RESET clears and sets INT_STATUS.UNDERRUN.
+       This predates release 1.5.
+     - low
+     - Require two rx_clk edges while SOFT_RESET is 1.
+     - ``interface.rst`` Registers. Not tested
+   * - E6
+     - The SPI and chip smoke unit benches still expect ID 0x52534431.
+     - low
+     - Patch them with the RTL.
+     - ``eco/release_1p5.patch``; the SPI unit bench passes 11 of 11 on
+       the patched RTL. The smoke bench was not run
+   * - E7
+     - The layer comparison keyed placements by the child cell's index,
+       so two files with the same geometry in another cell order read as
+       different (seen on the bad input, which KLayout rewrites).
+     - low
+     - Key placements by transformation and array alone.
+     - ``scripts/compare_layers.py``. Closed
+   * - E8
+     - The scan check counts only scan flops, so a spare flop used by an
+       ECO as a register would pass unscanned.
+     - low
+     - Hold every plain flop to the chain heads, tx pad registers and
+       free spares.
+     - Not done; release 1.5 uses no spare flop, and the floorplan check
+       holds plain flops to heads, pad registers and cells named as
+       spares. Open

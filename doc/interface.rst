@@ -303,13 +303,23 @@ registered, so it follows INT_STATUS and INT_ENABLE one core_clk cycle
 later.
 
 From release 1.5, INT_STATUS is held at zero while CONTROL.SOFT_RESET is 1.
-It reads zero from the first core_clk edge after the write that sets
-SOFT_RESET, and irq is low from the second. Events in that time are lost,
-so nothing of the aborted pipeline shows in INT_STATUS after soft reset
-ends. The first event that can set a bit is one in the cycle after the
-write that clears SOFT_RESET. In releases up to 1.4 INT_STATUS keeps its
-bits through a soft reset and takes the events that arrive while it is
-held.
+A write reaches CONTROL through the request toggle and its two-stage
+synchronizer, at the fourth or fifth core_clk edge after the 40th spi_sclk
+edge of its frame. INT_STATUS reads zero from the edge after the write that
+sets SOFT_RESET reaches CONTROL, and irq is low from the edge after that,
+so both are low within seven core_clk edges of the 40th spi_sclk edge.
+Events in that time are lost, so nothing of the aborted pipeline shows in
+INT_STATUS after soft reset ends, provided that rx_clk gives at least two
+edges while SOFT_RESET is 1 (the rx_clk domain's reset synchronizer and
+the underrun toggle need them). The first event that can set a bit is one
+in the cycle after the write that clears SOFT_RESET reaches CONTROL. In
+releases up to 1.4 INT_STATUS keeps its bits through a soft reset and
+takes the events that arrive while it is held.
+
+An event in the cycle in which the write that sets SOFT_RESET reaches
+CONTROL sets its bit for one core_clk cycle, and irq follows it for one
+cycle with INT_STATUS already zero. A host that takes irq on its edge
+should clear INT_ENABLE before it sets SOFT_RESET.
 
 Concurrent requests
 -------------------
@@ -335,11 +345,11 @@ Concurrent requests
    * - a soft reset meets an event or a write of ones to INT_STATUS
      - from release 1.5 the soft reset wins: while SOFT_RESET is 1 an
        event sets no bit and a clear has nothing to clear. An event in the
-       cycle of the write that sets SOFT_RESET sets its bit, which is
-       cleared at the next core_clk edge
+       cycle in which the write that sets SOFT_RESET reaches CONTROL sets
+       its bit, which is cleared at the next core_clk edge
    * - a soft reset during an SPI frame
      - the frame completes; soft reset does not touch the SPI port or the
-       registers
+       registers, other than INT_STATUS from release 1.5
    * - spi_cs_n rises at the last edge of a write
      - the write is done, because the holding registers keep it
    * - CONTROL.ENABLE falls during a group

@@ -236,3 +236,45 @@ diff -ruN a/tb/rsd_tb_pkg.sv b/tb/rsd_tb_pkg.sv
  
    localparam logic [31:0] INT_GROUP_SENT = 32'h01;
    localparam logic [31:0] INT_UNCORRECTABLE = 32'h02;
+diff -ruN a/tests/unit/chip/tb_rsd_chip_smoke.sv b/tests/unit/chip/tb_rsd_chip_smoke.sv
+--- a/tests/unit/chip/tb_rsd_chip_smoke.sv
++++ b/tests/unit/chip/tb_rsd_chip_smoke.sv
+@@ -255,7 +255,7 @@
+       begin
+         #(3 * CORE_PERIOD + 0.1ns);
+         check(irq === 1'b0, "irq low after reset");
+-        expect_register(7'h00, 32'h5253_4431, "ID");
++        expect_register(7'h00, 32'h5253_4432, "ID");
+         spi_write(7'h04, 32'h1);
+       end
+     join
+diff -ruN a/tests/unit/spi/tb_rsd_spi.sv b/tests/unit/spi/tb_rsd_spi.sv
+--- a/tests/unit/spi/tb_rsd_spi.sv
++++ b/tests/unit/spi/tb_rsd_spi.sv
+@@ -320,7 +320,7 @@
+   } register_t;
+ 
+   register_t registers[17] = '{
+-    '{7'h00, 32'h5253_4431, 32'h0, "ID"},
++    '{7'h00, 32'h5253_4432, 32'h0, "ID"},
+     '{7'h01, 32'h1, 32'h3, "CONTROL"},
+     '{7'h02, 32'h0, 32'h0, "STATUS"},
+     '{7'h03, 32'h0, 32'h0, "INT_STATUS"},
+@@ -588,7 +588,7 @@
+       check(miso_bits[63:48] == '0, "spi_miso low in a cut read");
+     end
+     expect_read(7'h04, 32'h0, "INT_ENABLE untouched by cut writes");
+-    expect_read(7'h00, 32'h5253_4431, "ID read after cut frames");
++    expect_read(7'h00, 32'h5253_4432, "ID read after cut frames");
+     end_test();
+ 
+     // Bits beyond the frame are ignored
+@@ -656,7 +656,7 @@
+       #(50ns + phase * 0.9ns);
+       rst_n = 1'b1;
+       #(3 * CORE_PERIOD + 0.1ns);
+-      expect_read(7'h00, 32'h5253_4431, $sformatf("read in the first frame, phase %0d", phase));
++      expect_read(7'h00, 32'h5253_4432, $sformatf("read in the first frame, phase %0d", phase));
+     end
+     cs_lead = 30ns;
+     end_test();

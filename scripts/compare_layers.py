@@ -38,6 +38,13 @@ def read(path):
 # top cells mean equal geometry on that layer; the two layouts come from one
 # flow, so equal geometry also has equal hierarchy. Flat booleans of the whole
 # die took 13 minutes for one pair.
+# A placement without the child's cell index, which differs between two
+# files that hold their cells in another order.
+def placement(inst):
+    array = inst.cell_inst
+    return f"{array.cplx_trans} {array.na} {array.nb} {array.a} {array.b}"
+
+
 class Signatures:
     def __init__(self, layout):
         self.layout = layout
@@ -46,7 +53,7 @@ class Signatures:
 
     def children(self, cell):
         if cell.cell_index() not in self.instances:
-            self.instances[cell.cell_index()] = [(inst.cell_index, str(inst.cell_inst)) for inst in cell.each_inst()]
+            self.instances[cell.cell_index()] = [(inst.cell_index, placement(inst)) for inst in cell.each_inst()]
         return self.instances[cell.cell_index()]
 
     def own(self, cell, index):
