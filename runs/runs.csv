@@ -47,3 +47,6 @@ r40_tx_spine_tap,6_final,0.181,0.000,0.053,0,0,972078
 r41_release,3_3_place,0.051,0.000,-0.526,,0,898716
 r41_release,6_final,0.181,0.000,0.053,0,0,972078
 r42_rebuild,6_final,0.181,0.000,0.053,0,0,972078
+r43_spares,3_3_place,-0.851,-12.571,-0.464,,0,906797
+r43_spares,6_final,0.115,0.000,0.052,0,0,983131
+r43_metal_eco,6_final,0.114,0.000,0.052,0,0,983131
