@@ -833,28 +833,33 @@ each band's cell density against the 60% ceiling.
      - density, run r04
      - density, run r29
      - density, run r41
+     - density, run r43, with spares
    * - west
      - rx pad registers, input FIFO, deinterleaver, syndrome array
      - 53.3%
      - 46.5%
      - 47.0%
+     - 47.7%
    * - north
      - solver
      - 54.8%
      - 44.8%
      - 49.0%
+     - 46.9%
    * - east
      - search, correction, output FIFO, tx pad registers
      - 54.3%
      - 47.4%
      - 46.6%
+     - 47.6%
    * - south
      - SPI port and registers
      - 54.3%
      - 46.9%
      - 43.4%
+     - 43.0%
 
-Run r04 had the first outline, runs r24 to r41 the outline at RTL freeze.
+Run r04 had the first outline, runs r24 to r43 the outline at RTL freeze.
 
 Power grid
 ----------

@@ -615,6 +615,25 @@ Changes after the freeze:
        falling-edge RTL of release 1.2. The mutant proofs were not run
        again: none of them reads the transmit unit.
 
+Release 1.5 changes the RTL once more, as a patch on the frozen sources
+(``eco/release_1p5.patch``) that the layout takes in metal on release
+1.4's spare cells (``doc/integration.rst``, Releases 1.4 and 1.5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - INT_STATUS is held at zero while CONTROL.SOFT_RESET is 1, and ID
+       reads 0x52534432
+     - events of a pipeline that soft reset aborts showed in INT_STATUS
+       after soft reset ended, and the revision must be readable. The
+       bench's test of it fails on release 1.4's RTL (``make
+       eco-bench-frozen``) and passes on the patched RTL, and the ECO
+       netlist is proved equivalent to the patched RTL (``make
+       eco-equivalence``, run r43). The change was reviewed
+       (``design_review.rst``, E1 to E8)
+
 Cell count
 ~~~~~~~~~~
 
