@@ -173,6 +173,9 @@ ECO := build/backend/eco
 ECO_LOGS := $(ECO)/logs
 eco_timed = /usr/bin/time -a -o $(ECO_LOGS)/times.txt -f "$(1) %e %M" $(BACKEND_PIN)
 
+# With RUN=eco (the hand-off views of release 1.5) the back end's own rules
+# name these files, and the ECO's rules stand aside.
+ifneq ($(BACKEND),$(ECO))
 .PHONY: eco eco-stage
 eco: $(ECO)/$(TOP).gds $(ECO)/$(TOP).png
 eco-stage: $(ECO)/6_final.odb
@@ -207,3 +210,4 @@ $(ECO)/$(TOP).png: $(ECO)/6_final.odb flow/picture.tcl
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(ECO)/6_final.def) PICTURE_PNG=$(abspath $@) \
 	  $(call eco_timed,picture) openroad -exit -no_init flow/picture.tcl > $(ECO_LOGS)/picture.log 2>&1 \
 	  || (tail -20 $(ECO_LOGS)/picture.log; exit 1)
+endif
