@@ -18,8 +18,8 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 include tools/tools.mk
 
 
-.PHONY: eco-bench-frozen check-spares check-spares-faults eco-source eco-synth eco-equivalence eco-eq-job eco-layers
-.PHONY: all synth floorplan global-place stitch place equivalence-proof eq-job early check-floorplan check-tx-chains check-tx-chains-faults check-flow-faults check-eq-fault ci ci-model ci-function ci-flow ci-early ci-checks ci-function-eco ci-bench-gf ci-mutant-proofs check-mutant-proofs bench-gf signoff bus-plan clean FORCE
+.PHONY: check-spares check-spares-faults compare-layers check-layers-faults
+.PHONY: all synth floorplan global-place stitch place equivalence-proof eq-job early check-floorplan check-tx-chains check-tx-chains-faults check-flow-faults check-eq-fault ci ci-model ci-function ci-flow ci-early ci-checks ci-bench-gf ci-mutant-proofs check-mutant-proofs bench-gf signoff bus-plan clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -211,7 +211,7 @@ check-flow-faults: $(OUT)/3_2_stitch.odb
 # side, each lane on cores of its own, and each step runs even when an
 # earlier one fails. Every step's log is printed when its lane ends, and the
 # last line counts the steps.
-CI_FUNCTION_STEPS := ci-model ci-function ci-function-eco ci-bench-gf
+CI_FUNCTION_STEPS := ci-model ci-function ci-bench-gf
 CI_FLOW_STEPS := ci-flow ci-early ci-checks ci-mutant-proofs
 CI_FUNCTION_CPUS := 0-6
 CI_LOGS := build/ci
@@ -244,39 +244,6 @@ ci-model:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
-
-# Release 1.5's patched sources and its bench, and the bench's new test on
-# the frozen RTL, which it must fail.
-ci-function-eco:
-	$(MAKE) --no-print-directory eco-source
-	signoff run $(ECO_CONFIG) --only design,bench --out $(SIGNOFF_OUT)/ci_function_eco
-	$(MAKE) --no-print-directory eco-bench-frozen
-
-# The patched bench on the frozen RTL: the test of INT_STATUS through a soft
-# reset must fail there, on INT_STATUS and on the ID.
-ECO_BENCH_FROZEN := build/eco/bench_frozen
-eco-bench-frozen: $(ECO_DESIGN)
-	@rm -rf $(ECO_BENCH_FROZEN) && mkdir -p $(ECO_BENCH_FROZEN)
-	@verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -DFUNCTIONAL --top-module rsd_tb -Mdir $(ECO_BENCH_FROZEN)/obj -MAKEFLAGS "$(BENCH_CXX_FLAGS)" \
-	  $(foreach model,$(KIT_MODELS),-v $(model)) $(RTL) \
-	  $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['bench']['files']))") \
-	  > $(ECO_BENCH_FROZEN)/build.log 2>&1 || { tail -20 $(ECO_BENCH_FROZEN)/build.log; exit 1; }
-	@$(ECO_BENCH_FROZEN)/obj/Vrsd_tb +test=soft_reset_status +period_ns=7.299 > $(ECO_BENCH_FROZEN)/run.log 2>&1; \
-	if grep -q "^BENCH PASS" $(ECO_BENCH_FROZEN)/run.log; then \
-	  echo "eco-bench-frozen: MISSED, the test passed on the frozen RTL"; exit 1; \
-	elif grep -q "INT_STATUS read" $(ECO_BENCH_FROZEN)/run.log && grep -q "ID read 0x52534431" $(ECO_BENCH_FROZEN)/run.log; then \
-	  grep -m 3 "^ERROR" $(ECO_BENCH_FROZEN)/run.log; grep "^BENCH FAIL" $(ECO_BENCH_FROZEN)/run.log; \
-	  echo "eco-bench-frozen: caught, the test fails on the frozen RTL"; \
-	else tail -20 $(ECO_BENCH_FROZEN)/run.log; echo "eco-bench-frozen: failed without its INT_STATUS and ID errors"; exit 1; fi
-
-ci-early: $(OUT)/3_2_stitch.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/3_2_stitch.def --out $(SIGNOFF_OUT)/ci_early
-
-ci-checks: $(OUT)/3_2_stitch.odb
-	$(MAKE) --no-print-directory check-reset-x-rtl check-scan check-scan-faults CHECK_STAGE=3_2_stitch
-	$(MAKE) --no-print-directory check-spares check-spares-faults SPARES_DEF=$(OUT)/3_2_stitch.def \
-	  SPARES_REPORT=build/reports/spares_3_2_stitch.txt
 
 # BENCH AT BOTH MULTIPLIER COUNTS
 # Sign-off runs the bench at the default GF_MULTS only; the workload run at
@@ -327,45 +294,22 @@ ci-mutant-proofs:
 	tests/formal/run_all.sh build/formal 6 mutant107_chien_lemmas
 
 # FULL SIGN-OFF
-# From a clean checkout: the flow and the back end to release 1.4's sealed
-# and filled GDS, then two lanes side by side. One signs off release 1.4 and
-# runs the project's own checks on its final netlist. The other applies the
-# metal ECO to release 1.4's layout, signs off release 1.5 and runs its
-# checks: equivalence, layers, spares, scan and reset. Every part runs, and
-# the target fails if any of them failed. A release run records its
-# figures with SIGNOFF_FLAGS=--record.
+# From a clean checkout: the flow and the back end to the sealed and filled
+# GDS, then the sign-off and the project's own checks on the final netlist
+# and layout. Every part runs, and the target fails if any of them failed.
+# A release run records its figures with SIGNOFF_FLAGS=--record.
 FINAL_NETLIST = $(abspath build/backend/$(RUN)/6_final.v)
-ECO_NETLIST = $(abspath $(ECO_BACKEND)/6_final.v)
 SIGNOFF_FLAGS ?=
-ECO_THREADS := 6
-ECO_CHECK_CPUS := 3-4
 
 signoff:
 	@$(MAKE) --no-print-directory place backend || exit 1
-	@$(MAKE) --no-print-directory -j 2 -O signoff-base signoff-eco
-
-.PHONY: signoff-base signoff-eco
-signoff-base:
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
+	$(PIN) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory check-scan check-reset-x CHECK_STAGE=6_final CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan bench-gf || status=1; \
-	$(MAKE) --no-print-directory check-tx-chains check-spares || status=1; \
+	$(MAKE) --no-print-directory check-tx-chains check-spares check-layers-faults || status=1; \
 	$(MAKE) --no-print-directory bus-plan handoff hold-buffers || status=1; \
-	echo "signoff-base: release 1.4 $$(test $$status -eq 0 && echo passed || echo FAILED)"; \
-	exit $$status
-
-signoff-eco:
-	@status=0; \
-	$(MAKE) --no-print-directory eco-source eco-synth eco || exit 1; \
-	signoff run $(ECO_CONFIG) -j $(ECO_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_eco || status=1; \
-	$(MAKE) --no-print-directory eco-equivalence eco-layers eco-bench-frozen || status=1; \
-	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(ECO_BACKEND)/6_final.def \
-	  SPARES_USED=$(ECO_BACKEND)/eco_spares.tsv SPARES_REPORT=build/reports/spares_eco.txt || status=1; \
-	$(MAKE) --no-print-directory check-scan check-reset-x CHECK_STAGE=6_final CHECK_NETLIST=$(ECO_NETLIST) \
-	  CHECKS_OUT=$(abspath build/checks/eco) CHECK_CPUS=$(ECO_CHECK_CPUS) RESET_RTL="$(abspath $(ECO_RTL))" || status=1; \
-	$(MAKE) --no-print-directory handoff RUN=eco || status=1; \
-	echo "signoff-eco: release 1.5 $$(test $$status -eq 0 && echo passed || echo FAILED)"; \
+	echo "signoff: $$(test $$status -eq 0 && echo passed || echo FAILED)"; \
 	exit $$status
 
 # BUS PLAN
@@ -432,89 +376,36 @@ check-spares-faults:
 	done; \
 	exit $$failed
 
-# RELEASE 1.5 SOURCES
-# The RTL and benches stay frozen at release 1.4. Release 1.5's change is
-# eco/release_1p5.patch, which is applied to a copy of the RTL, the bench
-# and the unit benches, and its design file names the copy's sources.
-ECO_PATCH := eco/release_1p5.patch
-ECO_SRC := build/eco/src
-ECO_DESIGN := build/eco/design.json
-ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-ECO_SYNTH := build/eco/synth
-ECO_CONFIG := signoff/$(TOP)_eco.toml
-ECO_BACKEND := build/backend/eco
-
-eco-source: $(ECO_DESIGN)
-$(ECO_DESIGN): $(ECO_PATCH) design.json $(RTL) $(wildcard tb/*.sv)
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
-	@cp -r rtl tb design.json $(ECO_SRC)/
-	@cp -r tests/unit $(ECO_SRC)/tests/
-	@cd $(ECO_SRC) && patch -p1 --batch --no-backup-if-mismatch < $(abspath $(ECO_PATCH))
-	@python3 -c "import json, sys; design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + '/'; \
-	  design['files'] = [prefix + name for name in design['files']]; \
-	  design['bench']['files'] = [prefix + name for name in design['bench']['files']]; \
-	  json.dump(design, open(sys.argv[3], 'w'), indent=1)" $(ECO_SRC)/design.json $(ECO_SRC) $@
-	@echo "eco-source: $(ECO_PATCH) applied to a copy in $(ECO_SRC)"
-
-# The patched RTL's own synthesis, which sign-off compares the ECO layout
-# with. No layout is made from it.
-eco-synth: $(ECO_SYNTH)/$(TOP).v
-$(ECO_SYNTH)/$(TOP).v: $(ECO_DESIGN) $(SYNTH_SDC) $(SYNTH_SCRIPT)
-	@mkdir -p $(ECO_SYNTH)
-	@echo "synthesis: $(TOP), release 1.5 RTL"
-	@$(call synthesis,$(ECO_SYNTH),$(ECO_RTL)) > $(ECO_SYNTH)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH)/synth.log; exit 1)
-	@grep -h "cells, .* registers" $(ECO_SYNTH)/synth.log || true
-
-# ECO EQUIVALENCE
-# Release 1.4's final netlist against the frozen RTL, and release 1.5's
-# against the patched RTL. The bad input is release 1.5's netlist against
-# the frozen RTL, which must end in a difference.
-ECO_EQ = $(realpath build)/eco/eq
-eco-equivalence: $(ECO_DESIGN)
-	@mkdir -p build/eco/eq
-	@echo "equivalence: release 1.4 netlist against the frozen RTL"
-	@$(MAKE) --no-print-directory eco-eq-job EQ_DIR=$(ECO_EQ)/base EQ_NETLIST=build/backend/$(RUN)/6_final.v
-	@echo "equivalence: release 1.5 netlist against the patched RTL"
-	@$(MAKE) --no-print-directory eco-eq-job EQ_DIR=$(ECO_EQ)/eco EQ_NETLIST=$(ECO_BACKEND)/6_final.v \
-	  EQ_RTL="$(ECO_RTL)"
-	@echo "equivalence: release 1.5 netlist against the frozen RTL (bad input)"
-	@if $(MAKE) --no-print-directory eco-eq-job EQ_DIR=$(ECO_EQ)/fault EQ_NETLIST=$(ECO_BACKEND)/6_final.v \
-	    > build/eco/eq/fault.log 2>&1; then \
-	  echo "release 1.5 against the frozen RTL: MISSED, the proof passed"; exit 1; \
-	elif grep -q "NOT-EQUIVALENT" $(ECO_EQ)/fault/proof.log; then \
-	  echo "release 1.5 against the frozen RTL: caught (NOT-EQUIVALENT)"; \
-	else tail -20 build/eco/eq/fault.log; echo "release 1.5 against the frozen RTL: failed without a difference"; exit 1; fi
-
-# The back end's netlist holds the bond pads, pad corners and pad fillers,
-# which carry no function and have no model in the proof's libraries.
-EQ_RTL ?=
-eco-eq-job:
-	@mkdir -p $(dir $(EQ_DIR))
-	sed -E '/^ *(bondpad_70x70|sg13g2_Corner|sg13g2_Filler[0-9]+) /d' $(EQ_NETLIST) > $(EQ_DIR).v
-	$(call equivalence,$(EQ_DIR),$(EQ_DIR).v,$(OUT)/1_synth/stages,$(EQ_RTL))
-
 # LAYER COMPARISON
-# Release 1.5's sealed GDS against release 1.4's: only metal and via layers
-# may differ. The bad input is release 1.5's GDS with one base layer
-# changed (tests/cases/gds_base_change.py), which must fail.
+# For a metal-only change: the changed GDS against its base, where only
+# metal and via layers may differ (make compare-layers LAYERS_BASE=...
+# LAYERS_CHANGED=...). The bad input is the final GDS with one base layer
+# changed (tests/cases/gds_base_change.py), which must fail against the
+# unchanged GDS, while the GDS against itself must pass.
 LAYERS_BASE ?= build/backend/$(RUN)/$(TOP).gds
-LAYERS_CHANGED ?= $(ECO_BACKEND)/$(TOP).gds
+LAYERS_CHANGED ?= $(LAYERS_BASE)
 LAYERS_REPORT ?= build/reports/layers.txt
-compare-layers = $(PIN) python3 scripts/compare_layers.py $(1) $(2) --map $(PLATFORM)/sg13g2.map --report $(3)
+LAYERS_FAULTS := build/checks/layers_faults
+compare-layers-call = $(PIN) python3 scripts/compare_layers.py $(1) $(2) --map $(PLATFORM)/sg13g2.map --report $(3)
 
-eco-layers:
-	@mkdir -p build/reports build/eco/layers_fault
-	@for gds in $(LAYERS_BASE) $(LAYERS_CHANGED); do test -s $$gds || { echo "eco-layers: $$gds is missing"; exit 1; }; done
-	@$(call compare-layers,$(LAYERS_BASE),$(LAYERS_CHANGED),$(LAYERS_REPORT))
-	@python3 tests/cases/gds_base_change.py $(LAYERS_CHANGED) build/eco/layers_fault/changed.gds \
-	  > build/eco/layers_fault/change.log
-	@cat build/eco/layers_fault/change.log
-	@if $(call compare-layers,$(LAYERS_BASE),build/eco/layers_fault/changed.gds,build/eco/layers_fault/layers.txt) \
-	    > build/eco/layers_fault/compare.log 2>&1; then \
+compare-layers:
+	@mkdir -p $(dir $(LAYERS_REPORT))
+	@for gds in $(LAYERS_BASE) $(LAYERS_CHANGED); do test -s $$gds || { echo "compare-layers: $$gds is missing"; exit 1; }; done
+	@$(call compare-layers-call,$(LAYERS_BASE),$(LAYERS_CHANGED),$(LAYERS_REPORT))
+
+check-layers-faults:
+	@rm -rf $(LAYERS_FAULTS) && mkdir -p $(LAYERS_FAULTS)
+	@$(MAKE) --no-print-directory compare-layers LAYERS_CHANGED=$(LAYERS_BASE) LAYERS_REPORT=$(LAYERS_FAULTS)/same.txt \
+	  > $(LAYERS_FAULTS)/same.log 2>&1 || { cat $(LAYERS_FAULTS)/same.log; echo "compare-layers: the GDS against itself failed"; exit 1; }
+	@echo "compare-layers: the GDS against itself passed"
+	@python3 tests/cases/gds_base_change.py $(LAYERS_BASE) $(LAYERS_FAULTS)/changed.gds > $(LAYERS_FAULTS)/change.log
+	@cat $(LAYERS_FAULTS)/change.log
+	@if $(call compare-layers-call,$(LAYERS_BASE),$(LAYERS_FAULTS)/changed.gds,$(LAYERS_FAULTS)/layers.txt) \
+	    > $(LAYERS_FAULTS)/compare.log 2>&1; then \
 	  echo "gds_base_change: MISSED, the comparison passed"; exit 1; \
-	elif grep -q "^FAIL base layer $$(sed -n 's/^layer //p' build/eco/layers_fault/change.log) " build/eco/layers_fault/compare.log; then \
-	  grep "^FAIL" build/eco/layers_fault/compare.log; echo "gds_base_change: caught"; \
-	else cat build/eco/layers_fault/compare.log; echo "gds_base_change: failed without naming the layer"; exit 1; fi
+	elif grep -q "^FAIL base layer $$(sed -n 's/^layer //p' $(LAYERS_FAULTS)/change.log) " $(LAYERS_FAULTS)/compare.log; then \
+	  grep "^FAIL" $(LAYERS_FAULTS)/compare.log; echo "gds_base_change: caught"; \
+	else cat $(LAYERS_FAULTS)/compare.log; echo "gds_base_change: failed without naming the layer"; exit 1; fi
 
 clean:
 	rm -rf $(OUT)

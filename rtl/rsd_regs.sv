@@ -48,7 +48,7 @@ module rsd_regs (
   localparam logic [6:0] ADDR_SOLVE_LAST = 7'h11;
   localparam logic [6:0] ADDR_SOLVE_PEAK = 7'h12;
 
-  localparam logic [31:0] CHIP_ID = 32'h5253_4431;
+  localparam logic [31:0] CHIP_ID = 32'h5253_4432;
 
   // EVENTS
   logic       group_corrected;
@@ -82,7 +82,12 @@ module rsd_regs (
       if (reg_wr && reg_wr_addr == ADDR_INT_ENABLE) begin
         int_enable <= reg_wr_data[4:0];
       end
-      int_status <= (int_status & ~int_clear) | int_events;
+      // Events of a pipeline that soft reset aborts are dropped.
+      if (control[1]) begin
+        int_status <= '0;
+      end else begin
+        int_status <= (int_status & ~int_clear) | int_events;
+      end
     end
   end
 

@@ -1,7 +1,7 @@
 include = ["signoff/rsd_chip.limits.toml", "signoff/rsd_chip.common.toml"]
 design = "design.json"
 
-# RELEASE 1.4
+# LAYOUT
 [files]
 synth = "build/flow/main/1_synth/rsd_chip.v"
 def = "build/backend/main/6_final.def"

@@ -36,7 +36,7 @@ package rsd_tb_pkg;
   localparam logic [6:0] REG_SOLVE_LAST = 7'h11;
   localparam logic [6:0] REG_SOLVE_PEAK = 7'h12;
 
-  localparam logic [31:0] ID_VALUE = 32'h5253_4431;
+  localparam logic [31:0] ID_VALUE = 32'h5253_4432;
 
   localparam logic [31:0] INT_GROUP_SENT = 32'h01;
   localparam logic [31:0] INT_UNCORRECTABLE = 32'h02;

@@ -255,7 +255,7 @@ module tb_rsd_chip_smoke;
       begin
         #(3 * CORE_PERIOD + 0.1ns);
         check(irq === 1'b0, "irq low after reset");
-        expect_register(7'h00, 32'h5253_4431, "ID");
+        expect_register(7'h00, 32'h5253_4432, "ID");
         spi_write(7'h04, 32'h1);
       end
     join

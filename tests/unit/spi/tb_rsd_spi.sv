@@ -320,7 +320,7 @@ module tb_rsd_spi;
   } register_t;
 
   register_t registers[17] = '{
-    '{7'h00, 32'h5253_4431, 32'h0, "ID"},
+    '{7'h00, 32'h5253_4432, 32'h0, "ID"},
     '{7'h01, 32'h1, 32'h3, "CONTROL"},
     '{7'h02, 32'h0, 32'h0, "STATUS"},
     '{7'h03, 32'h0, 32'h0, "INT_STATUS"},
@@ -588,7 +588,7 @@ module tb_rsd_spi;
       check(miso_bits[63:48] == '0, "spi_miso low in a cut read");
     end
     expect_read(7'h04, 32'h0, "INT_ENABLE untouched by cut writes");
-    expect_read(7'h00, 32'h5253_4431, "ID read after cut frames");
+    expect_read(7'h00, 32'h5253_4432, "ID read after cut frames");
     end_test();
 
     // Bits beyond the frame are ignored
@@ -656,7 +656,7 @@ module tb_rsd_spi;
       #(50ns + phase * 0.9ns);
       rst_n = 1'b1;
       #(3 * CORE_PERIOD + 0.1ns);
-      expect_read(7'h00, 32'h5253_4431, $sformatf("read in the first frame, phase %0d", phase));
+      expect_read(7'h00, 32'h5253_4432, $sformatf("read in the first frame, phase %0d", phase));
     end
     cs_lead = 30ns;
     end_test();
