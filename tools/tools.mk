@@ -14,13 +14,12 @@ SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
 
 # SYNTHESIS
-# Input pads are barred so that no pad stands in for a buffer. A second
-# argument replaces the RTL (release 1.5's patched copy).
+# Input pads are barred so that no pad stands in for a buffer.
 SYNTH_DONT_USE := sg13g2_IOPad*
 SYNTH_SCRIPT := tools/synth.tcl
 synthesis = DESIGN_TOP=$(TOP) SYNTH_OUT=$(abspath $(1)) THREADS=$(THREADS) \
   SYNTH_LIBS="$(SLOW_LIBS)" TECH_LEF=$(TECH_LEF) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-  SYNTH_SDC=$(abspath $(SYNTH_SDC)) SYNTH_RTL="$(abspath $(or $(2),$(RTL)))" \
+  SYNTH_SDC=$(abspath $(SYNTH_SDC)) SYNTH_RTL="$(abspath $(RTL))" \
   $(PIN) gatesyn $(SYNTH_SCRIPT)
 
 # LAYOUT
@@ -37,8 +36,7 @@ layout = FLOW_BUILD=$(abspath $(or $(3),$(OUT))) FLOW_SDC="$(abspath $(or $(4),$
 # pads are replaced by their function first (tools/eq_pads.py), so that the
 # held ports reach the core. Where the reference holds x (an undriven net, a
 # read past an array's end), the netlist may take any value there, and the
-# findings that call for it are printed. A fourth argument replaces the RTL
-# of the reference.
+# findings that call for it are printed.
 EQ_BUDGET_S := 1200
 EQ_CONSTANTS := {scan_en: 0, test_mode: 0}
 EQ_CLOCKS := [core_clk, rx_clk, spi_sclk]
@@ -54,7 +52,7 @@ define equivalence
 	cp $(2) $(1)/in/netlist.v
 	cp -r $(3) $(1)/in/stages
 	$(PIN) gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --threads $(THREADS) \
-	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(abspath $(or $(4),$(RTL))) > $(1)/ref.log 2>&1
+	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(abspath $(RTL)) > $(1)/ref.log 2>&1
 	python3 tools/eq_pads.py $(1)/in/ref.v $(1)/in/netlist.v $(1)/in/stages/*.v
 	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $(1)/in/ref.findings; then \
 	  echo "equivalence: x is free in the reference, for"; \
