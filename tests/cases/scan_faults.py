@@ -86,12 +86,41 @@ def fan_head(netlist, head, other):
     return set_pin(netlist, instance_span(netlist, other), "D", output)
 
 
+def use_spare(netlist):
+    """A free spare flop's Q drives the A input of a spare inverter in its
+    own cluster, as a metal fix that takes the flop as a register would.
+    The inverter stays unused, so the shift cannot see the change."""
+    for match in INSTANCE.finditer(netlist):
+        spare = re.fullmatch(r"spare_(\w+)_\d{2}_dfrbpq_\d+", plain(match.group(2)))
+        if not match.group(1).startswith("sg13g2_dfrbpq_") or not spare or re.search(r"\.Q\(\s*[^\s)]", match.group(3)):
+            continue
+        inverters = [other for other in INSTANCE.finditer(netlist) if other.group(1).startswith("sg13g2_inv_")
+                     and re.fullmatch(r"spare_" + re.escape(spare.group(1)) + r"_\d{2}_inv_\d+", plain(other.group(2)))]
+        if inverters:
+            break
+    else:
+        raise ValueError("no free spare flop with a spare inverter in its cluster")
+    flop, inverter = plain(match.group(2)), plain(inverters[0].group(2))
+    net = f"{flop}_used_q"
+    netlist = set_pin(netlist, instance_span(netlist, inverter), "A", net)
+    start, end = instance_span(netlist, flop)
+    if re.search(r"\.Q\(", netlist[start:end]):
+        netlist = set_pin(netlist, (start, end), "Q", net)
+    else:
+        netlist = netlist[:end] + f",\n    .Q({net})" + netlist[end:]
+    declarations = re.search(r"^[ \t]*wire\b", netlist, re.M)
+    if not declarations:
+        raise ValueError("no wire declarations in the netlist")
+    netlist = netlist[:declarations.start()] + f" wire {net};\n" + netlist[declarations.start():]
+    return netlist, flop, inverter
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write scan netlists and a chain file, each with one fault in a chain.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--chain", type=int, default=3, help="chain to break")
-    parser.add_argument("--out", required=True, help="folder for cut.v, pad_skip.v, head_reset.v, head_fanout.v and moved.tsv")
+    parser.add_argument("--out", required=True, help="folder for cut.v, pad_skip.v, head_reset.v, head_fanout.v, spare_used.v and moved.tsv")
     args = parser.parse_args()
 
     with open(args.chains) as handle:
@@ -116,16 +145,19 @@ def main():
         pad_skip, mux = skip_to_pad(netlist, scans, broken[-1][2])
         head_reset = reset_head(netlist, broken[0][2])
         head_fanout = fan_head(netlist, broken[0][2], scans[1])
+        spare_used, spare, inverter = use_spare(netlist)
     except ValueError as error:
         sys.exit(f"scan_faults: {error}")
     os.makedirs(args.out, exist_ok=True)
-    for name, text in (("cut.v", cut), ("pad_skip.v", pad_skip), ("head_reset.v", head_reset), ("head_fanout.v", head_fanout)):
+    for name, text in (("cut.v", cut), ("pad_skip.v", pad_skip), ("head_reset.v", head_reset), ("head_fanout.v", head_fanout),
+                       ("spare_used.v", spare_used)):
         with open(os.path.join(args.out, name), "w") as handle:
             handle.write(text)
     print(f"scan_faults: cut.v skips {skipped} in chain {args.chain}")
     print(f"scan_faults: pad_skip.v feeds {mux} from {scans[-2]}, past {scans[-1]}")
     print(f"scan_faults: head_reset.v puts the RESET_B of {broken[0][2]} on rst_n")
     print(f"scan_faults: head_fanout.v drives D of {scans[1]} from {broken[0][2]}/Q")
+    print(f"scan_faults: spare_used.v drives A of {inverter} from {spare}/Q")
 
     # The chain's last scan flop is listed again as the last scan flop of the
     # next chain, ahead of its pad row.

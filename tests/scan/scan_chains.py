@@ -14,6 +14,8 @@ PLAIN_FLOP = re.compile(r"sg13g2_dfrbpq?_\d+$")
 TEST_MUX = re.compile(r"sg13g2_mux2_\d+$")
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
+SPARE = re.compile(r"spare_\w+_\d{2}_\w+$")
+PLAIN_CLASSES = ("tx pad register", "chain head", "free spare with open output", "other")
 INPUT_PAD = r"sg13g2_IOPadIn"
 OUTPUT_PAD = r"sg13g2_IOPadOut\w+"
 CONSTANTS = ("1'b0", "1'b1")
@@ -72,7 +74,8 @@ TOKEN = re.compile(r"""
   | (?P<symbol>[()\[\]{},;.:=#])
 """, re.X)
 COMMENTS = re.compile(r"//[^\n]*|/\*.*?\*/|\(\*.*?\*\)", re.S)
-KEYWORDS = {"wire", "input", "output", "inout", "reg", "supply0", "supply1", "tri"}
+KEYWORDS = {"wire", "reg", "supply0", "supply1", "tri"}
+DIRECTIONS = {"input", "output", "inout"}
 
 
 def tokens(text):
@@ -93,6 +96,7 @@ class Netlist:
     def __init__(self):
         self.instances = {}                     # name: (master, {pin: net})
         self.alias = {}
+        self.ports = set()
 
     def net(self, name):
         while name in self.alias:
@@ -164,6 +168,8 @@ def read_module(stream, netlist):
         head = statement[0][1]
         if statement[0][0] == "name" and head in KEYWORDS:
             continue
+        elif statement[0][0] == "name" and head in DIRECTIONS:
+            netlist.ports.update(port_names(statement))
         elif head == "assign":
             left, index = parse_expression(statement, 1)
             if statement[index][1] != "=":
@@ -172,6 +178,22 @@ def read_module(stream, netlist):
             netlist.join(left, right)
         else:
             read_instance(statement, netlist)
+
+
+def port_names(statement):
+    """The scalar ports of a direction declaration, one for each bit of a bus."""
+    words = [value for kind, value in statement[1:] if not (kind == "name" and value in KEYWORDS)]
+    bits = [None]
+    if words and words[0] == "[":
+        if len(words) < 5 or words[2] != ":" or words[4] != "]" or not (words[1].isdigit() and words[3].isdigit()):
+            raise ValueError(f"cannot read the range in '{' '.join(words[:6])}'")
+        low, high = sorted((int(words[1]), int(words[3])))
+        bits = list(range(low, high + 1))
+        words = words[5:]
+    names = [word for word in words if word != ","]
+    if not names or len(names) * 2 - 1 != len(words):
+        raise ValueError(f"cannot read the ports of '{' '.join(words[:6])}'")
+    return [name if bit is None else f"{name}[{bit}]" for name in names for bit in bits]
 
 
 def read_instance(statement, netlist):
@@ -214,27 +236,39 @@ def read_instance(statement, netlist):
     netlist.instances[name] = (master, pins)
 
 
-def read_outputs(paths):
-    """Output pins of every cell in the kit's Verilog models."""
+def read_models(paths):
+    """Output pins of every cell in the kit's Verilog models, and which
+    cells are flip-flops (built on one of the kit's flip-flop primitives),
+    each marked True where it has a scan enable."""
     outputs = {}
+    flip_flops = {}
     for path in paths:
         with open(path) as handle:
             text = COMMENTS.sub(" ", handle.read())
         for match in re.finditer(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, re.S):
-            pins = set()
-            for declaration in re.finditer(r"\boutput\s+(?:reg\s+|wire\s+)?(?:\[[^\]]*\]\s*)?([^;]*);", match.group(2)):
-                pins.update(pin.strip() for pin in declaration.group(1).split(",") if pin.strip())
-            outputs[match.group(1)] = pins
-    return outputs
+            pins = {"input": set(), "output": set()}
+            for declaration in re.finditer(r"\b(input|output)\s+(?:reg\s+|wire\s+)?(?:\[[^\]]*\]\s*)?([^;]*);", match.group(2)):
+                pins[declaration.group(1)].update(pin.strip() for pin in declaration.group(2).split(",") if pin.strip())
+            outputs[match.group(1)] = pins["output"]
+            if re.search(r"\bihp_dff\w*\s*(\w+\s*)?\(", match.group(2)):
+                flip_flops[match.group(1)] = "SCE" in pins["input"]
+    return outputs, flip_flops
 
 
 class Connectivity:
-    def __init__(self, netlist, outputs):
+    def __init__(self, netlist, outputs, flip_flops):
         self.netlist = netlist
+        self.outputs = outputs
+        self.flip_flops = flip_flops
         self.drivers = {}
         self.loads = {}
         self.unknown = set()
+        self.pins = {}                          # net: every (instance, pin) on it, modelled or not
+        self.ports = {netlist.net(port) for port in netlist.ports}
         for name, (master, pins) in netlist.instances.items():
+            for pin, net in pins.items():
+                if net is not None:
+                    self.pins.setdefault(netlist.net(net), []).append((name, pin))
             if master not in outputs:
                 self.unknown.add(master)
                 continue
@@ -291,6 +325,22 @@ class Connectivity:
                 found.extend(self.sinks(output, inversions + 1) if output is not None else [])
             else:
                 found.append((name, pin, inversions))
+        return found
+
+    def output_loads(self, name):
+        """Each output pin of the instance whose net reaches another pin
+        or a port, with that net and what it reaches."""
+        master, pins = self.netlist.instances[name]
+        found = []
+        for pin in sorted(self.outputs.get(master, ())):
+            net = self.pin(name, pin)
+            if net is None:
+                continue
+            reached = [describe(other) for other in self.pins.get(net, []) if other != (name, pin)]
+            if net in self.ports:
+                reached.append(f"port {net}")
+            if reached:
+                found.append((pin, net, reached))
         return found
 
     def pad_on_port(self, port, pattern):
@@ -428,7 +478,32 @@ def check_structure(chains, connectivity):
             errors.append(f"tx pad register {name} of {port} stands in chain {listed[name]} other than as its pad row")
     if len(pad_registers) != len(TX_PORTS):
         errors.append(f"{len(pad_registers)} tx pad registers found, {len(TX_PORTS)} expected")
-    return errors, scan_flops, pad_registers
+
+    # PLAIN FLOPS
+    # Only the tx pad registers and the chain heads may hold state outside
+    # the chains. Any other plain flop, a spare put to use by a metal fix
+    # among them, fails once its output drives a net.
+    heads = {name for chain in chains for name, _, role in chain if role == "head"}
+    plain_classes = dict.fromkeys(PLAIN_CLASSES, 0)
+    for name, (master, _) in sorted(instances.items()):
+        if connectivity.flip_flops.get(master) is not False:
+            continue
+        if name in pad_registers:
+            plain_classes["tx pad register"] += 1
+            continue
+        if name in heads:
+            plain_classes["chain head"] += 1
+            continue
+        loads = connectivity.output_loads(name)
+        for pin, net, reached in loads:
+            more = f" and {len(reached) - 3} more" if len(reached) > 3 else ""
+            errors.append(f"{name} ({master}) is a plain flop that is neither a tx pad register nor a chain head, "
+                          f"and its {pin} drives {net} into {', '.join(reached[:3])}{more}")
+        if not loads and SPARE.match(name):
+            plain_classes["free spare with open output"] += 1
+        else:
+            plain_classes["other"] += 1
+    return errors, scan_flops, pad_registers, plain_classes
 
 
 def latency(edges):
@@ -469,14 +544,20 @@ def main():
         chains = read_chains(args.chains, args.count)
         if not args.cells:
             raise ValueError("no cell models: give --cells or set PDK_ROOT")
-        outputs = read_outputs(args.cells)
+        outputs, flip_flops = read_models(args.cells)
+        if not any(flip_flops.values()) or all(flip_flops.values()):
+            raise ValueError("the cell models lack scan or plain flip-flops")
         netlist = read_netlist(args.netlist, args.top)
     except (OSError, ValueError, IndexError, StopIteration) as error:
         sys.exit(f"scan_chains: {error}")
-    connectivity = Connectivity(netlist, outputs)
+    connectivity = Connectivity(netlist, outputs, flip_flops)
     if connectivity.unknown:
         print(f"scan_chains: cells without a model, taken as driving nothing: {' '.join(sorted(connectivity.unknown))}")
-    errors, scan_flops, pad_registers = check_structure(chains, connectivity)
+    # A kit cell without its model could be a flop that no check sees.
+    kit_unknown = sorted(master for master in connectivity.unknown if master.startswith("sg13g2_"))
+    if kit_unknown:
+        sys.exit(f"scan_chains: no model for the kit cells {' '.join(kit_unknown)}, so their flops cannot be judged")
+    errors, scan_flops, pad_registers, plain_classes = check_structure(chains, connectivity)
 
     # The bench's expectations are written even for a faulty structure, so
     # that the shift runs and shows what the fault does.
@@ -491,6 +572,8 @@ def main():
     rows = sum(len(chain) for chain in chains)
     print(f"scan_chains: {rows} rows in {len(chains)} chains, {len(scan_flops)} scan flops and "
           f"{len(pad_registers)} tx pad registers in the netlist")
+    counts = ", ".join(f"{kind} {count}" for kind, count in plain_classes.items())
+    print(f"scan_chains: {sum(plain_classes.values())} plain flops by class: {counts}")
 
     if errors:
         for error in errors[:20]:
