@@ -82,9 +82,9 @@ check-scan:
 	  grep -q "^scan_shift: PASSED" $(SCAN_OUT)/sim.log && test $$status -eq 0 && test $$structure -eq 0
 
 # A bad input proves something only where the good one passes. The cut and
-# the moved flop must show in the shift, the pad row fed from the wrong flop
-# and the head flop under rst_n in the structure; the shift cannot see the
-# latter.
+# the moved flop must show in the shift, the pad row fed from the wrong flop,
+# the head flop under rst_n and the spare flop put to use in the structure.
+# The shift cannot see the last two.
 check-scan-faults: check-scan
 	@mkdir -p $(CHECKS_OUT)/scan_faults
 	@python3 $(CHECKS_ROOT)/tests/cases/scan_faults.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) \
@@ -99,6 +99,8 @@ check-scan-faults: check-scan
 	  SCAN_CHAINS=$(SCAN_CHAINS) SCAN_OUT=$(CHECKS_OUT)/scan_faults/head_reset,$(CHECKS_OUT)/scan_faults/head_reset,^FAIL chain $(SCAN_FAULT_CHAIN) position 0 (head): .*RESET_B comes from,chains.log)
 	$(call expect_failure,check-scan,CHECK_NETLIST=$(CHECKS_OUT)/scan_faults/head_fanout.v \
 	  SCAN_CHAINS=$(SCAN_CHAINS) SCAN_OUT=$(CHECKS_OUT)/scan_faults/head_fanout,$(CHECKS_OUT)/scan_faults/head_fanout,^FAIL chain $(SCAN_FAULT_CHAIN) position 0 (head): .*not the next row,chains.log)
+	$(call expect_failure,check-scan,CHECK_NETLIST=$(CHECKS_OUT)/scan_faults/spare_used.v \
+	  SCAN_CHAINS=$(SCAN_CHAINS) SCAN_OUT=$(CHECKS_OUT)/scan_faults/spare_used,$(CHECKS_OUT)/scan_faults/spare_used,^FAIL spare_[^ ]* (sg13g2_dfrbpq_[0-9]*) is a plain flop that is neither,chains.log)
 
 # RESET
 check-reset-x: check-reset-x-rtl check-reset-x-netlist
