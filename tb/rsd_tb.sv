@@ -70,11 +70,21 @@ module rsd_tb;
   bit  clocks_running = 1'b0;
   bit  core_hold = 1'b0;                        // stops core_clk low after its next falling edge
   bit  core_stopped = 1'b0;
+  bit  rx_hold = 1'b0;                          // stops rx_clk low after its next falling edge
+  bit  rx_stopped = 1'b0;
 
   initial begin
     rx_clk = 1'b0;
     wait (clocks_running);
-    forever #(RX_PERIOD / 2.0) rx_clk = ~rx_clk;
+    forever begin
+      #(RX_PERIOD / 2.0);
+      rx_clk = ~rx_clk;
+      if (!rx_clk && rx_hold) begin
+        rx_stopped = 1'b1;
+        wait (!rx_hold);
+        rx_stopped = 1'b0;
+      end
+    end
   end
 
   initial begin
@@ -99,6 +109,15 @@ module rsd_tb;
 
   task automatic start_core_clk();
     core_hold = 1'b0;
+  endtask
+
+  task automatic stop_rx_clk();
+    rx_hold = 1'b1;
+    wait (rx_stopped);
+  endtask
+
+  task automatic start_rx_clk();
+    rx_hold = 1'b0;
   endtask
 
   // Every output must be known once reset has acted.
@@ -1454,6 +1473,118 @@ module rsd_tb;
     u_monitor.print_latency();
   endtask
 
+  // TEST: SOFT RESET WITH RX_CLK RUNNING, AT TWO EDGES AND STOPPED
+  // Each soft reset follows one underrun, the first since the rx_clk
+  // domain's last reset. rx_clk runs throughout the first soft reset, gives
+  // exactly two rising edges in the second and none in the third. The first
+  // two meet the rule for a clean INT_STATUS. In the third the rx_clk domain
+  // never sees the reset, so the core takes the old underrun again once soft
+  // reset ends, sets UNDERRUN and counts it a second time.
+  localparam real RX_STOP_MARGIN = 100.0;       // ns from the end of a CONTROL write to a restart of rx_clk
+
+  task automatic underrun_once(input int group, input logic [31:0] underruns, input string context_text);
+    int sog_edge;
+    int earlier;
+
+    earlier = u_monitor.underrun_groups;
+    u_monitor.allow_underrun = 1'b1;
+    rx_idle(4);
+    fork
+      begin
+        send_group(group);
+        rx_idle(2);
+      end
+      begin
+        wait_next_sog(sog_edge);
+        wait_edge(sog_edge + LATENCY - 56);
+        stop_core_clk();
+        wait_edge(sog_edge + LATENCY + 60);
+        start_core_clk();
+      end
+    join
+    wait_quiet();
+    u_monitor.allow_underrun = 1'b0;
+    if (u_monitor.underrun_groups != earlier + 1)
+      fail($sformatf("%s: %0d groups underran, expected 1", context_text, u_monitor.underrun_groups - earlier));
+    u_host.check(REG_UNDERRUNS, underruns, context_text);
+    u_host.check(REG_INT_STATUS, INT_UNDERRUN, context_text, INT_UNDERRUN);
+    check_irq(1'b1, context_text);
+  endtask
+
+  task automatic clear_soft_reset();
+    fork
+      u_host.write(REG_CONTROL, 32'h1);
+      begin
+        #(25.0 + 39 * 50.0);
+        irq_low_watch = 1'b0;
+      end
+    join
+  endtask
+
+  task automatic test_soft_reset_rx_stopped();
+    int order[$];
+    int group;
+    logic [31:0] underruns;
+    string context_text;
+
+    groups_by_solve(order);
+    group = order[$];
+    u_host.write(REG_INT_ENABLE, INT_UNDERRUN);
+    read_value(REG_UNDERRUNS, underruns);
+
+    // rx_clk running
+    context_text = "soft reset with rx_clk running";
+    underruns++;
+    underrun_once(group, underruns, {"before ", context_text});
+    write_soft_reset(context_text);
+    rx_idle(20);
+    u_host.check(REG_INT_STATUS, 32'h0, {context_text, ", held"});
+    clear_soft_reset();
+    rx_idle(200);
+    u_host.check(REG_INT_STATUS, 32'h0, {"after ", context_text});
+    u_host.check(REG_UNDERRUNS, underruns, {"after ", context_text});
+    check_irq(1'b0, {"after ", context_text});
+
+    // two rising edges of rx_clk while SOFT_RESET is 1
+    context_text = "soft reset with two rx_clk edges";
+    underruns++;
+    underrun_once(group, underruns, {"before ", context_text});
+    rx_idle(4);
+    stop_rx_clk();
+    write_soft_reset(context_text);
+    #(RX_STOP_MARGIN);
+    start_rx_clk();
+    repeat (2) @(posedge rx_clk);
+    stop_rx_clk();
+    u_host.check(REG_INT_STATUS, 32'h0, {context_text, ", held"});
+    clear_soft_reset();
+    #(RX_STOP_MARGIN);
+    start_rx_clk();
+    rx_idle(200);
+    u_host.check(REG_INT_STATUS, 32'h0, {"after ", context_text});
+    u_host.check(REG_UNDERRUNS, underruns, {"after ", context_text});
+    check_irq(1'b0, {"after ", context_text});
+
+    // rx_clk stopped for the whole soft reset
+    context_text = "soft reset with rx_clk stopped";
+    underruns++;
+    underrun_once(group, underruns, {"before ", context_text});
+    rx_idle(4);
+    stop_rx_clk();
+    write_soft_reset(context_text);
+    #(RX_STOP_MARGIN);
+    u_host.check(REG_INT_STATUS, 32'h0, {context_text, ", held"});
+    clear_soft_reset();
+    #(RX_STOP_MARGIN);
+    start_rx_clk();
+    rx_idle(200);
+    underruns++;
+    u_host.check(REG_INT_STATUS, INT_UNDERRUN, {"after ", context_text});
+    u_host.check(REG_UNDERRUNS, underruns, {"after ", context_text});
+    check_irq(1'b1, {"after ", context_text});
+    u_monitor.print_latency();
+  endtask
+
   // TEST: RECEIVE PORT RIGHT AFTER RST_N
   // ENABLE is set before each rst_n. An rx_sog sampled at the third rising
   // edge of rx_clk after rst_n rises must be ignored with its transfers, and
@@ -1526,7 +1657,7 @@ module rsd_tb;
       percent = 125;
     case (test)
       "workload", "framing", "reset_hard", "reset_soft", "reset_spi", "reset_release", "spi",
-      "test_mode", "soft_reset_disabled", "soft_reset_status": set_name = "workload";
+      "test_mode", "soft_reset_disabled", "soft_reset_status", "soft_reset_rx_stopped": set_name = "workload";
       "bursts": set_name = "bursts";
       "fallback": set_name = "fallback";
       "underrun": set_name = "clean";
@@ -1577,14 +1708,16 @@ module rsd_tb;
       "spi": test_spi();
       "underrun": test_underrun(percent);
       "test_mode": test_test_mode();
-      // The bench has twelve runs at most, so the INT_STATUS test follows
+      // The bench has twelve runs at most, so the INT_STATUS tests follow
       // the other soft reset test in its run, with ENABLE set again.
       "soft_reset_disabled": begin
         test_soft_reset_disabled();
         u_host.write(REG_CONTROL, 32'h1);
         test_soft_reset_status();
+        test_soft_reset_rx_stopped();
       end
       "soft_reset_status": test_soft_reset_status();
+      "soft_reset_rx_stopped": test_soft_reset_rx_stopped();
       "reset_release": test_reset_release();
       default: ;
     endcase
