@@ -182,10 +182,40 @@ Units and data flow
      - spi_sclk, core_clk
      - mode 0 slave, registers, counters, interrupt
 
-Wrappers keep every kit cell and macro out of the units: ``rsd_sram_256x32``
-(RM_IHPSG13_1P_256x32_c2_bm_bist), ``rsd_clock_gate`` (sg13g2_slgcp_1),
-``rsd_clock_mux`` (sg13g2_mux2_1), ``rsd_sync`` (two flip-flops),
-``rsd_pad_in`` (sg13g2_IOPadIn) and ``rsd_pad_out`` (sg13g2_IOPadOut16mA).
+Wrappers keep every kit cell and macro out of the units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - kit cell or macro
+     - used for
+   * - ``rsd_sram_256x32``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - the six buffer SRAMs
+   * - ``rsd_clock_gate``
+     - sg13g2_slgcp_1
+     - clock gates, forced open by scan_en
+   * - ``rsd_clock_mux``
+     - sg13g2_mux2_1
+     - core_clk onto the rx_clk and spi_sclk roots in shift mode
+   * - ``rsd_test_mux``
+     - sg13g2_mux2_1, kept
+     - the 19 test muxes ahead of the tx pad registers, and the four reset
+       bypasses that give rst_n straight to the flip-flops in test mode
+   * - ``rsd_sync``
+     - none (two flip-flops)
+     - synchronizers
+   * - ``rsd_pad_in``
+     - sg13g2_IOPadIn
+     - input pads
+   * - ``rsd_pad_out``
+     - sg13g2_IOPadOut16mA
+     - output pads
+
+The cells of the tx output chains, the tx_clk spine and the scan chain
+heads are added by the layout and have no wrapper. They are named in Clocks
+and modes.
 
 Pipeline
 ~~~~~~~~
@@ -344,36 +374,106 @@ Latency
 Every accepted group's tx_sog is sampled by the formatter exactly
 D = 2,056 rx_clk cycles after its rx_sog was sampled, so L = 16. The first
 output transfer is sampled at the rising edge of tx_clk that corresponds
-to rx_clk edge D.
+to rx_clk edge D. The slot timer sets D alone (``TIMER_LOAD`` = 2,051 in
+``rsd_tx``), and the bench measures D = 2,056 on every group of every run.
 
 Solve deadline
 ~~~~~~~~~~~~~~
 
+The last input transfer is sampled at rx_clk edge 1,019 and the first
+output transfer at edge 2,056, so the path between them has
+2,056 - 1,019 = 1,037 rx cycles. Every register stage on it is listed
+below. The core_clk stages between the two crossings run back to back, and
+the first of them comes at most one core_clk period after rx_clk edge
+1,020.
+
 .. list-table::
    :header-rows: 1
 
-   * - step
-     - rx cycles after the last input transfer
-   * - pad register, FIFO write, two-stage synchronizer, read
-     - 5
-   * - column count, syndrome update, snapshot
-     - 2 (3 core cycles)
-   * - solve and handoff
-     - S
-   * - set swap, first column's search and read (9 core cycles)
-     - 7
-   * - output FIFO write, synchronizer, read
-     - 5
-   * - tx pad register (falling edge) and sampling edge
+   * - stage
+     - register
+     - rx_clk edge
+     - core_clk cycles
+   * - rx pad registers
+     - ``pad_data``, ``pad_valid``, ``rsd_rx``
+     - 1,019
+     -
+   * - input FIFO write
+     - entry and write pointer, ``rsd_async_fifo``
+     - 1,020
+     -
+   * - write pointer synchronizer
+     - ``u_write_pointer_sync``
+     -
+     - 2
+   * - FIFO read
+     - entry stage (``entry_valid``, ``entry_last``), ``rsd_rx``
+     -
      - 1
+   * - column count
+     - column register (``xfer_*``, ``wr_*``), ``rsd_rx``
+     -
+     - 1
+   * - syndrome update
+     - quarter bank and ``snap_valid``, ``rsd_syndrome``
+     -
+     - 1
+   * - solve and handoff
+     - ``ho_last``, ``rsd_solver``
+     -
+     - T
+   * - set swap
+     - ``ch_ready``, ``rsd_chien``
+     -
+     - 1
+   * - drain start
+     - ``ch_start``, ``ch_step``, ``rsd_correct``
+     -
+     - 1
+   * - first column's search and read
+     - ``ch_err_valid``, ``rd_valid``
+     -
+     - 7
+   * - corrected column
+     - column register (``of_wr``, ``of_data``), ``rsd_correct``
+     -
+     - 1
+   * - output FIFO write
+     - entry and write pointer, ``rsd_async_fifo``
+     -
+     - 1
+   * - write pointer synchronizer
+     - ``u_write_pointer_sync``
+     - 2,053 and 2,054
+     -
+   * - slot sequencer and tx pad registers
+     - ``tx_sog``, ``tx_data``, ``rsd_tx``
+     - 2,055
+     -
+   * - formatter sampling
+     - tx_clk edge
+     - 2,056
+     -
 
-The last input transfer is sampled at cycle 1,019 and the first output
-transfer must be sampled at 2,056, so S may take 1,036 - 20 = 1,016 rx
-cycles, or 1,391 core cycles. The previous group's drain must also have
-left the active set before the swap, which it does about 24 transfers
-before its slot ends (see Buffers and the output FIFO). We hold the solve to
-1,370 core cycles, which leaves 21 core cycles of margin, and the design
-keeps the worst case far below it.
+The output FIFO's write pointer must therefore change before rx_clk edge
+2,053. Between edges 1,020 and 2,053 (1,033 rx cycles, 10,330 ns) lie
+5 + T + 11 core cycles, so the path holds when
+
+   (T + 16) x 7.299 ns < 10,330 ns, that is T <= 1,399 core cycles.
+
+In rx cycles the fixed stages take 1 + 3.65 + 8.03 + 3 = 15.68 of the
+1,037, which leaves S = 1,021.3 rx cycles (10,213 ns) for the solve. The
+bound holds at every phase of core_clk against rx_clk, because the phase
+only moves the first core_clk stage inside its period.
+
+The next group's snapshot comes 1,020 rx cycles (1,397 core cycles) after
+this one's, and the solver must be idle for it. The group time is
+therefore the tighter bound on T. We hold the solve to 1,370 core cycles,
+which leaves 27 core cycles to the group time and 29 to the deadline, and
+the design keeps the worst case far below it (Solver schedule). The previous
+group's drain must also have left the active set before the swap, which it
+does about 24 transfers before its slot ends (see Buffers and the output
+FIFO).
 
 Solver schedule
 ~~~~~~~~~~~~~~~
@@ -564,14 +664,23 @@ Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on every clock.
   spi_sclk roots. rx_data[7:0] carry scan_in[7:0] and tx_data[7:0] carry
   scan_out[7:0], selected by test_mode in ``rsd_tx``.
 
-The tx pad registers (tx_data, tx_valid, tx_sog, tx_uncorrectable) launch
-on the rising edge of rx_clk, the edge that tx_clk forwards. Their D inputs
-come through one ``rsd_test_mux`` each, which selects scan_out[7:0] onto
-tx_data[7:0] and holds the other outputs low in test mode. Between a pad
-register and its pad the layout puts only a delay chain and a pad driver,
-and it forwards tx_clk from the net that clocks the 19 registers, so that
-the outputs change between 1.0 and 5.0 ns after tx_clk at the pins
-(``timing.rst``).
+The 19 tx pad registers (tx_data, tx_valid, tx_sog, tx_uncorrectable,
+sg13g2_dfrbpq_1) launch on the rising edge of rx_clk, the edge that tx_clk
+forwards. Their D inputs come through one ``rsd_test_mux`` each, which
+selects scan_out[7:0] onto tx_data[7:0] and holds the other outputs low in
+test mode. Between a pad register and its pad the layout puts only a delay
+chain and a pad driver, so that the outputs change between 1.0 and 5.0 ns
+after tx_clk at the pins (``timing.rst``). A chain holds the kit cells
+sg13g2_dlygate4sd3_1, sg13g2_dlygate4sd2_1, sg13g2_dlygate4sd1_1 and
+sg13g2_buf_1, and the pad driver is an sg13g2_buf_8 beside the pad.
+
+tx_clk takes one path in the layout (``flow/cts.tcl``). The rx_clk root
+feeds the tx branch's sg13g2_buf_16 at the east end of channel 1, which
+drives a second sg13g2_buf_16 at the east core edge level with the tx_clk
+pad. Its output net is a spine along the east pads. The spine drives the
+sg13g2_buf_8 leaves that clock the tx pad registers, at most five
+registers a leaf, and one more sg13g2_buf_8 that drives the tx_clk pad.
+Below the spine one buf_8 and its wire stand on either side.
 
 The tx pad registers are left out of the scan chains. In shift mode each
 of tx_data[7:0] shows its chain's last flip-flop one core_clk cycle later,

@@ -125,7 +125,7 @@ Delays are at the pin, against the clock edge at the pin, in ns.
 
 The shift budgets are 40% of the 40 ns period. The locked limits give them
 for rx_data and tx_data. We hold the other ports to the same budget in
-``signoff/rsd_chip.toml``. In shift mode tx_data[15:8], tx_valid, tx_sog
+``signoff/rsd_chip.common.toml``. In shift mode tx_data[15:8], tx_valid, tx_sog
 and tx_uncorrectable are held low by their test muxes ahead of the pad
 registers, so their paths from the pad registers to the pins are timed
 against the shift budget like those of tx_data[7:0].
@@ -157,10 +157,12 @@ The present structure is row (a)+(b) with the chain on each data path:
   test muxes stand ahead of them.
 - Each register drives a chain of delay cells and a buf_8 beside its pad,
   and nothing else lies between register and pad.
-- The registers hang on four buf_8 leaves of a spine along the east pads,
-  and tx_clk leaves the spine at its middle through a fifth buf_8 into its
-  pad (``floorplan.rst``). Below the tap there is one buf_8 and its wire
-  on each side.
+- The tx branch's buf_16 at the east end of channel 1 drives a buf_16 at
+  the east core edge level with the tx_clk pad, whose output is a spine
+  along the east pads. The spine drives four buf_8 leaves of at most five
+  registers each and one more buf_8 that drives the tx_clk pad
+  (``flow/cts.tcl``, ``floorplan.rst``). The spine is the tap, and below it
+  there is one buf_8 and its wire on each side.
 - The clock-tree stage sizes each chain on placement estimates. The
   routed stage ``5_4_tx`` (``flow/tx_chains.tcl``) then times the tx
   outputs as sign-off does, one corner per session with the port nets
@@ -225,8 +227,9 @@ Candidates
   clock with ``-invert``) and the chain on the branch below it.
 - \(a)+(b) a rising launch, no mux and buf_8 pad drivers, with the chain on
   the register branch (tx_clk from the tap through a buf_8) or on each data
-  path between register and buf_8 (tx_clk from the buffer that feeds the tx
-  registers' leaves, through a leaf buffer and a buf_8). A variant of the
+  path between register and buf_8. In the model's netlist tx_clk leaves at
+  the buffer that feeds the tx registers' leaves and passes a leaf buffer
+  and a buf_8 to its pad. A variant of the
   first has a sdfrbpq_2 driving its pad and a buf_2 on tx_clk.
 
 The offset chains are dlygate4sd3_1, with a dlygate4sd1_1 to trim (marked
@@ -236,7 +239,7 @@ that they have at the fast.
 ``scripts/tx_window.tcl`` builds each candidate as a small netlist and
 times it with OpenROAD's timer at the slow and the fast corner, from the
 Liberty that sign-off reads (the flow's core library, and the pad library
-that ``signoff/rsd_chip.toml`` adds to each corner). Each netlist has its
+that ``signoff/rsd_chip.common.toml`` adds to each corner). Each netlist has its
 own copy of the rx_clk path from the pad to the tap, and its nets carry the
 loads of r24's routed tx paths: tx_data[6]'s for the early output,
 tx_data[1]'s for the late one. The constraints are those of ``func.sdc``
@@ -365,6 +368,25 @@ meet every check, and the best chain between them, from the same run. For
    * - \(a)+(b) each data path
      - 3.46-3.87 (1.46-1.63)
      - 3.76: +0.119
+   * - r40, laid out
+     - every output, W 0.466 to 0.509
+     - 6 to 9 cells, each within 0.033 of its middle
+
+The last row is the present structure as laid out (Laid out below). Its
+chains were set one output at a time on the routed layout, so it has a
+width W per output in place of a single range of chain delay.
+
+The range table counts chain delay as the mean of the chain's rising and
+falling delays, and the terms table below gives the delay on the edge of
+each check. At its built length of 6t the chain's mean is 3.816 ns at
+slow, its falling (late) delay 3.919 ns, so the range row lies 0.10 ns
+below what the terms' edges give (3.57 to 3.98 ns, best 3.87 ns). With
+1.05 d of setup and 1.05 d / 2.6 of hold per ns of chain on the mean,
+setup holds up to 3.816 + 0.064 / 1.05 = 3.877 ns and hold from
+3.816 - 0.140 x 2.6 / 1.05 = 3.469 ns, the row's range. A rerun of
+``scripts/tx_window.tcl`` (``ab_data_6t``: mean 3.816 ns, margins +0.064
+and +0.140 ns) gave this row again, 3.46 to 3.87 ns with the best chain
+at 3.76 ns and +0.119 ns.
 
 The terms of the limiting checks of (0) and of the best candidate, in ns,
 from the same run. The cells' delays are nominal, and the derates follow in
@@ -494,8 +516,8 @@ arrival.
 The table shows (a)+(b) with the offset on each data path best. The tx
 registers launch on the rising edge, and each drives six dlygate4sd3_1, a
 dlygate4sd1_1 and a buf_8 beside its pad, with no mux between register and
-pad (19 chains of eight cells). tx_clk leaves at the buffer that feeds the
-tx registers' leaves and reaches its pad through a leaf buffer and a buf_8.
+pad (19 chains of eight cells). In the model tx_clk passes a leaf buffer
+and a buf_8 after the tap, where the layout has one buf_8 (see Laid out).
 At that length the structure leaves +0.064 ns of slow setup and +0.140 ns
 of fast hold (+2.357 ns slow hold, +2.766 ns fast setup). With the chain
 trimmed to 3.76 ns at the slow corner (1.59 ns at the fast) both limiting
@@ -581,7 +603,7 @@ latency, and its hold check is cut.
      - asynchronous reset, and a two-stage synchronizer
 
 The input FIFO's read pointer goes back to nothing, because the receive port
-never stalls. The same crossings stand in ``signoff/rsd_chip.toml`` as
+never stalls. The same crossings stand in ``signoff/rsd_chip.common.toml`` as
 ``[[crossing]]`` entries.
 
 Exceptions
@@ -764,13 +786,18 @@ checks, and W is 0.466 to 0.509 ns (mean 0.484 ns) with r = 2.6:
      - -0.138
      - +0.073 (tx_uncorrectable)
    * - smallest W (ns)
-     - 0.435
+     - 0.428
      - 0.280
      - 0.466 (tx_data[5])
    * - chain cells per output
      - 6 and a trim
      - 4 to 7
      - 6 to 9
+
+The model's W is its own S + r H, 0.064 + 2.6 x 0.140 = 0.428 ns. For r27
+and r40 the W row is the smallest of the per-output figures, so it is not a
+sum of the column. r27's setup and hold are from its own sign-off, before
+the rebuild of r39, and r40's come from two other outputs.
 
 The routed stage left every chain within 0.033 ns of its middle by the back
 end's own timing. The back end read each tx output within 0.023 ns of

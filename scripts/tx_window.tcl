@@ -76,19 +76,19 @@ array set load {
 
 # CORNERS
 # The core library is the one that the flow and the sign-off read, the pad
-# library the one that each corner of signoff/rsd_chip.toml adds.
+# library the one that each corner of signoff/rsd_chip.common.toml adds.
 set corners {slow_1p08V_125C fast_1p32V_m40C}
 set corner_role(slow_1p08V_125C) slow
 set corner_role(fast_1p32V_m40C) fast
 
 proc corner_libraries {corner} {
   global root platform_dir
-  set toml [open $root/signoff/rsd_chip.toml]
+  set toml [open $root/signoff/rsd_chip.common.toml]
   set text [read $toml]
   close $toml
   set pattern "\\\[\\\[corner\\\]\\\]\\s*name\\s*=\\s*\"$corner\"\\s*extra_lib\\s*=\\s*\\\[\\s*\"(\[^\"\]+)\""
   if {![regexp $pattern $text -> pad_lib]} {
-    error "signoff/rsd_chip.toml lists no pad library for corner $corner"
+    error "signoff/rsd_chip.common.toml lists no pad library for corner $corner"
   }
   set pad_lib [string map [list {$PDK_ROOT} $::env(PDK_ROOT)] $pad_lib]
   set libs [list $platform_dir/lib/sg13g2_stdcell_$corner.lib $pad_lib]
