@@ -362,7 +362,11 @@ check-spares:
 	  $(if $(SPARES_USED),--used $(SPARES_USED)) --report $(SPARES_REPORT)
 
 # Each tests/cases/spares_*.def.sed damages a copy of the DEF and must fail
-# the check with the FAIL line that its first line names.
+# the check with the FAIL line that its first line names. The rule faults
+# change the DEF and the plan together, so that only the placement rules
+# can catch them, and each names its FAIL line in its .expect file.
+SPARE_RULE_FAULTS := spares_rule_band spares_rule_left_out spares_rule_spacing spares_rule_reach
+
 check-spares-faults:
 	@failed=0; rm -rf $(SPARE_FAULTS) && mkdir -p $(SPARE_FAULTS); \
 	for input in tests/cases/spares_*.def.sed; do \
@@ -370,6 +374,17 @@ check-spares-faults:
 	  sed -f $$input $(SPARES_DEF) > $(SPARE_FAULTS)/$$name.def; \
 	  if $(MAKE) --no-print-directory check-spares SPARES_DEF=$(SPARE_FAULTS)/$$name.def \
 	      SPARES_REPORT=$(SPARE_FAULTS)/$$name.txt > $(SPARE_FAULTS)/$$name.log 2>&1; then \
+	    echo "$$name: MISSED, the check passed"; failed=1; \
+	  elif grep -q "^FAIL $$expect" $(SPARE_FAULTS)/$$name.log; then echo "$$name: caught ($$expect)"; \
+	  else cat $(SPARE_FAULTS)/$$name.log; echo "$$name: failed without '$$expect'"; failed=1; fi; \
+	done; \
+	python3 tests/cases/spares_rules.py --def $(SPARES_DEF) --plan $(SPARES_PLAN) --settings $(SETTINGS) \
+	  --out $(SPARE_FAULTS) || failed=1; \
+	for name in $(SPARE_RULE_FAULTS); do \
+	  if ! test -s $(SPARE_FAULTS)/$$name.expect; then echo "$$name: not generated"; failed=1; continue; fi; \
+	  expect=$$(cat $(SPARE_FAULTS)/$$name.expect); \
+	  if $(MAKE) --no-print-directory check-spares SPARES_DEF=$(SPARE_FAULTS)/$$name.def \
+	      SPARES_PLAN=$(SPARE_FAULTS)/$$name.tsv SPARES_REPORT=$(SPARE_FAULTS)/$$name.txt > $(SPARE_FAULTS)/$$name.log 2>&1; then \
 	    echo "$$name: MISSED, the check passed"; failed=1; \
 	  elif grep -q "^FAIL $$expect" $(SPARE_FAULTS)/$$name.log; then echo "$$name: caught ($$expect)"; \
 	  else cat $(SPARE_FAULTS)/$$name.log; echo "$$name: failed without '$$expect'"; failed=1; fi; \

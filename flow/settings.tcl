@@ -165,7 +165,9 @@ proc kit_via_resistance {} {
 # SPARES
 # Each cluster holds what a fix of a few gates needs, in one row. Its inputs
 # sit on tie-low cells of at most spare_tie_fanout pins each, and its outputs
-# are open. 29 clusters of 319 um2 make 1.0% of the logic area.
+# are open, and a tie-high gives a used flop its reset level. 32 clusters
+# make 1.1% of the logic area. They are placed after global placement,
+# each in the whitespace near its point.
 set spare_cluster {
   sg13g2_dfrbpq_1 3
   sg13g2_inv_1 3
@@ -176,12 +178,21 @@ set spare_cluster {
   sg13g2_o21ai_1 1
   sg13g2_mux2_1 1
   sg13g2_xor2_1 1
+  sg13g2_tiehi 1
 }
 set spare_tie sg13g2_tielo
 set spare_tie_fanout 7
 set spare_grid {4 6}              ;# columns and rows over the core
-set spare_search 150.0            ;# um from the target point
+set spare_search 100.0            ;# um from a pad half's or the column's point
+set spare_site_search 60.0        ;# um from a logic site's point
 set spare_pad_inset 80.0          ;# um inside the core edge
+set spare_bin 10                  ;# sites in a density bin
+set spare_window 20.0             ;# um on each side of a span in its density
+set spare_density_cap 0.40        ;# logic density that counts as whitespace
+set spare_bus_margin 30.0         ;# um above and below a channel kept clear
+set spare_bus_reach 100.0         ;# um on either side of the column
+set spare_edge_keepout 40.0       ;# um inside the core edge kept clear
+set spare_spacing 20.0            ;# um between clusters
 
 # Core coordinates (um) from run r41's placement.
 set spare_sites {

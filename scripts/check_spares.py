@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import math
 import os
 import re
 import shlex
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import read_def, read_settings  # noqa: E402
+from check_floorplan import Box, component_box, number, overlap, read_def, read_lef_sizes, read_settings  # noqa: E402
 
 OUTPUT_PINS = {"Q", "Y", "X", "L_LO", "L_HI"}
 SUPPLY_PINS = {"VDD", "VSS"}
@@ -19,7 +20,7 @@ def fail(message):
 
 
 # PLAN
-# The stage's table against the settings: every grid point, channel, pad
+# The stage's table against the settings: every grid point, column side, pad
 # half and site is there, and every cluster holds the settings' cells.
 def read_plan(path, settings):
     rows = [line.rstrip("\n").split("\t") for line in open(path)]
@@ -28,16 +29,18 @@ def read_plan(path, settings):
         raise SystemExit(f"{path}: unexpected header {header}")
     clusters = collections.OrderedDict()
     for cluster, instance, master, x, y, place in rows:
-        entry = clusters.setdefault(cluster, {"place": place, "cells": []})
+        entry = clusters.setdefault(cluster, {"place": place, "cells": [], "point": None})
         if instance != "-":
             entry["cells"].append((instance, master, float(x), float(y)))
+        else:
+            entry["point"] = (float(x), float(y))
     return clusters
 
 
 def expected_clusters(settings):
     columns, grid_rows = (int(value) for value in settings["spare_grid"])
     names = [f"grid_{i}_{j}" for j in range(grid_rows) for i in range(columns)]
-    names += [f"channel_{k}" for k in range(3)]
+    names += [f"column_{k}_{mouth}" for k in range(3) for mouth in ("west", "east")]
     names += [f"{side}_pads_{half}" for side in ("rx", "tx") for half in ("south", "north")]
     sites = shlex.split(settings["spare_sites"].text)
     names += sites[0::4]
@@ -64,7 +67,221 @@ def write_map(path, plan, source):
         out.write("\n".join(lines))
 
 
-WIDTHS = {"sg13g2_xor2_1": 3.84, "sg13g2_mux2_1": 4.8, "sg13g2_tielo": 1.92}
+WIDTHS = {"sg13g2_xor2_1": 3.84, "sg13g2_mux2_1": 4.8, "sg13g2_tielo": 1.92, "sg13g2_tiehi": 1.92}
+
+
+# LAYOUT RULES
+# The placement rules of the spare stage, recomputed from the layout and the
+# settings rather than taken from the stage's own table.
+EPSILON = 0.001
+Row = collections.namedtuple("Row", "x0 x1 y orient step")
+
+
+def read_rows(path, dbu):
+    rows = []
+    for line in open(path):
+        words = line.split()
+        if words[:1] == ["COMPONENTS"]:
+            break
+        if words[:1] == ["ROW"]:
+            x, y, count, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
+            rows.append(Row(x / dbu, (x + count * step) / dbu, y / dbu, words[5], step / dbu))
+    return rows
+
+
+def read_cell_classes(paths):
+    classes, macro = {}, None
+    for path in paths:
+        for line in open(path, errors="replace"):
+            words = line.split()
+            if len(words) == 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and words[:1] == ["CLASS"] and macro not in classes:
+                classes[macro] = [word for word in words[1:] if word != ";"]
+    return classes
+
+
+def is_logic(kind):
+    return kind[:1] == ["CORE"] and not set(kind[1:]) & {"SPACER", "WELLTAP", "ANTENNACELL"}
+
+
+def grown(box, margin):
+    return Box(box.x0 - margin, box.y0 - margin, box.x1 + margin, box.y1 + margin)
+
+
+def union(boxes):
+    return Box(min(b.x0 for b in boxes), min(b.y0 for b in boxes), max(b.x1 for b in boxes), max(b.y1 for b in boxes))
+
+
+def gap(a, b):
+    """Box to box, the larger of the x and y gaps, as the stage grows a
+    placed cluster by the spacing in both directions."""
+    return max(0.0, max(a.x0, b.x0) - min(a.x1, b.x1), max(a.y0, b.y0) - min(a.y1, b.y1))
+
+
+def middle(box):
+    return (box.x0 + box.x1) / 2, (box.y0 + box.y1) / 2
+
+
+def tcl_pattern(pattern):
+    return re.compile("".join(".*" if c == "*" else "." if c == "?" else re.escape(c) for c in pattern) + r"\Z")
+
+
+def pad_heights(design, patterns):
+    """Lower edge (dbu) of every I/O pad on the nets of the ports that match
+    the settings' patterns, once per port and pad."""
+    components = design["components"]
+    ys = []
+    for port, net in sorted(design["pins"].items()):
+        if not any(tcl_pattern(pattern).match(port.replace("\\", "")) for pattern in patterns):
+            continue
+        pads = {instance for instance, _ in design["nets"].get(net, [])
+                if instance in components and components[instance]["master"].startswith("sg13g2_IOPad")}
+        ys += [int(components[instance]["y"]) for instance in sorted(pads)]
+    return sorted(ys)
+
+
+def spare_layout(design, settings, sizes, classes, def_file):
+    """Core, rows, SRAMs, channels, fixed cells and each cluster's point and
+    reach, all in um. Returns the layout and the faults that stop it."""
+    dbu = design["dbu"]
+    problems = []
+    layout = {"rows": read_rows(def_file, dbu)}
+    if not layout["rows"]:
+        return None, ["the layout has no rows"]
+    row_height = sizes[settings["core_site"]][1]
+    rows = layout["rows"]
+    core = Box(min(r.x0 for r in rows), min(r.y for r in rows), max(r.x1 for r in rows), max(r.y for r in rows) + row_height)
+    layout.update(core=core, row_height=row_height)
+
+    components = design["components"]
+    srams = {name: component_box(c, sizes, dbu) for name, c in components.items()
+             if c["master"] == settings["sram_master"] and c["x"] is not None}
+    if not srams:
+        return None, [f"the layout has no placed {settings['sram_master']}"]
+    column = union(list(srams.values()))
+    layout.update(srams=srams, column=column)
+
+    channels = {}
+    for name, region in design["regions"].items():
+        match = re.fullmatch(r"channel_(\d+)", name)
+        if match:
+            channels[int(match.group(1))] = region["box"]
+    if len(channels) != 3:
+        problems.append(f"the layout has {len(channels)} channel regions, 3 expected")
+    margin, reach = number(settings, "spare_bus_margin"), number(settings, "spare_bus_reach")
+    layout["fences"] = {k: Box(*(v / dbu for v in box)) for k, box in channels.items()}
+    layout["bands"] = {k: Box(column.x0 - reach, box.y0 - margin, column.x1 + reach, box.y1 + margin)
+                       for k, box in layout["fences"].items()}
+    layout["blockages"] = [Box(*(v / dbu for v in box)) for box in design["blockages"]]
+
+    # POINTS
+    points = collections.OrderedDict()
+    columns, grid_rows = (int(value) for value in settings["spare_grid"])
+    tile_reach = min((core.x1 - core.x0) / columns, (core.y1 - core.y0) / grid_rows) / 2
+    halo = number(settings, "macro_halo")
+    for j in range(grid_rows):
+        for i in range(columns):
+            x = core.x0 + (i + 0.5) / columns * (core.x1 - core.x0)
+            y = core.y0 + (j + 0.5) / grid_rows * (core.y1 - core.y0)
+            inside = column.x0 - halo < x < column.x1 + halo and column.y0 - halo < y < column.y1 + halo
+            points[f"grid_{i}_{j}"] = {"x": x, "y": y, "reach": tile_reach, "in_column": inside}
+    search = number(settings, "spare_search")
+    for k, box in sorted(channels.items()):
+        y = int((box.y0 + box.y1) // 2) / dbu
+        points[f"column_{k}_west"] = {"x": box.x0 / dbu - search / 2, "y": y, "reach": search}
+        points[f"column_{k}_east"] = {"x": box.x1 / dbu + search / 2, "y": y, "reach": search}
+    inset = number(settings, "spare_pad_inset")
+    for side, x, patterns in (("rx", core.x0 + inset, settings["pad_register_inputs"]),
+                              ("tx", core.x1 - inset, settings["pad_register_outputs"])):
+        ys = pad_heights(design, patterns)
+        if len(ys) < 2:
+            problems.append(f"{len(ys)} {side} pads found on the ports {' '.join(patterns)}")
+            continue
+        half = len(ys) // 2
+        for part, heights in (("south", ys[:half]), ("north", ys[half:])):
+            points[f"{side}_pads_{part}"] = {"x": x, "y": ((heights[0] + heights[-1]) // 2) / dbu, "reach": search}
+    sites = shlex.split(settings["spare_sites"].text)
+    for name, x, y in zip(sites[0::4], sites[1::4], sites[2::4]):
+        points[name] = {"x": core.x0 + float(x), "y": core.y0 + float(y), "reach": number(settings, "spare_site_search")}
+    layout["points"] = points
+
+    # Everything a cluster may not stand on: fixed and firm cells, pads and
+    # SRAMs, spares of other clusters included.
+    layout["fixed"] = [(name, component_box(c, sizes, dbu)) for name, c in components.items()
+                       if c["x"] is not None and c["master"] in sizes
+                       and (c["status"] in ("FIXED", "FIRM", "COVER") or classes.get(c["master"], [])[:1] != ["CORE"])]
+    return layout, problems
+
+
+def cluster_rules(name, cells, box, layout, settings, others):
+    """The broken rules of one cluster, as FAIL texts. cells are the
+    cluster's (instance, box, orient) in the layout."""
+    faults = []
+    for k, fence in sorted(layout["fences"].items()):
+        if overlap(box, fence) > 0:
+            faults.append(f"cluster {name} stands in channel {k}'s fence")
+    for k, band in sorted(layout["bands"].items()):
+        if overlap(box, band) > 0:
+            faults.append(f"cluster {name} stands in channel {k}'s bus band")
+
+    core, keepout = layout["core"], number(settings, "spare_edge_keepout")
+    edges = [edge for edge, distance in (("west", box.x0 - core.x0), ("east", core.x1 - box.x1),
+                                         ("south", box.y0 - core.y0), ("north", core.y1 - box.y1))
+             if distance < keepout - EPSILON]
+    if edges:
+        faults.append(f"cluster {name} is within {keepout:g} um of the core's {' and '.join(edges)} edge")
+
+    spacing = number(settings, "spare_spacing")
+    for other, other_box in others:
+        distance = gap(box, other_box)
+        if distance < spacing - EPSILON:
+            faults.append(f"cluster {name} is {distance:.2f} um from cluster {other}, closer than {spacing:g} um")
+
+    off = []
+    for instance, cell, orient in cells:
+        rows = [r for r in layout["rows"] if abs(r.y - cell.y0) < EPSILON and r.x0 - EPSILON <= cell.x0 and cell.x1 <= r.x1 + EPSILON]
+        if not rows or abs(round((cell.x0 - rows[0].x0) / rows[0].step) * rows[0].step - (cell.x0 - rows[0].x0)) > EPSILON \
+                or orient != rows[0].orient:
+            off.append(instance)
+    if off:
+        faults.append(f"cluster {name} is off a row's sites or orientation at {', '.join(off[:3])}")
+    ordered = sorted(cells, key=lambda cell: cell[1].x0)
+    if any(abs(b.x0 - a.x1) > EPSILON or abs(b.y0 - a.y0) > EPSILON for (_, a, _), (_, b, _) in zip(ordered, ordered[1:])):
+        faults.append(f"cluster {name} is not one row of abutting cells")
+
+    own = {instance for instance, _, _ in cells}
+    under = [other for other, fixed in layout["fixed"] if other not in own and overlap(box, fixed) > 0]
+    if under:
+        faults.append(f"cluster {name} stands on the fixed cell {', '.join(under[:3])}")
+    halo = number(settings, "macro_halo")
+    for sram, sram_box in sorted(layout["srams"].items()):
+        if overlap(box, grown(sram_box, halo)) > 0:
+            faults.append(f"cluster {name} stands in the halo of {sram}")
+    if any(overlap(box, blockage) > 0 for blockage in layout["blockages"]):
+        faults.append(f"cluster {name} stands on a placement blockage")
+
+    point = layout["points"].get(name)
+    if point:
+        x, y = middle(box)
+        if abs(x - point["x"]) > point["reach"] + EPSILON or abs(y - point["y"]) > point["reach"] + EPSILON:
+            faults.append(f"cluster {name} is beyond its reach of {point['reach']:.1f} um, "
+                          f"{x - point['x']:+.1f} um, {y - point['y']:+.1f} um from its point")
+        if point.get("in_column"):
+            faults.append(f"cluster {name} is placed, but its point lies in the SRAM column")
+    return faults
+
+
+def coverage(design, sizes, classes, spares, centres):
+    """Distance (um) from the middle of every placed logic cell that is not
+    a spare to the middle of the nearest cluster, sorted."""
+    distances = []
+    for name, component in design["components"].items():
+        if name in spares or component["x"] is None or not is_logic(classes.get(component["master"], [])):
+            continue
+        x, y = middle(component_box(component, sizes, design["dbu"]))
+        distances.append(min(math.hypot(cx - x, cy - y) for cx, cy in centres))
+    return sorted(distances)
 
 
 def main():
@@ -75,6 +292,8 @@ def main():
     parser.add_argument("--used", help="table of spares that an ECO connected (instance per line)")
     parser.add_argument("--report")
     parser.add_argument("--map", help="writes the cluster map as an RST list-table")
+    parser.add_argument("--far-distance", type=float, default=200.0, help="um from a cluster's middle that counts as far")
+    parser.add_argument("--far-share", type=float, default=10.0, help="percent of the logic cells that may be far")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -159,7 +378,7 @@ def main():
             if master != tie:
                 inputs = {"sg13g2_dfrbpq_1": 3, "sg13g2_inv_1": 1, "sg13g2_buf_2": 1, "sg13g2_nand2_1": 2,
                           "sg13g2_nor2_1": 2, "sg13g2_a21oi_1": 3, "sg13g2_o21ai_1": 3, "sg13g2_mux2_1": 3,
-                          "sg13g2_xor2_1": 2}.get(master)
+                          "sg13g2_xor2_1": 2, "sg13g2_tiehi": 0}.get(master)
                 tied = sum(1 for pin, _ in pins if pin not in OUTPUT_PINS)
                 if inputs is None:
                     failures += fail(f"{instance}: no pin count for {master}")
@@ -174,6 +393,76 @@ def main():
         if instance not in components:
             failures += fail(f"used spare {instance} is missing")
 
+    # RULES
+    lef_files = [settings["tech_lef"]] + list(settings["cell_lefs"])
+    sizes, _ = read_lef_sizes(lef_files)
+    cell_classes = read_cell_classes(lef_files)
+    unknown = sorted({c["master"] for c in components.values() if c["master"] not in sizes or c["master"] not in cell_classes})
+    if unknown:
+        failures += fail(f"{len(unknown)} masters of the layout are in no LEF, such as {', '.join(unknown[:3])}")
+    layout, problems = spare_layout(design, settings, sizes, cell_classes, args.def_file)
+    for problem in problems:
+        failures += fail(problem)
+    distance_lines = []
+    coverage_line = "coverage: not computed, the layout lacks what the rules need"
+    if layout:
+        boxes = collections.OrderedDict()
+        cells_of = {}
+        for name, entry in plan.items():
+            cells = [(instance, component_box(components[instance], sizes, dbu), components[instance]["orient"])
+                     for instance, _, _, _ in entry["cells"]
+                     if instance in components and components[instance]["x"] is not None and components[instance]["master"] in sizes]
+            if cells:
+                cells_of[name] = cells
+                boxes[name] = union([box for _, box, _ in cells])
+            elif entry["cells"]:
+                failures += fail(f"cluster {name} has none of its cells in the layout, so its rules are unchecked")
+
+        # A grid point is left out exactly when it lies in the column with
+        # its halo, and the plan keeps the point it left out.
+        for name, entry in plan.items():
+            point = layout["points"].get(name)
+            if entry["cells"] or point is None:
+                continue
+            if not point.get("in_column"):
+                failures += fail(f"cluster {name} is left out, but its point {point['x']:.2f} {point['y']:.2f} um "
+                                 f"lies outside the SRAM column")
+            if entry["point"] and (abs(entry["point"][0] - point["x"]) > 0.01 or abs(entry["point"][1] - point["y"]) > 0.01):
+                failures += fail(f"cluster {name} is left out at {entry['point'][0]:.2f} {entry['point'][1]:.2f} um "
+                                 f"in the plan, its point is {point['x']:.2f} {point['y']:.2f} um")
+        for name in layout["points"]:
+            if name not in plan:
+                failures += fail(f"cluster {name} has a point in the layout but is not in the plan")
+
+        for name, box in boxes.items():
+            others = [(other, other_box) for other, other_box in boxes.items() if other != name]
+            for text in cluster_rules(name, cells_of[name], box, layout, settings, others):
+                failures += fail(text)
+
+        distance_lines.append(f"{'cluster':16s} {'point x':>8s} {'point y':>8s} {'dx':>7s} {'dy':>7s} {'reach':>6s} {'distance':>8s}")
+        for name, point in layout["points"].items():
+            if name not in boxes:
+                distance_lines.append(f"{name:16s} {point['x']:8.1f} {point['y']:8.1f} {'':>7s} {'':>7s} {point['reach']:6.1f} "
+                                      f"{'left out':>8s}")
+                continue
+            x, y = middle(boxes[name])
+            distance_lines.append(f"{name:16s} {point['x']:8.1f} {point['y']:8.1f} {x - point['x']:+7.1f} {y - point['y']:+7.1f} "
+                                  f"{point['reach']:6.1f} {math.hypot(x - point['x'], y - point['y']):8.1f}")
+
+        spares = {instance for entry in plan.values() for instance, _, _, _ in entry["cells"]}
+        distances = coverage(design, sizes, cell_classes, spares, [middle(box) for box in boxes.values()]) if boxes else []
+        if distances:
+            count = len(distances)
+            share = 100.0 * sum(1 for distance in distances if distance > args.far_distance) / count
+            coverage_line = (f"coverage: {count} logic cells, nearest cluster median {distances[count // 2]:.0f} um, "
+                             f"90% within {distances[int(0.9 * count)]:.0f} um, worst {distances[-1]:.0f} um, "
+                             f"{share:.1f}% beyond {args.far_distance:g} um (at most {args.far_share:g}%)")
+            if share > args.far_share:
+                failures += fail(f"coverage: {share:.1f}% of the logic cells are beyond {args.far_distance:g} um of a cluster, "
+                                 f"more than {args.far_share:g}%")
+        else:
+            failures += fail("coverage: no logic cells or no clusters in the layout")
+
     lines = [f"{'class':18s} {'planned':>8s} {'present':>8s} {'free':>8s} {'used':>8s}"]
     total = collections.Counter()
     for master, row in classes.items():
@@ -182,6 +471,7 @@ def main():
     lines.append(f"{'all':18s} {total['planned']:8d} {total['present']:8d} {total['free']:8d} {total['used']:8d}")
     placed = sum(1 for entry in plan.values() if entry["cells"])
     lines.append(f"clusters {placed} placed, {len(plan) - placed} grid points left out in the SRAM column")
+    lines += [""] + distance_lines + [coverage_line]
     text = "\n".join(lines)
     print(text)
     if args.report:
@@ -192,7 +482,8 @@ def main():
     if failures:
         print(f"spares: {failures} failures")
         return 1
-    print("spares: every planned spare is present, fixed in place and free" + (", or used by the ECO" if used else ""))
+    print("spares: every planned spare is present, fixed in place and free" + (", or used by the ECO" if used else "")
+          + ", and every cluster keeps the placement rules")
     return 0
 
 
