@@ -463,7 +463,12 @@ if {[llength $register_pin] != 1} {
 # SRAM input hold buffers followed. So the SRAM side, when it must wait,
 # takes the finer steps and no cell that ends the lead short by more than
 # the tolerance; a lead a step long only widens the read paths.
-set sram_lead 1.0
+# At 1.0 ns the SRAM inputs' worst hold at the fast corner before repair
+# was +0.03 ns (run r46b), against the repair's 0.1 ns SRAM margin, and
+# routing reads them about 0.1 ns worse again (run r45). The write and
+# address paths keep 3.6 ns of setup slack at slow or more, so the lead
+# takes 0.3 ns of it, about 0.13 ns at the fast corner.
+set sram_lead 1.3
 set gap {expr {[mean_arrival $sram_pins slow] - [mean_arrival $core_pins slow] + $sram_lead}}
 if {[uplevel #0 $gap] > 0} {
   lappend added {*}[add_delay $register_pin core_clk_delay $gap]

@@ -8,6 +8,13 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 repair_design
 
+# Long solver nets on small drivers left the placement 0.54 ns short (run
+# r46a), which the tree stage's repair had to recover with its own margin.
+# Only the worst ends are repaired, and no cell is sized down or taken out:
+# an open repair here resized 6,437 cells and removed 2,089 buffers, and
+# the trees built on that netlist took 505 hold buffers (run r46c).
+repair_timing -setup -repair_tns 0 -skip_size_down -skip_buffer_removal -skip_pin_swap
+
 source [file join [file dirname [info script]] scan_enable_tree.tcl]
 
 # SCAN ENABLE FANOUT

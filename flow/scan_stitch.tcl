@@ -301,6 +301,37 @@ proc snake {cells rows start_x {end_east 1}} {
   return $order
 }
 
+# CLOCK DOMAINS
+# Within a root, the flops on one clock net (a clock gate's output or the
+# root itself) are stitched together, and the domains follow each other
+# nearest first. The tree builder balances the branches behind different
+# gates only coarsely, and run r46g had 149 of its 181 hold buffers at global
+# route on chain links between flops of different gates.
+proc clock_domains {cells} {
+  set domains [dict create]
+  foreach cell $cells {
+    dict lappend domains [[[lindex $cell 0] findITerm CLK] getNet] $cell
+  }
+  return [dict values $domains]
+}
+
+proc nearest_domain {domains x y} {
+  set best 0
+  set best_distance inf
+  set index 0
+  foreach domain $domains {
+    set cx [expr {[tcl::mathop::+ {*}[lmap cell $domain {lindex $cell 1}]] / double([llength $domain])}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap cell $domain {lindex $cell 2}]] / double([llength $domain])}]
+    set distance [expr {hypot($cx - $x, $cy - $y)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
 proc net_x {net} {
   set driver [driver_of $net]
   if {$driver == ""} {
@@ -323,11 +354,19 @@ for {set i 0} {$i < $scan_chains} {incr i} {
       lappend groups $cells
     }
   }
+  set last_y [lindex [$head_flop($i) getLocation] 1]
   foreach cells $groups {
-    set rows [expr {max(1, round(double($scan_rows_per_chain) * [llength $cells] / $band_count))}]
-    set part [snake $cells $rows $last_x [expr {$cells eq [lindex $groups end]}]]
-    lappend order {*}$part
-    set last_x [lindex [[lindex $part end] getLocation] 0]
+    set domains [clock_domains $cells]
+    while {[llength $domains] > 0} {
+      set next [nearest_domain $domains $last_x $last_y]
+      set domain [lindex $domains $next]
+      set domains [lreplace $domains $next $next]
+      set last [expr {$cells eq [lindex $groups end] && [llength $domains] == 0}]
+      set rows [expr {max(1, round(double($scan_rows_per_chain) * [llength $domain] / $band_count))}]
+      set part [snake $domain $rows $last_x $last]
+      lappend order {*}$part
+      lassign [[lindex $part end] getLocation] last_x last_y
+    }
   }
   # No chain may end on the first stage of a synchronizer.
   for {set at [expr {[llength $order] - 1}]} {$at > 0} {incr at -1} {
