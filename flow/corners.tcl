@@ -61,8 +61,9 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set setup_margin 0.05
 # The ECO repairs on the routed extraction, which read the worst slow-corner
 # path 0.051 ns better than sign-off's in run r28a (+0.023 against -0.028 ns,
-# u_core.u_solver.overflow_cand_q), so it keeps twice that gap in hand.
-set eco_setup_margin 0.1
+# u_core.u_solver.overflow_cand_q). Release 1.6 asks for +0.30 ns of core
+# setup at sign-off, so the ECO aims that far and keeps the gap beyond it.
+set eco_setup_margin 0.35
 set hold_margin 0.05
 set sram_hold_margin 0.1
 set hold_uncertainty 0.05

@@ -464,8 +464,8 @@ if {[llength $register_pin] != 1} {
 # takes the finer steps and no cell that ends the lead short by more than
 # the tolerance; a lead a step long only widens the read paths.
 # At 1.0 ns the SRAM inputs' worst hold at the fast corner before repair
-# was +0.03 ns (run r46b), against the repair's 0.1 ns SRAM margin, and
-# routing reads them about 0.1 ns worse again (run r45). The write and
+# was +0.03 ns (run r46b), against the repair's 0.1 ns SRAM margin, and in
+# release 1.4 routing read them 0.1 ns worse still (run r45). The write and
 # address paths keep 3.6 ns of setup slack at slow or more, so the lead
 # takes 0.3 ns of it, about 0.13 ns at the fast corner.
 set sram_lead 1.3
@@ -629,10 +629,70 @@ foreach inst [concat $tx_registers $tx_chain_cells $tx_drivers $tx_leaves [list 
     }
   }
 }
+# CHANNEL LEAVES
+# A tree buffer whose loads all stand in one channel is moved into that
+# channel and joins its group. The tree builder keeps its buffers out of the
+# exclusive fence, and a leaf of one flop in channel 2 stood 196 um south,
+# below the SRAM, where its wire went round the SRAM to a clock slew of
+# 162 ps at sign-off (run r46h, against 150 ps).
+set leaves_moved 0
+foreach channel_group [$block getGroups] {
+  set channel_region [$channel_group getRegion]
+  if {$channel_region == "NULL" || ![regexp {^channel_\d+$} [$channel_region getName]]} {
+    continue
+  }
+  set channel_box [lindex [$channel_region getBoundaries] 0]
+  foreach leaf_net [$block getNets] {
+    if {[$leaf_net getSigType] != "CLOCK"} {
+      continue
+    }
+    set leaf_driver ""
+    set leaf_loads {}
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf_driver [$iterm getInst]
+      } else {
+        lappend leaf_loads [$iterm getInst]
+      }
+    }
+    if {$leaf_driver == "" || $leaf_loads == {} || [$leaf_driver getGroup] == $channel_group || [$leaf_driver isFixed]
+        || ![string match sg13g2_buf_* [[$leaf_driver getMaster] getName]]} {
+      continue
+    }
+    set leaf_inside 1
+    set leaf_sum_x 0
+    set leaf_sum_y 0
+    foreach leaf_load $leaf_loads {
+      lassign [$leaf_load getLocation] x y
+      if {$x < [$channel_box xMin] || $x >= [$channel_box xMax] || $y < [$channel_box yMin] || $y >= [$channel_box yMax]} {
+        set leaf_inside 0
+        break
+      }
+      incr leaf_sum_x $x
+      incr leaf_sum_y $y
+    }
+    if {!$leaf_inside} {
+      continue
+    }
+    set x [microns [expr {$leaf_sum_x / [llength $leaf_loads]}]]
+    set y [microns [expr {$leaf_sum_y / [llength $leaf_loads]}]]
+    place_inst -name [$leaf_driver getName] -location [list $x $y]
+    $channel_group addInst $leaf_driver
+    puts [format "channel leaf %s moved into %s, beside its %d loads" [$leaf_driver getName] [$channel_region getName] [llength $leaf_loads]]
+    incr leaves_moved
+  }
+}
+puts "channel leaves moved: $leaves_moved"
+if {$leaves_moved > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 report_stage 4_1_tree
 
 # REPAIR
 repair $setup_margin
+join_fences
 detailed_placement
 check_placement
 
