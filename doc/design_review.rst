@@ -74,8 +74,10 @@ whether that test or run has passed yet.
      - A solve of 1,397 core cycles ends about 9 cycles after its drain
        must start, while the limit still passes.
      - moderate
-     - The specification derives the deadline (1,391 core cycles) from
-       its stations; the design bound is 1,118 at 16 multipliers and 862
+     - The specification derives the deadline from its stations (1,391
+       core cycles, and 1,399 once row T11 counted every register stage,
+       with the group time of 1,397 the tighter bound); the design bound
+       is 1,118 at 16 multipliers and 862
        at 32; the locked limit is 1,370.
      - bench figure solve_cycles at GF_MULTS 16 and 32 (``make bench-gf``)
    * - R8
@@ -233,8 +235,14 @@ settles each of them.
        1,037), and the latency table lacks the column register.
      - note
      - Document fix.
-     - bench latency 2,056 on every run of release 1.3's RTL. Open
-       (document)
+     - ``specification.rst`` Solve deadline: every register stage from the
+       last input transfer (edge 1,019) to the formatter's sampling edge
+       (2,056), with both column registers; 2,056 - 1,019 = 1,037 rx
+       cycles, of which the fixed stages take 15.68, so S = 1,021.3 rx
+       cycles (T <= 1,399 core cycles), and the group time (1,397 core
+       cycles) is the tighter bound. A simulation that held the first
+       group's handoff left it at 2,056 with T = 1,399 and underran at
+       1,400. Bench latency 2,056 on every run. Closed
    * - T12
      - The RTL-freeze section cites no run for the change.
      - should fix
@@ -253,7 +261,11 @@ settles each of them.
        chain are not named.
      - note
      - Document fix.
-     - open (document)
+     - ``specification.rst`` Units and data flow: the wrapper table has
+       ``rsd_test_mux`` (sg13g2_mux2_1, kept: the 19 tx test muxes and the
+       four reset bypasses), and Clocks and modes names the tx chain cells
+       (sg13g2_dlygate4sd3_1, dlygate4sd2_1, dlygate4sd1_1, buf_1), the
+       buf_8 pad driver and the sg13g2_dfrbpq_1 pad registers. Closed
    * - T15
      - The cell and register counts are from before the change.
      - note
@@ -302,8 +314,16 @@ review.
        table is 0.11 ns off its own terms.
      - low
      - One path in every document, and the laid-out row beside the table.
-     - ``timing.rst`` Laid out, ``floorplan.rst`` Clock trees. The model
-       rows are kept as computed. Open (document)
+     - ``specification.rst`` Clocks and modes, ``timing.rst`` and
+       ``floorplan.rst`` Clock trees give the one path that
+       ``flow/cts.tcl`` builds (tx branch buf_16, spine buf_16, one buf_8
+       into the pad), and the model's path is marked as the model's. The
+       range table counts the chain's mean delay and the terms table the
+       delay on each check's edge, which is the 0.10 ns: a rerun of
+       ``scripts/tx_window.tcl`` (after its corners were read from the
+       common table) gave the row again, 3.46 to 3.87 ns with the best
+       chain at 3.76 ns and +0.119 ns, from a mean of 3.816 ns at 6t. The
+       laid-out row of run r40 stands beside the table. Closed
    * - TX4
      - The held-low outputs are now timed in shift mode, which the timing
        document denies.
@@ -386,14 +406,28 @@ patched RTL.
        about 33 ns after SOFT_RESET clears and sets INT_STATUS.UNDERRUN.
        This predates release 1.5.
      - low
-     - Require two rx_clk edges while SOFT_RESET is 1.
-     - ``interface.rst`` Registers. Not tested
+     - Require two rx_clk edges while SOFT_RESET is 1, and state what a
+       stopped rx_clk leaves.
+     - ``interface.rst`` Registers states it: the earlier underrun comes
+       again about five core_clk cycles after soft reset ends, and
+       UNDERRUNS counts it twice. The bench's
+       ``test_soft_reset_rx_stopped`` (inside ``test=soft_reset_disabled``)
+       runs soft reset with rx_clk running, at exactly two edges and
+       stopped, each after one underrun. The simulation measured the
+       stopped case first (UNDERRUN set and UNDERRUNS one higher at the
+       fifth core_clk edge after CONTROL clears, irq one edge later), and
+       the test checks the two clean cases and that result. A copy of the
+       bench with the stopped case's expectations turned to the clean
+       ones fails on its three checks, and release 1.4's register file
+       fails the test with 11 errors. Closed
    * - E6
      - The SPI and chip smoke unit benches still expect ID 0x52534431.
      - low
      - Patch them with the RTL.
-     - ``eco/release_1p5.patch``; the SPI unit bench passes 11 of 11 on
-       the patched RTL. The smoke bench was not run
+     - Taken into the RTL with release 1.6. On the RTL as it now stands
+       the SPI unit bench passes 11 of 11 and the chip smoke unit bench
+       passes (ID 0x52534432 read, counters right before and after its
+       soft reset), both in Verilator. Closed
    * - E7
      - The layer comparison keyed placements by the child cell's index,
        so two files with the same geometry in another cell order read as
@@ -407,6 +441,130 @@ patched RTL.
      - low
      - Hold every plain flop to the chain heads, tx pad registers and
        free spares.
-     - Not done; release 1.5 uses no spare flop, and the floorplan check
-       holds plain flops to heads, pad registers and cells named as
-       spares. Open
+     - ``tests/scan/scan_chains.py`` finds flops by the kit's models,
+       counts the plain ones by class (tx pad register 19, chain head 8,
+       free spare 87 on release 1.4's final netlist) and fails a plain
+       flop that drives a net and is neither a tx pad register nor a chain
+       head. The bad input ``spare_used.v`` (a free spare flop driving a
+       spare inverter) fails it, where the earlier check passed it, and
+       the five earlier bad inputs still fail. Latches and the clock
+       gates' latches are not counted. Closed
+
+Review of release 1.6's spare and SRAM-input plan
+-------------------------------------------------
+
+Release 1.6 places the spares after global placement and raises the SRAM
+lead. One reviewer who had no part in the plan read the requirements, the
+specification, ``floorplan.rst``, run r45's record, the scripts of the
+plan and the stage reports of runs r46a to r46c, before the release
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Out of the channels the buffers' logic stands a median 158 to 288
+       um from a spare, where release 1.4's channel clusters gave 94 to
+       111 um, and run r45 found those clusters cost nothing.
+     - high
+     - Put spares back near the channels.
+     - Clusters stay out of the fences and the bus bands, as the plan
+       asks, and each channel gets two, at its west and east mouths
+       (``floorplan.rst``, Spare cells). In run r46h a channel's cells
+       stand a median 176 to 204 um from a spare and at most 300 um (426
+       um with the first form of the rules). The middle of a 417 um
+       channel stays about 210 um from either mouth, so the medians of
+       release 1.4 are not reached. Open
+   * - S2
+     - The density search took clusters to tile fringes and the core
+       edge: 16 of 18 grid clusters 88 to 180 um from their points, 11
+       within 17 um of the core edge, 17% of the cells beyond 200 um of a
+       spare.
+     - high
+     - Make distance the objective under a density cap, keep clusters off
+       the edge and apart, and print the coverage.
+     - ``flow/spares.tcl`` takes the nearest span under 40% density, 40 um
+       from the core edge and 20 um from another cluster; run r46e: every
+       cluster in 26% to 54% density, cells a median 103 um from a spare,
+       3.3% beyond 200 um. ``make check-spares`` fails above 10%. Closed
+   * - S3
+     - The search runs before the tree stage places its own cells along
+       the edges (tx chains, leaves and drivers, scan heads, core_clk
+       heads).
+     - medium
+     - Keep those strips clear.
+     - The 40 um edge keep-out covers all of them, and the spare check
+       recomputes it from the layout. Closed
+   * - S4
+     - A spare flop has D, CLK and RESET_B tied low and no tie-high near,
+       and the scan check fails it once used, so a change that needs a
+       register has no tried route.
+     - medium
+     - Add a tie-high, and write down what a used flop needs.
+     - Each cluster holds a tie-high spare; ``floorplan.rst`` states that a
+       used flop takes a core_clk leaf and stays an unscanned register
+       that the change must list. No trial ECO with a flop was run. Open
+   * - S5
+     - The lead's reason cited routing as reading the SRAM inputs worse,
+       where run r46b read them better; the lead ends one coarse cell long.
+     - medium
+     - Cite the figures of this layout.
+     - ``flow/cts.tcl`` gives r46b's +0.03 ns before repair against the
+       0.1 ns margin, and r45's figure as release 1.4's;
+       ``floorplan.rst`` Clock trees gives the budget (lead 1.358 ns at
+       slow, 0.584 ns at fast, worst pin +0.17 ns before repair). The
+       extra length widens the read paths only. Closed
+   * - S6
+     - At fast the shift-mode trees behind the muxes arrived before
+       core_clk in r46c, against the order the chains assume.
+     - low
+     - State the tolerance or balance at fast.
+     - In run r46h rx_clk and spi_sclk registers arrive 0.024 and
+       0.031 ns after core_clk at shift_fast, the order assumed, and shift
+       hold at fast is +0.085 ns at sign-off. Not balanced at fast. Closed
+       on the figure
+   * - S7
+     - The full setup repair at placement reworked the netlist (6,437
+       cells resized, 2,089 buffers removed) with no proof of the placed
+       netlist, and the placement's own loss was unrecorded.
+     - medium
+     - Record the cause, prove the placed netlist, limit the repair.
+     - Run r46's record: the clusters cost 0.002 ns; the -0.54 ns path is
+       the solver's. The repair takes only the worst ends, sizes nothing
+       down and removes no buffer; ``make equivalence-proof
+       EQ_STAGE=3_3_place`` on r46h: EQUIVALENT. The tree stage's
+       shift_slow setup before repair (-0.143 ns) was not traced. Closed
+   * - S8
+     - The spare check compared the layout only with the stage's own
+       table, and recomputed no rule.
+     - medium
+     - Recompute every rule from the layout, with bad inputs.
+     - ``scripts/check_spares.py`` recomputes fences, bus bands, edge,
+       spacing, rows, fixed cells, halos, blockages, reach, left-out grid
+       points and coverage; ``tests/cases/spares_rules.py`` writes four
+       bad layouts and two DEF faults join the earlier two, each caught.
+       Closed
+   * - S9
+     - A bus band across the whole core closed 19% of its height.
+     - low
+     - Limit it to the column and the stations' fan-in.
+     - The band runs 100 um either side of the column. Closed
+   * - S10
+     - Stale figures: the lead, the duplicated spi_sclk line, the
+       column's y range, the cluster map, no records for r46.
+     - low
+     - Bring them up to date.
+     - ``floorplan.rst`` and run r46's record; the cluster map comes from
+       run r47. Closed
+   * - S11
+     - Pin access to spares under the TopMetal1 straps' via stacks is
+       unchecked.
+     - note
+     - Try it in a trial ECO.
+     - No trial ECO was run. Open

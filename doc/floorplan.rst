@@ -720,7 +720,7 @@ SRAM column
 The six SRAMs (416.64 x 118.78 um each) stand in one column, north to
 south: A0 (R0, pins down), channel 0, B0 (MX, pins up), gap, A1, channel 1,
 B1, gap, A2, channel 2, B2. The channels are 80 um and the gaps 30 um, so
-the column is 1,014.6 um tall (y 589.68 to 1,604.32 um). Its centre lies
+the column is 1,014.6 um tall (y 638.82 to 1,653.46 um). Its centre lies
 60 um west and 152.3 um south of the core centre, so that the solver's north
 band and the search's east band have room.
 
@@ -749,7 +749,7 @@ Spare cells
 -----------
 
 A late functional fix should cost a metal respin, not a new base, so the
-core carries spare cells from release 1.4 on. They stand in 29 clusters,
+core carries spare cells from release 1.4 on. They stand in 32 clusters,
 each one row of abutting cells that holds what a fix of a few gates needs.
 
 .. list-table::
@@ -776,44 +776,79 @@ each one row of abutting cells that holds what a fix of a few gates needs.
    * - sg13g2_mux2_1, sg13g2_xor2_1
      - 1 each
      - a select, or an inverted bit
+   * - sg13g2_tiehi
+     - 1
+     - the reset level of a flip-flop put to use
    * - sg13g2_tielo
      - 6
      - hold the inputs, at most seven pins each
 
 The mix follows the design's. In run r41's final netlist flip-flops are a
 fifth of the cells and 59% of their area, NAND2, NOR2, AOI and OAI gates
-and inverters most of the rest, and XNOR2 and XOR2 the GF multipliers. A cluster is 84.5 um long and
-319 um2, so the 29 clusters (696 cells, 9,260 um2) are 1.0% of the 897,400
-um2 of logic that placement reads without them (run r43).
+and inverters most of the rest, and XNOR2 and XOR2 the GF multipliers. A
+cluster is 86.4 um long and 327 um2, so the 32 clusters (800 cells,
+10,460 um2) are 1.1% of the logic area at placement.
 
 Clusters stand on a grid of 4 columns and 6 rows over the core. The six
-grid points inside the SRAM column are left out, and each buffer channel
-gets a cluster in its middle instead. Eight more clusters stand where a fix
-is likeliest: beside the north and south halves of the rx and of the tx
-pad registers (80 um inside the core edge), beside INT_STATUS and the SPI
-port, beside the held read word and the counters (two), and beside the
-correction unit's drain sequencer. The last four take their places from
-run r41's placement of that logic. Each cluster goes to the free row span
-nearest its point, clear of the pads, SRAM halos, pad registers and
-blockages.
+grid points inside the SRAM column are left out. Each buffer gets two
+clusters instead, at the west and east mouths of its channel, where its
+write station's inputs come in and its read bus leaves. Eight more stand
+where a fix is likeliest: beside the north and south halves of the rx and
+of the tx pad registers (80 um inside the core edge), beside INT_STATUS
+and the SPI port, beside the held read word and the counters (two), and
+beside the correction unit's drain sequencer. The last four take their
+points from run r41's placement of that logic.
 
-``flow/spares.tcl`` places and fixes the clusters at the start of global
-placement, after the pad registers and before any logic is placed. They
-enter the layout there, after synthesis, so synthesis never sees them.
-Every gate and tie is kept from repair. The flip-flops are not, since a
-kept flip-flop stops the clock tree builder, and repair has no reason to
-touch them. Their clock, D and reset pins sit on the ties, so no clock
-tree reaches them, and scan stitching takes only scan flops, so they stay
-out of the chains. Fill closes around them. The stage writes the plan
+``flow/spares.tcl`` places and fixes the clusters after global placement
+and before detailed placement. In release 1.4 they were fixed before any
+logic was placed, and run r45 (``runs/r45_spare_cost.rst``) traced what
+that cost: fourteen clusters stood inside the solver's band, which moved
+144 um south and lost 0.85 ns of placed setup and 0.33 ns of final setup.
+The rules follow from that record and from the review of the plan
+(``design_review.rst``, S1 to S11):
+
+- Each cluster takes the nearest free row span within reach of its point
+  whose surroundings (20 um on each side, two rows above and below) hold
+  at most 40% of placed logic, or the least dense span where none is that
+  clear. The reach is the grid tile for a grid cluster, 100 um for a pad
+  half or a channel mouth and 60 um for a logic site. A cluster in
+  whitespace moves few cells at legalization and splits no unit's cluster
+  of critical paths, since those are the dense parts of the placement.
+- No cluster stands in a channel's fence, nor in the bus band of a
+  channel: 30 um above and below it, from 100 um west to 100 um east of
+  the column, where the write bus enters and the read bus leaves.
+- No cluster stands within 40 um of the core edge, where the tree stage
+  puts the tx chains, leaves and pad drivers, the scan heads and the
+  core_clk heads, nor within 20 um of another cluster.
+- No cluster stands off a row, on a fixed cell, in a halo or on a
+  blockage.
+
+The stage prints the logic density around each cluster and the distance
+from every placed cell to its nearest cluster. Run r46e placed every
+cluster in 26% to 54% density, and its cells lie a median 103 um from a
+cluster, 90% within 174 um, the worst 357 um, 3.3% beyond 200 um (release
+1.4's grid: 5.5% beyond 200 um). In run r46a, with the first form of these
+rules, placed setup with the clusters was within 0.002 ns of the same
+placement without them (-0.546 against -0.544 ns, one synthesis).
+
+Gates and ties are kept from repair. The flip-flops are not, since a kept
+flip-flop stops the clock tree builder, and repair has no reason to touch
+them. Their clock, D and reset pins sit on the ties, so no clock tree
+reaches them, and scan stitching takes only scan flops, so they stay out
+of the chains. A flip-flop put to use takes its clock from the nearest
+core_clk leaf and its reset from the tie-high or a reset net, and stays
+out of the chains: the scan check fails any plain flop that drives a net
+and is neither a tx pad register nor a chain head, so a change that uses
+one must list it as an unscanned register. The stage writes the plan
 (``spares.tsv``), and ``make check-spares`` holds the final layout to it.
 The check fails when a planned spare is missing, moved or not fixed, when
 a free spare's input leaves its tie or its output drives a net, and when
-the plan lacks a grid point, channel, pad half or site of the settings.
-It counts the spares by class in ``build/reports``. Two bad inputs
-(``tests/cases/spares_*.def.sed``) remove a spare and join a spare's output
-to a net, and each must fail it.
+the plan lacks a grid point, channel mouth, pad half or site of the
+settings. It counts the spares by class in ``build/reports``. Two bad
+inputs (``tests/cases/spares_*.def.sed``) remove a spare and join a
+spare's output to a net, and each must fail it.
 
-The clusters, as run r43 placed them (die coordinates of each row span's
+The clusters, as run r47 placed them (die coordinates of each row span's
 lower left corner):
 
 .. include:: spares.inc
@@ -903,29 +938,57 @@ Clock trees
 -----------
 
 - core_clk enters at the north centre and runs down the column. The SRAM
-  clock pins get their own branch, planned 1.0 ns ahead of the mean
-  register arrival at the slow corner (about 0.42 ns at the fast), which
-  widens the read path and covers the SRAM's address hold of 1.02 ns.
-  The delay that sets the lead never leaves it more than 0.03 ns short:
-  at the fast corner the SRAM inputs' hold slack before repair lies near
-  zero, and a lead 0.12 ns short took 162 hold buffers into the SRAM
-  inputs, against 49 with the lead at 0.99 ns (run r33), 27 in the
-  release 1.2 layout (run r36) and 40 in release 1.3's (run r41).
+  clock pins get their own branch, planned 1.3 ns ahead of the mean
+  register arrival at the slow corner, which widens the read paths and
+  covers the SRAMs' input hold. The delay that sets the lead never leaves
+  it more than 0.03 ns short, and may end one coarse cell long (run r46h:
+  1.358 ns at slow, 0.584 ns at fast).
+- The SRAM inputs' hold budget at the fast corner, where it binds, before
+  repair (terms from run r45's trace, lead from run r46h):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - term
+       - ns
+     * - lead of the SRAM clock over the registers' mean
+       - +0.584
+     * - write station's clock to output
+       - +0.15 to +0.17
+     * - wire into the pin
+       - +0.001 to +0.005
+     * - SRAM hold time, address and data, as timed
+       - -0.29 to -0.31
+     * - hold uncertainty
+       - -0.05
+     * - repair's SRAM margin
+       - -0.10
+
+  The worst pin read +0.17 ns at fast after the tree stage in run r46h
+  (a station's own clock arrives up to 0.2 ns off the registers' mean), so
+  0.07 ns lies beyond the repair's margin, against -0.07 ns at the 1.0 ns
+  lead of run r46b, whose two worst pins took buffers. At the slow corner
+  the same pins read +0.66 ns (SRAM hold 0.85 to 0.91 ns in the Liberty).
+  The write and address paths keep at least 3.6 ns of setup slack at slow
+  (run r45), so the lead's extra 0.3 ns costs them nothing, and the SRAM
+  read paths gain it. The lead at fast is 0.43 of the lead at slow.
 - rx_clk enters at the west centre. Its tree is built in four branches by
   unit: the rx pad registers along the west pads, the rest of the west
   side (input FIFO write side), the east side (output FIFO read side), and
   the tx pad registers. The trunk to the east crosses the column at
   channel 1, and a trunk delay keeps the port registers within 0.5 ns of
   the clock's mean arrival (run r08).
-- The tx branch is built by hand (``flow/cts.tcl``). A buf_16 at the east
-  end of channel 1 drives a buf_16 at the east core edge level with the
-  tx_clk pad, whose output is a spine along the east pads. The spine feeds
-  four buf_8 leaves, two for the ten registers north of the tx_clk pad and
-  two for the nine south of it, each beside the middle of its group of at
-  most five, and one more buf_8 that drives the tx_clk pad. tx_clk thus
-  leaves at the spine, with one buf_8 and its wire below the tap on either
-  side. The fanout limit of 8 rules out a single leaf for all 19 registers.
-- spi_sclk gets its own tree from the south.
+- The tx branch is built by hand (``flow/cts.tcl``). An sg13g2_buf_16 at
+  the east end of channel 1 drives a second sg13g2_buf_16 at the east core
+  edge level with the tx_clk pad, whose output is a spine along the east
+  pads. The spine feeds four sg13g2_buf_8 leaves, two for the ten
+  registers north of the tx_clk pad and two for the nine south of it, each
+  beside the middle of its group of at most five, and one more
+  sg13g2_buf_8 that drives the tx_clk pad. tx_clk thus leaves at the
+  spine, with one buf_8 and its wire below the tap on either side. This is
+  the only tx_clk path of the layout. The feasibility model of
+  ``timing.rst`` took tx_clk through a leaf buffer and a buf_8 instead.
+  The fanout limit of 8 rules out a single leaf for all 19 registers.
 - spi_sclk gets its own tree from the south.
 - In shift mode ``rsd_clock_mux`` cells put core_clk on the rx_clk and
   spi_sclk roots. Clock gates (sg13g2_slgcp_1 behind ``rsd_clock_gate``)
@@ -1217,13 +1280,17 @@ spend none of it.
      -
      - 20
 
-The stations take 20 cycles against the allowance of 16, so the solve
-gives up the other 4 from its group time and may take S = 1,016 rx cycles
-(1,391 core cycles). We hold it to 1,370 core cycles. The bench's worst
-solve is 879 core cycles at GF_MULTS 16 (``make bench-gf``, the model's
-worst case in ``test=workload``), 642 rx cycles, which leaves 374 rx cycles
-of the solve's budget unused. Every bench run measures the latency at
-exactly 2,056 (``doc/latency.rst``).
+The stations are rounded up to whole rx cycles in this ledger. Counted
+stage by stage (specification, Solve deadline), they take 15.68 of the
+2,056 - 1,019 = 1,037 rx cycles between the last input transfer and the
+first output transfer, so the solve may take S = 1,021.3 rx cycles
+(T <= 1,399 core cycles). The solver must also be idle for the next
+group's snapshot, 1,397 core cycles later, and that is the tighter bound.
+We hold it to 1,370 core cycles. The bench's worst solve is 879 core
+cycles at GF_MULTS 16 (``make bench-gf``, the model's worst case in
+``test=workload``), 642 rx cycles, which leaves 379 rx cycles of the
+solve's budget unused. Every bench run measures the latency at exactly
+2,056 (``doc/latency.rst``).
 
 The input FIFO is not in the west band beside the rx pads, because
 placement puts it by its connections: north of the column in release 1.2

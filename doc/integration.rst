@@ -134,39 +134,35 @@ checks of rx_data[7:0] against the falling edge of rx_clk, which
 ``func.sdc`` cuts because they reach only the scan inputs of the chain
 heads (see ``doc/timing.rst``).
 
-Releases 1.4 and 1.5
---------------------
+Releases
+--------
 
-Release 1.4 adds 696 spare cells in 29 clusters to the base layers
-(``doc/floorplan.rst``, Spare cells), and its layout is built anew with
-them. Release 1.5 is release 1.4's layout with one change of the
-specification made in metal: INT_STATUS is held at zero while
-CONTROL.SOFT_RESET is 1, and ID reads 0x52534432 (``doc/interface.rst``,
-Registers). The RTL and bench change is ``eco/release_1p5.patch``, which
-``make eco-source`` applies to a copy. ``flow/metal_eco.tcl`` opens release
-1.4's final database, wires 21 spares (7 NAND2, 7 inverters, 5 NOR2, 2
-XOR2) between the registers of the change, reroutes the 48 nets whose pins
-changed, and writes the database, netlist, extraction and GDS to
-``build/backend/eco``. It stops if any cell differs in master, place or
-orientation from release 1.4.
+Release 1.4 added 696 spare cells in 29 clusters to the base layers, and
+release 1.5 was release 1.4's layout with one change of the specification
+made in metal alone: INT_STATUS is held at zero while CONTROL.SOFT_RESET
+is 1, and ID reads 0x52534432 (``doc/interface.rst``, Registers). A
+scripted ECO stage wired 21 spares between the registers of the change,
+and only Metal1 to Metal5 and Via1 to Via4 differed between the two GDS
+files (run r44). Both are built by commit cb45784, whose ``make signoff``
+makes release 1.4 and then release 1.5 from it.
 
-.. list-table::
-   :header-rows: 1
+Release 1.6 is a new base, so every mask changes. Its RTL holds release
+1.5's function, and its spare clusters stand in the whitespace of the
+placed logic (``doc/floorplan.rst``, Spare cells), where release 1.4's
+had cost most of the chip's timing margin (``runs/r45_spare_cost.rst``).
+Its ports, pads, pin order and outline are release 1.5's, and its views are
+written anew from its own layout.
 
-   * - layers
-     - 1.4 to 1.5
-   * - Activ, GatPoly, Cont, wells, implants and every other base layer,
-       with their fill
-     - unchanged
-   * - Metal1 to Metal5 and Via1 to Via4
-     - changed (the fill of Metal2 to Metal5 too)
-   * - Metal1 fill, TopVia1, TopMetal1, TopVia2 and TopMetal2
-     - unchanged
-
-A respin from release 1.4 to 1.5 therefore needs the nine masks of Metal1
-to Metal5 and Via1 to Via4 (``make eco-layers``, run r43). Every port,
-pin, clock tree and register keeps its name, and ``make handoff RUN=eco``
-writes release 1.5's views.
+A later change in metal alone starts from release 1.6's final database. Its
+sign-off configuration includes ``signoff/rsd_chip.frozen.toml`` beside the
+limits and the common tables, which holds the cells, places, ports, pins,
+outline, clock trees and top layers to release 1.6's, and ``make
+compare-layers LAYERS_BASE=... LAYERS_CHANGED=...`` compares the two GDS
+files layer by layer, where only metal and via layers may differ. The
+comparison's bad input (one base layer changed, which must fail) runs in
+``make signoff`` on the release's own GDS. The scan check fails a spare
+flip-flop put to use outside the chains, and ``make check-spares`` takes
+the table of spares that a change used.
 
 Integration notes
 -----------------
