@@ -692,7 +692,6 @@ report_stage 4_1_tree
 
 # REPAIR
 repair $setup_margin
-join_fences
 detailed_placement
 check_placement
 
