@@ -245,6 +245,14 @@ ci-model:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
 
+ci-early: $(OUT)/3_2_stitch.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/3_2_stitch.def --out $(SIGNOFF_OUT)/ci_early
+
+ci-checks: $(OUT)/3_2_stitch.odb
+	$(MAKE) --no-print-directory check-reset-x-rtl check-scan check-scan-faults CHECK_STAGE=3_2_stitch
+	$(MAKE) --no-print-directory check-spares check-spares-faults SPARES_DEF=$(OUT)/3_2_stitch.def \
+	  SPARES_REPORT=build/reports/spares_3_2_stitch.txt
+
 # BENCH AT BOTH MULTIPLIER COUNTS
 # Sign-off runs the bench at the default GF_MULTS only; the workload run at
 # 16 and at 32 prints the solve figure for each. Both builds run side by
