@@ -869,23 +869,27 @@ each band's cell density against the 60% ceiling.
      - density, run r29
      - density, run r41
      - density, run r43, with spares
+     - density, run r47
    * - west
      - rx pad registers, input FIFO, deinterleaver, syndrome array
      - 53.3%
      - 46.5%
      - 47.0%
      - 47.7%
+     - 47.5%
    * - north
      - solver
      - 54.8%
      - 44.8%
      - 49.0%
      - 46.9%
+     - 46.2%
    * - east
      - search, correction, output FIFO, tx pad registers
      - 54.3%
      - 47.4%
      - 46.6%
+     - 47.6%
      - 47.6%
    * - south
      - SPI port and registers
@@ -893,8 +897,9 @@ each band's cell density against the 60% ceiling.
      - 46.9%
      - 43.4%
      - 43.0%
+     - 49.2%
 
-Run r04 had the first outline, runs r24 to r43 the outline at RTL freeze.
+Run r04 had the first outline, runs r24 to r47 the outline at RTL freeze.
 
 Power grid
 ----------
