@@ -50,3 +50,11 @@ r42_rebuild,6_final,0.181,0.000,0.053,0,0,972078
 r43_spares,3_3_place,-0.851,-12.571,-0.464,,0,906797
 r43_spares,6_final,0.115,0.000,0.052,0,0,983131
 r43_metal_eco,6_final,0.114,0.000,0.052,0,0,983131
+r46a_spares_after_gpl,3_3_place,-0.546,-1.100,-0.452,,0,907459
+r46c_placement_repair,3_3_place,1.065,0.000,-0.459,,0,903845
+r46c_placement_repair,6_final,0.175,0.000,0.052,0,0,
+r46e_spare_rules,3_3_place,0.608,0.000,-0.452,,0,910089
+r46h_gate_stitch,3_3_place,0.357,0.000,-0.477,,0,910851
+r46h_gate_stitch,6_final,0.191,0.000,0.064,0,0,
+r47_release,3_3_place,0.357,0.000,-0.477,,0,910851
+r47_release,6_final,0.191,0.000,0.064,0,0,
