@@ -402,9 +402,9 @@ check-spares-faults:
 # LAYER COMPARISON
 # For a metal-only change: the changed GDS against its base, where only
 # metal and via layers may differ (make compare-layers LAYERS_BASE=...
-# LAYERS_CHANGED=...). The bad input is the final GDS with one base layer
-# changed (tests/cases/gds_base_change.py), which must fail against the
-# unchanged GDS, while the GDS against itself must pass.
+# LAYERS_CHANGED=...). It fails when no metal or via layer differs. The bad
+# input is the final GDS with one base layer changed
+# (tests/cases/gds_base_change.py), which must fail on that layer.
 LAYERS_BASE ?= build/backend/$(RUN)/$(TOP).gds
 LAYERS_CHANGED ?= $(LAYERS_BASE)
 LAYERS_REPORT ?= build/reports/layers.txt
@@ -418,9 +418,6 @@ compare-layers:
 
 check-layers-faults:
 	@rm -rf $(LAYERS_FAULTS) && mkdir -p $(LAYERS_FAULTS)
-	@$(MAKE) --no-print-directory compare-layers LAYERS_CHANGED=$(LAYERS_BASE) LAYERS_REPORT=$(LAYERS_FAULTS)/same.txt \
-	  > $(LAYERS_FAULTS)/same.log 2>&1 || { cat $(LAYERS_FAULTS)/same.log; echo "compare-layers: the GDS against itself failed"; exit 1; }
-	@echo "compare-layers: the GDS against itself passed"
 	@python3 tests/cases/gds_base_change.py $(LAYERS_BASE) $(LAYERS_FAULTS)/changed.gds > $(LAYERS_FAULTS)/change.log
 	@cat $(LAYERS_FAULTS)/change.log
 	@if $(call compare-layers-call,$(LAYERS_BASE),$(LAYERS_FAULTS)/changed.gds,$(LAYERS_FAULTS)/layers.txt) \
