@@ -6,9 +6,8 @@ bfb5f0b beside the locked limits, with an empty build folder and thread
 counts pinned (sign-off on cores 7 to 14, eight threads), and nothing else
 on the machine once its sign-off had started. The flow and back end took
 26 minutes (the seal ring and fill 17 of them), the sign-off 58 minutes
-(DRC last), and the project's checks 20. Its layout is run r46j's: the
-same placement (+0.357 ns placed setup) and the same back-end reports at
-every stage.
+(DRC last), and the project's checks 20. Its placement DEF and final DEF
+are the working build's of run r46j, byte for byte.
 
 A first start of the same make, on commit 00fb526, stopped in the tree
 stage on a call to a procedure that an earlier trial had taken out, so
