@@ -76,6 +76,11 @@ Release run
 -----------
 
 ``signoff run signoff/rsd_chip.toml --release`` ran on the same build with
-its own output folder, on cores 0 to 7. Its verdict is in the closing
-record of this release; at the time of writing it had passed slack and
-corners.
+its own output folder, on cores 0 to 7, in 45 minutes, while the make's
+own checks finished beside it::
+
+   PASS  gatesim      24 of 24 items passed, 2239 s
+   PASS  lvs          23 of 23 items passed, 2717 s
+   PASS  goals        6 of 6 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS rsd_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
