@@ -286,10 +286,12 @@ core_clk, rx_clk and spi_sclk are asynchronous to each other, and tx_clk is
 synchronous to rx_clk. Every crossing between them ends on a two-stage
 synchronizer or on data held behind a synchronized handshake
 (``doc/specification.rst``, Crossings). The read channel's clock must keep
-a duty cycle of 45% to 55%, because the tx outputs are launched on the
-falling edge of rx_clk (``doc/specification.rst``, Clocks and modes). The
-constraints carry that spread as 0.5 ns more uncertainty on the half-cycle
-paths (``doc/timing.rst``, Transmit window).
+a duty cycle of 45% to 55%. The tx outputs launch on the rising edge of
+rx_clk, so the duty cycle does not enter their window (see The transmit
+window). The only half-cycle paths of rx_clk run from the falling-edge scan
+chain heads to the first scan flops' SCD pins, and the constraints carry
+the duty cycle there as 0.5 ns more uncertainty (``doc/timing.rst``,
+Exceptions).
 
 rst_n (lead 59) is active low. It asserts asynchronously everywhere and is
 released through one two-stage synchronizer per clock domain

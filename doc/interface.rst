@@ -36,7 +36,8 @@ Pins
      - in
      - west
      -
-     - interface clock, 100 MHz
+     - interface clock, period 10 ns or longer, may pause between any two
+       rising edges
    * - scan_en
      - in
      - west
@@ -92,7 +93,7 @@ Pins
      - in
      - south
      - spi_sclk
-     - SPI mode 0 slave, 20 MHz
+     - SPI mode 0 slave
    * - spi_miso
      - out
      - south
@@ -149,9 +150,11 @@ mode) after test_mode rises, and each scan output passes the pad register
 as one stage beyond its chain.
 
 If the output FIFO is empty when a transfer is due (only possible with
-core_clk below its specified frequency), tx_valid is low from that
-transfer to the end of the group's slot, the group's remaining columns are
-discarded as they arrive, and UNDERRUNS counts the group.
+core_clk below its specified frequency), tx_valid, tx_sog and
+tx_uncorrectable are low and tx_data is zero from that transfer to the end
+of the group's slot, the group's remaining columns are discarded as they
+arrive, and UNDERRUNS counts the group. Until the drain has caught up with
+the slots, the groups that follow can underrun too.
 
 SPI port
 --------
@@ -180,8 +183,8 @@ are sent MSB first.
      -
      - data bits 7 to 0 on spi_miso
 
-spi_miso is low during the command and the turnaround. A write takes
-effect when its 32nd data bit has been sampled: the address and data are
+spi_miso is low except in the data bits of a read frame. A write is
+committed when its 32nd data bit has been sampled: the address and data are
 captured on that edge in holding registers that only rst_n resets, so
 spi_cs_n may rise at any time after that edge. A frame cut short by
 spi_cs_n does nothing. Bits after the 40th of a write or the 48th of a read
@@ -191,15 +194,24 @@ that word at the 16th edge.
 
 Timing at the pins: spi_mosi and spi_cs_n change at most 20 ns after a
 rising edge of spi_sclk, spi_cs_n falls at least 25 ns before the first
-rising edge, and stays high at least 50 ns between frames.
+rising edge, and stays high at least 50 ns between frames. spi_sclk may
+run at 20 MHz or slower.
 
 Registers
 ---------
 
 Registers are 32 bits wide at word addresses 0x00 to 0x7F. Addresses not
 listed read as zero, and writes to them or to read-only registers are
-ignored. Counters are 32 bits, wrap at 2^32, count from rst_n and are not
-cleared by soft reset.
+ignored. Bits not listed read as zero, and writes to them are ignored. A
+write reaches its register through the request toggle and its two-stage
+synchronizer, at the fourth or fifth core_clk edge after the 40th spi_sclk
+edge of its frame.
+
+Counters are 32 bits, wrap at 2^32, count from rst_n and are not cleared
+by soft reset. GROUPS_CORRECTED, GROUPS_UNCORRECTABLE and GROUPS_FALLBACK
+count when LAST_RESULT is written, at the end of the group's solve.
+BYTES_CORRECTED counts the bytes of each column as the drain corrects it,
+the discarded columns of an underrun group included.
 
 .. list-table::
    :header-rows: 1
@@ -303,9 +315,7 @@ registered, so it follows INT_STATUS and INT_ENABLE one core_clk cycle
 later.
 
 From release 1.5, INT_STATUS is held at zero while CONTROL.SOFT_RESET is 1.
-A write reaches CONTROL through the request toggle and its two-stage
-synchronizer, at the fourth or fifth core_clk edge after the 40th spi_sclk
-edge of its frame. INT_STATUS reads zero from the edge after the write that
+INT_STATUS reads zero from the edge after the write that
 sets SOFT_RESET reaches CONTROL, and irq is low from the edge after that,
 so both are low within seven core_clk edges of the 40th spi_sclk edge.
 Events in that time are lost, so nothing of the aborted pipeline shows in

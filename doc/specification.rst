@@ -7,8 +7,8 @@ edge, finds one error locator shared by all eight interleaves, corrects the
 group and sends it to the drive formatter on its east edge at a fixed
 latency. Media defects hit the same column of every interleave, so a shared
 locator of degree up to 14 corrects bursts that eight independent decoders
-(8 errors each) cannot. When the shared locator does not explain the
-syndromes, the chip falls back to decoding each interleave on its own.
+(8 errors each) cannot. When the shared locator is not accepted, the chip
+falls back to decoding each interleave on its own.
 
 The chip is one flat level, ``rsd_chip``, built on IHP SG13G2 with six
 256x32 single-port SRAMs in a 64-pad QFN. Everything inside the pad ring is
@@ -85,6 +85,12 @@ algorithm.
 The joint locator is accepted when overflow is clear, L is at most 14, and
 Lambda has exactly L distinct roots among the 255 nonzero field elements
 (the root count). L = 0 means that no interleave has an error.
+
+A group whose errors lie in 8 columns or fewer is always corrected. Beyond
+8 columns the root count is the only check, so errors that the interleaves
+do not share can be accepted with a locator whose roots are other columns,
+and the group then leaves miscorrected with tx_uncorrectable low, even when
+no interleave holds more than 8 errors.
 
 Fallback
 ~~~~~~~~
@@ -647,7 +653,7 @@ Clocks and modes
      - 7.299 ns (137 MHz); 40 ns in shift mode
      - its own pad, north
    * - rx_clk
-     - 10 ns, asynchronous to core_clk, duty cycle 45% to 55%
+     - 10 ns or longer, asynchronous to core_clk, duty cycle 45% to 55%
      - pad, west
    * - tx_clk
      - rx_clk forwarded, generated on the tx_clk port
@@ -656,7 +662,9 @@ Clocks and modes
      - 50 ns, asynchronous, runs only inside a frame
      - pad, south
 
-Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on every clock.
+rx_clk may pause between any two rising edges, within or between groups,
+because D and the slots count its edges. Setup uncertainty is 0.25 ns and
+hold uncertainty 0.05 ns on every clock.
 
 - Mode ``func``: test_mode = 0, scan_en = 0.
 - Mode ``shift``: test_mode = 1, scan_en = 1. core_clk at 25 MHz clocks

@@ -66,8 +66,8 @@ pF). Inputs are driven through their pads with edges of 0.2 to 0.8 ns, which
 move the input pad delay by a few picoseconds only. The output pads drive
 the board load above their Liberty capacitance limit of 2.1 pF but inside
 their delay tables (up to 15 pF), so their outside pins are listed under
-``[[timing.macro_pin]]``. The design rules are a fanout of 8 and a transition
-of 1.0 ns, with the SRAM inputs' own 0.6 ns.
+``[[timing.macro_pin]]``. The design rules are a fanout of 8 and the
+libraries' transition limits, the SRAM inputs' 0.6 ns among them.
 
 Port budgets
 ------------
