@@ -21,7 +21,8 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # values below in the core library's thresholds, 20% to 80%, and converts
 # them at the pad pins, so each is three quarters of the board's figure.
 # The board's 0.8 ns given here unconverted would reach the pads as 1.07 ns,
-# over the 1.0 ns limit.
+# slower than the board's edge. Every pin, the pads' among them, is held to
+# the libraries' transition limits.
 set_load 8.0 [all_outputs]
 set_input_transition -max 0.6 [all_inputs]
 set_input_transition -min 0.15 [all_inputs]
@@ -37,9 +38,9 @@ set_input_delay -clock core_clk 0.0 [get_ports {rst_n spi_cs_n}]
 set_max_delay 7.299 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# spi_cs_n is asynchronous to core_clk, and spi_sclk does not run between
-# frames. It reaches the core through the synchronizer that arms the frame
-# logic, and the frame registers as an asynchronous reset, released at least
-# 25 ns before the first spi_sclk edge. Both paths are bounded from the pin.
-set_max_delay 7.299 -ignore_clock_latency -from [get_ports spi_cs_n]
-set_false_path -hold -from [get_ports spi_cs_n]
+# spi_cs_n is asynchronous to core_clk. It reaches the core through the
+# synchronizer that arms the frame logic, bounded from the pin like rst_n.
+# In functional mode it is also timed against spi_sclk (func.sdc), so only
+# the core_clk endpoints lose their hold check here.
+set_max_delay 7.299 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]
+set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks core_clk]

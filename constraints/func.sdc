@@ -54,6 +54,16 @@ set_input_delay -clock spi_sclk -min 0.0 [get_ports spi_mosi]
 set_output_delay -clock spi_sclk -max 20.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
+# spi_cs_n may change 0 to 20 ns after a rising spi_sclk edge. Its fall
+# releases the frame registers' reset, so removal is timed there, and its
+# rise clears the frame registers right after the edge that completes a
+# write or a read request, so hold is timed at the holding registers through
+# that clear. Only the early bound is given: recovery is held by the 7.299 ns
+# bound from the pin (common.sdc and the crossings below), which is tighter
+# than the 30 ns that a late bound of 20 ns would leave, and a late arrival
+# against spi_sclk would add its 20 ns to the bounded paths into core_clk.
+set_input_delay -clock spi_sclk -min 0.0 -add_delay [get_ports spi_cs_n]
+
 # INTERRUPT
 # irq is a level that the host reads without a clock of ours, so it is only
 # bounded to one core_clk period from its register. The zero output delay

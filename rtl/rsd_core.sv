@@ -46,15 +46,18 @@ module rsd_core #(
   );
 
   // RESETS
-  // rst_n reaches the flops directly in shift mode. The soft reset enters
-  // the rx_clk synchronizer on its d input, so that after rst_n the rx_clk
-  // pipeline is released at the second edge like a plain reset synchronizer.
+  // rst_n reaches the flops directly in shift mode. The soft reset asserts
+  // the rx_clk pipeline reset at once, without an rx_clk edge, so that both
+  // ends of every crossing are reset together even while rx_clk is stopped.
+  // It is released through the rx_clk synchronizer like rst_n.
   logic core_reset_sync;
   logic core_reset_n;
   logic soft_reset;
   logic core_pipe_run;
   logic core_pipe_reset_n;
   logic rx_pipe_run;
+  logic rx_soft_reset_n;
+  logic rx_sync_reset_n;
   logic rx_pipe_sync;
   logic rx_pipe_reset_n;
 
@@ -97,10 +100,21 @@ module rsd_core #(
     .out    (core_pipe_reset_n)
   );
 
+  assign rx_soft_reset_n = rst_n & rx_pipe_run;
+
+  // In test mode the synchronizer's flops are reset by rst_n alone, so that
+  // rx_pipe_run shifting through its chain never clears them.
+  rsd_test_mux u_rx_sync_reset_bypass (
+    .in0    (rx_soft_reset_n),
+    .in1    (rst_n),
+    .select (test_mode),
+    .out    (rx_sync_reset_n)
+  );
+
   rsd_sync u_rx_reset_sync (
     .clk     (rx_clk_root),
-    .reset_n (rst_n),
-    .d       (rx_pipe_run),
+    .reset_n (rx_sync_reset_n),
+    .d       (1'b1),
     .q       (rx_pipe_sync)
   );
 

@@ -101,10 +101,10 @@ to = ["u_core.u_spi.*"]
 reason = "the SPI holding registers leave reset while the frame logic still holds spi_sclk's registers idle, so no spi_sclk edge acts on them"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 modes = ["func"]
 from = ["u_core.rx_pipe_run*"]
-reason = "soft reset into the rx_clk reset synchronizer"
+reason = "soft reset of the rx_clk domain: asserted at once through the reset pins of the rx_clk reset synchronizer, released through its two stages"
 
 # CROSSINGS, RECEIVE PORT
 [[crossing]]
