@@ -18,7 +18,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 include tools/tools.mk
 
 
-.PHONY: check-spares check-spares-faults compare-layers check-layers-faults
+.PHONY: check-spares check-spares-faults compare-layers check-layers-faults frame-clear check-frame-clear-faults
 .PHONY: all synth floorplan global-place stitch place equivalence-proof eq-job early check-floorplan check-tx-chains check-tx-chains-faults check-flow-faults check-eq-fault ci ci-model ci-function ci-flow ci-early ci-checks ci-bench-gf ci-mutant-proofs check-mutant-proofs bench-gf signoff bus-plan clean FORCE
 all: place
 
@@ -316,7 +316,7 @@ signoff:
 	$(MAKE) --no-print-directory check-scan check-reset-x CHECK_STAGE=6_final CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan bench-gf || status=1; \
 	$(MAKE) --no-print-directory check-tx-chains check-spares check-layers-faults || status=1; \
-	$(MAKE) --no-print-directory bus-plan handoff hold-buffers || status=1; \
+	$(MAKE) --no-print-directory bus-plan frame-clear check-frame-clear-faults handoff hold-buffers || status=1; \
 	echo "signoff: $$(test $$status -eq 0 && echo passed || echo FAILED)"; \
 	exit $$status
 
@@ -350,6 +350,51 @@ bus-plan:
 	done
 	@mv $(BUS_PLAN).part $(BUS_PLAN)
 	@cat $(BUS_PLAN)
+
+# FRAME CLEAR
+# The hold of spi_cs_n's frame clear at the SPI holding registers, through
+# the frame registers' clear-to-Q arcs, which the sign-off timing does not
+# follow, at the slow and fast corners. It reads the routed DEF and the
+# extraction of the sign-off run on it, as the bus plan does. The bad input
+# adds 2 ns of hold uncertainty to spi_sclk at the fast corner, which
+# must fail.
+FRAME_CLEAR_RUN ?= $(SIGNOFF_OUT)/$(TOP)
+FRAME_CLEAR_DEF := build/backend/$(RUN)/6_final.def
+FRAME_CLEAR := build/reports/frame_clear.txt
+FRAME_CLEAR_FAULTS := build/checks/frame_clear_faults
+frame-clear-call = FRAME_CORNER=$(1) FRAME_DEF=$(FRAME_CLEAR_DEF) FRAME_EXTRA=$(3) \
+  FRAME_SPEF=$$(find $(FRAME_CLEAR_RUN) -name "$(2).spef" | head -1) \
+  $(PIN) openroad -no_splash -threads $(THREADS) -exit scripts/frame_clear.tcl
+
+frame-clear:
+	@mkdir -p $(dir $(FRAME_CLEAR))
+	@rm -f $(FRAME_CLEAR) $(FRAME_CLEAR).part
+	@test -f $(FRAME_CLEAR_DEF) || { echo "frame-clear: $(FRAME_CLEAR_DEF) is missing"; exit 1; }
+	@test -f $(FRAME_CLEAR_RUN)/report.json || { echo "frame-clear: $(FRAME_CLEAR_RUN)/report.json is missing"; exit 1; }
+	@python3 -c "import hashlib, json, sys; \
+	  inputs = json.load(open(sys.argv[1])).get('inputs', {}); \
+	  digest = hashlib.sha256(open(sys.argv[2], 'rb').read()).hexdigest(); \
+	  sys.exit(0 if inputs.get(sys.argv[2]) == digest else 'frame-clear: ' + sys.argv[1] + ' was not run on ' + sys.argv[2])" \
+	  $(FRAME_CLEAR_RUN)/report.json $(FRAME_CLEAR_DEF)
+	@for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  role=$${corner%%:*}; \
+	  test $$(find $(FRAME_CLEAR_RUN) -name "$${corner#*:}.spef" | wc -l) -eq 1 \
+	    || { echo "frame-clear: no single $${corner#*:}.spef under $(FRAME_CLEAR_RUN)"; exit 1; }; \
+	  $(call frame-clear-call,$$role,$${corner#*:},) > $(FRAME_CLEAR:.txt=.$$role.log) 2>&1 \
+	    || { grep -h "Error" $(FRAME_CLEAR:.txt=.$$role.log); exit 1; }; \
+	  grep -E '^corner |^frame clear hold' $(FRAME_CLEAR:.txt=.$$role.log) >> $(FRAME_CLEAR).part; \
+	done
+	@mv $(FRAME_CLEAR).part $(FRAME_CLEAR)
+	@cat $(FRAME_CLEAR)
+
+check-frame-clear-faults:
+	@rm -rf $(FRAME_CLEAR_FAULTS) && mkdir -p $(FRAME_CLEAR_FAULTS)
+	@if $(call frame-clear-call,fast,fast_1p32V_m40C,$(abspath tests/cases/frame_clear_late_capture.tcl)) \
+	    > $(FRAME_CLEAR_FAULTS)/late_capture.log 2>&1; then \
+	  echo "frame_clear_late_capture: MISSED, the check passed"; exit 1; \
+	elif grep -q "frame clear hold missed" $(FRAME_CLEAR_FAULTS)/late_capture.log; then \
+	  grep "frame clear hold" $(FRAME_CLEAR_FAULTS)/late_capture.log; echo "frame_clear_late_capture: caught"; \
+	else tail -5 $(FRAME_CLEAR_FAULTS)/late_capture.log; echo "frame_clear_late_capture: failed without a hold figure"; exit 1; fi
 
 # SPARE CELLS
 # The final layout against the table that global placement wrote when it
