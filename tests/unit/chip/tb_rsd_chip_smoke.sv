@@ -75,11 +75,28 @@ module tb_rsd_chip_smoke;
 
   string cases = "tests/cases";
 
+  // A missing file only warns in $readmemh and leaves the arrays at their
+  // initial values, so every case file is opened first.
+  function automatic string case_file(input string kind);
+    string name;
+    int handle;
+    name = {cases, "/chip_smoke.", kind, ".hex"};
+    handle = $fopen(name, "r");
+    if (handle == 0) begin
+      $fatal(1, "case file %s not found (set +cases)", name);
+    end
+    $fclose(handle);
+    return name;
+  endfunction
+
   initial begin
     void'($value$plusargs("cases=%s", cases));
-    $readmemh({cases, "/chip_smoke.in.hex"}, group_in);
-    $readmemh({cases, "/chip_smoke.out.hex"}, group_out);
-    $readmemh({cases, "/chip_smoke.meta.hex"}, meta);
+    $readmemh(case_file("in"), group_in);
+    $readmemh(case_file("out"), group_out);
+    $readmemh(case_file("meta"), meta);
+    if (meta[0] !== GROUPS) begin
+      $fatal(1, "bad group count %0d in %s", meta[0], cases);
+    end
   end
 
   function automatic logic [31:0] meta_word(input int group, input int index);
