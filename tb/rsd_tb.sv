@@ -589,6 +589,7 @@ module rsd_tb;
             #(25.0 + 39 * 50.0);
             u_monitor.soft_reset(u_monitor.rx_edge + 12);
           end
+          check_tx_idle("soft reset with a group leaving", 1'b1);
         join
       end
     join
@@ -1333,7 +1334,7 @@ module rsd_tb;
       irq_low_watch = 1'b0;
     end
 
-  task automatic write_soft_reset(input string context_text);
+  task automatic write_soft_reset(input string context_text, input bit leaving = 1'b0);
     fork
       u_host.write(REG_CONTROL, 32'h3);
       begin
@@ -1343,7 +1344,28 @@ module rsd_tb;
         irq_low_context = context_text;
         irq_low_watch = 1'b1;
       end
+      check_tx_idle(context_text, leaving);
     join
+  endtask
+
+  // TX OUTPUTS AFTER THE WRITE OF SOFT_RESET
+  // The write reaches CONTROL at the fourth or fifth core_clk edge after the
+  // 40th spi_sclk edge, and the tx outputs are idle from the next edge
+  // whether rx_clk runs or not. Called as the write starts.
+  localparam int WRITE_ACTED_EDGES = 6;         // core_clk edges after the 40th spi_sclk edge
+  localparam real TX_IDLE_MARGIN = 1.0;         // ns past that edge
+
+  task automatic check_tx_idle(input string context_text, input bit leaving = 1'b0);
+    #(25.0 + 39 * 50.0);
+    if (leaving && tx_valid !== 1'b1)
+      fail($sformatf("%s: no group leaving at the 40th spi_sclk edge, so the idle bound went unchecked",
+                     context_text));
+    repeat (WRITE_ACTED_EDGES) @(posedge core_clk);
+    #(TX_IDLE_MARGIN);
+    if ({tx_valid, tx_sog, tx_uncorrectable, tx_data} !== '0)
+      fail($sformatf("%s: %0.1f ns after the core_clk edge %0d past the 40th spi_sclk edge, tx_valid %b tx_sog %b tx_uncorrectable %b tx_data 0x%04h",
+                     context_text, TX_IDLE_MARGIN, WRITE_ACTED_EDGES, tx_valid, tx_sog, tx_uncorrectable,
+                     tx_data));
   endtask
 
   task automatic test_soft_reset_status();
@@ -1474,12 +1496,13 @@ module rsd_tb;
   endtask
 
   // TEST: SOFT RESET WITH RX_CLK RUNNING, AT TWO EDGES AND STOPPED
-  // Each soft reset follows one underrun, the first since the rx_clk
-  // domain's last reset. rx_clk runs throughout the first soft reset, gives
-  // exactly two rising edges in the second and none in the third. The first
-  // two meet the rule for a clean INT_STATUS. In the third the rx_clk domain
-  // never sees the reset, so the core takes the old underrun again once soft
-  // reset ends, sets UNDERRUN and counts it a second time.
+  // The first three soft resets each follow one underrun, the first since
+  // the rx_clk domain's last reset, and the fourth follows two. rx_clk runs
+  // throughout the first soft reset, gives exactly two rising edges in the
+  // second and none in the third and fourth. An odd count leaves the rx_clk
+  // side of the underrun toggle at 1, which a reset of its core_clk side
+  // alone would take as a new underrun, so the third soft reset would show
+  // it again. No soft reset may deliver an underrun again or change UNDERRUNS.
   localparam real RX_STOP_MARGIN = 100.0;       // ns from the end of a CONTROL write to a restart of rx_clk
 
   task automatic underrun_once(input int group, input logic [31:0] underruns, input string context_text);
@@ -1521,8 +1544,29 @@ module rsd_tb;
     join
   endtask
 
+  // Clears soft reset with rx_clk stopped and starts rx_clk only once the
+  // write has acted, so that rx_clk gives no edge while SOFT_RESET is 1. The
+  // groups follow back to back, the first sampled at the 12th rx_clk edge
+  // after spi_cs_n rises.
+  task automatic restart_rx_clk(input int groups[$]);
+    fork
+      clear_soft_reset();
+      begin
+        #(25.0 + 39 * 50.0);
+        repeat (WRITE_ACTED_EDGES) @(posedge core_clk);
+        if (spi_cs_n !== 1'b1)
+          fail("rx_clk restarted before spi_cs_n rose");
+        start_rx_clk();
+        repeat (10) @(posedge rx_clk);
+        send_stream(groups);
+        rx_idle(2);
+      end
+    join
+  endtask
+
   task automatic test_soft_reset_rx_stopped();
     int order[$];
+    int later[$];
     int group;
     logic [31:0] underruns;
     string context_text;
@@ -1578,10 +1622,98 @@ module rsd_tb;
     #(RX_STOP_MARGIN);
     start_rx_clk();
     rx_idle(200);
-    underruns++;
-    u_host.check(REG_INT_STATUS, INT_UNDERRUN, {"after ", context_text});
+    u_host.check(REG_INT_STATUS, 32'h0, {"after ", context_text});
     u_host.check(REG_UNDERRUNS, underruns, {"after ", context_text});
-    check_irq(1'b1, {"after ", context_text});
+    check_irq(1'b0, {"after ", context_text});
+
+    // two underruns cleared, then rx_clk stopped for the whole soft reset
+    context_text = "soft reset with rx_clk stopped after two underruns";
+    repeat (2) begin
+      underruns++;
+      underrun_once(group, underruns, {"before ", context_text});
+    end
+    u_host.write(REG_INT_STATUS, 32'hFFFF_FFFF);
+    u_host.check(REG_INT_STATUS, 32'h0, {context_text, ", cleared"});
+    rx_idle(4);
+    stop_rx_clk();
+    write_soft_reset(context_text);
+    #(RX_STOP_MARGIN);
+    u_host.check(REG_INT_STATUS, 32'h0, {context_text, ", held"});
+    later = '{group_index(0)};
+    restart_rx_clk(later);
+    u_host.check(REG_INT_STATUS, 32'h0, {"after ", context_text}, INT_UNDERRUN);
+    u_host.check(REG_UNDERRUNS, underruns, {"after ", context_text});
+    wait_quiet();
+    u_host.check(REG_INT_STATUS, result_interrupts(later) | INT_GROUP_SENT,
+                 {"group after ", context_text});
+    u_host.check(REG_UNDERRUNS, underruns, {"group after ", context_text});
+    check_irq(1'b0, {"group after ", context_text});
+    u_monitor.print_latency();
+  endtask
+
+  // TEST: GROUPS AFTER A SOFT RESET WITH RX_CLK STOPPED
+  // rx_clk is stopped low for the whole soft reset and starts again once the
+  // write that clears it has acted. Every group sent from the 12th rx_clk
+  // edge after spi_cs_n rises must leave whole at D, and nothing underruns.
+  localparam real SOFT_RESET_HOLD = 500.0;      // ns from the setting write to the clearing one
+
+  task automatic groups_after_rx_stopped(input int earlier[$], input int later[$], input string context_text);
+    assert_reset();
+    #40.0;
+    release_reset();
+    rx_idle(10);
+    send_stream(earlier);
+    rx_idle(2);
+    wait_quiet();
+
+    stop_rx_clk();
+    write_soft_reset(context_text);
+    #(SOFT_RESET_HOLD);
+    restart_rx_clk(later);
+    wait_quiet();
+
+    if (u_monitor.sent_groups.size() != earlier.size() + later.size())
+      fail($sformatf("%s: %0d groups left whole, expected %0d", context_text, u_monitor.sent_groups.size(),
+                     earlier.size() + later.size()));
+    check_counters(expected_counters(), {"after ", context_text});
+    u_host.check(REG_INT_STATUS, result_interrupts(later) | INT_GROUP_SENT, {"after ", context_text});
+  endtask
+
+  task automatic test_soft_reset_rx_restart();
+    int earlier[$];
+    int later[$];
+    int sog_edge;
+
+    // rx_clk stopped while a group leaves
+    rx_idle(4);
+    fork
+      begin
+        send_group(group_index(0));
+        rx_idle(2);
+      end
+      begin
+        wait_next_sog(sog_edge);
+        wait_edge(sog_edge + LATENCY + 300);
+        stop_rx_clk();
+      end
+    join
+    write_soft_reset("soft reset with rx_clk stopped while a group leaves", 1'b1);
+    #(RX_STOP_MARGIN);
+    clear_soft_reset();
+    #(RX_STOP_MARGIN);
+    start_rx_clk();
+    rx_idle(20);
+
+    // one clean group before the soft reset
+    earlier = '{group_index(0)};
+    later = '{group_index(0), group_index(1), group_index(2)};
+    groups_after_rx_stopped(earlier, later, "soft reset with rx_clk stopped after one group");
+
+    // nine clean groups before it
+    earlier.delete();
+    repeat (9) earlier.push_back(group_index(0));
+    later = '{group_index(0), group_index(3), group_index(5), group_index(9)};
+    groups_after_rx_stopped(earlier, later, "soft reset with rx_clk stopped after nine groups");
     u_monitor.print_latency();
   endtask
 
@@ -1657,7 +1789,8 @@ module rsd_tb;
       percent = 125;
     case (test)
       "workload", "framing", "reset_hard", "reset_soft", "reset_spi", "reset_release", "spi",
-      "test_mode", "soft_reset_disabled", "soft_reset_status", "soft_reset_rx_stopped": set_name = "workload";
+      "test_mode", "soft_reset_disabled", "soft_reset_status", "soft_reset_rx_stopped",
+      "soft_reset_rx_restart": set_name = "workload";
       "bursts": set_name = "bursts";
       "fallback": set_name = "fallback";
       "underrun": set_name = "clean";
@@ -1703,7 +1836,10 @@ module rsd_tb;
       "bursts", "fallback": test_set(1'b0);
       "framing": test_framing();
       "reset_hard": test_reset_hard();
-      "reset_soft": test_reset_soft();
+      "reset_soft": begin
+        test_reset_soft();
+        test_soft_reset_rx_restart();
+      end
       "reset_spi": test_reset_spi();
       "spi": test_spi();
       "underrun": test_underrun(percent);
@@ -1718,6 +1854,7 @@ module rsd_tb;
       end
       "soft_reset_status": test_soft_reset_status();
       "soft_reset_rx_stopped": test_soft_reset_rx_stopped();
+      "soft_reset_rx_restart": test_soft_reset_rx_restart();
       "reset_release": test_reset_release();
       default: ;
     endcase
