@@ -520,13 +520,15 @@ foreach clock {rx spi} mux [list $rx_mux $spi_mux] {
 # Each output leaves its register through a chain of delay cells and a
 # buf_8 beside its pad. Adding delay at the slow corner costs setup there
 # and gains hold at the fast corner, by the chain cells' ratio between the
-# corners with the derates (tx_chain_ratio). The chain is centred where the
-# setup slack at slow equals that ratio times the hold slack at fast, the
-# middle of the range of chain delay that meets both. This stage reads both
-# corners on placement estimates, and the routed ECO stage (tx_chains.tcl)
-# sets the final length one output at a time as sign-off times it.
+# corners with the derates (tx_chain_ratio). The chain is centred in the
+# range of chain delay that meets both checks with tx_slack_target to spare,
+# where the setup margin at slow equals that ratio times the hold margin at
+# fast. This stage reads both corners on placement estimates, and the
+# routed ECO stage (tx_chains.tcl) sets the final length one output at a
+# time as sign-off times it.
 set tx_ports [get_ports {tx_data* tx_valid tx_sog tx_uncorrectable}]
 set tx_chain_ratio 2.6
+set tx_slack_target 0.07
 set tx_drivers {}
 foreach port $tx_ports {
   set pad_input [pad_pin [get_full_name $port] c2p]
@@ -539,16 +541,18 @@ foreach port $tx_ports {
 estimate_parasitics -placement
 
 proc port_gap {port} {
-  global tx_chain_ratio
+  global tx_chain_ratio tx_slack_target
   set setup [worst_slack_to $port slow max]
   set hold [worst_slack_to $port fast min]
-  return [expr {($setup - $tx_chain_ratio * $hold) / 2.0}]
+  return [expr {(($setup - $tx_slack_target) - $tx_chain_ratio * ($hold - $tx_slack_target)) / 2.0}]
 }
 
+# Only the cells that the routed stage can edit go into a chain.
 set tx_chain_cells {}
+set tx_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 foreach port $tx_ports driver $tx_drivers {
   set name [string map {[ _ ] {}} [get_full_name $port]]
-  lappend tx_chain_cells {*}[add_delay [sta_pin [$driver findITerm A]] ${name}_delay "port_gap [get_full_name $port]"]
+  lappend tx_chain_cells {*}[add_delay [sta_pin [$driver findITerm A]] ${name}_delay "port_gap [get_full_name $port]" $tx_cells]
 }
 lappend added {*}$tx_chain_cells {*}$tx_drivers $tx_spine_driver $tx_driver {*}$tx_leaves
 

@@ -18,10 +18,16 @@ set script_dir [file dirname [info script]]
 # Adding delay d (slow corner) to a chain costs setup at slow by about
 # 1.05 d and gains hold at fast by d / tx_chain_ratio with the derates, so
 # the range of chain delay that meets both checks has the width
-# setup + tx_chain_ratio * hold, whatever the chain's length. Its middle
-# lies where setup equals tx_chain_ratio times hold, and the distance to it
-# is (setup - tx_chain_ratio * hold) / 2.
+# setup + tx_chain_ratio * hold, whatever the chain's length. Both checks
+# aim at tx_slack_target, so the chain is centred in the narrower range
+# that keeps that much of each: where the setup margin equals
+# tx_chain_ratio times the hold margin. The distance to that centre is
+# ((setup - target) - tx_chain_ratio * (hold - target)) / 2. Centred on zero
+# slack instead, hold kept a fifth of the range, and one output that the
+# rounds left 0.04 ns setup-side of that centre read +0.069 ns of hold at
+# sign-off (run r48b).
 set tx_chain_ratio 2.6
+set tx_slack_target 0.07
 set tx_centre_tolerance 0.03
 set tx_rounds 4
 
@@ -102,10 +108,10 @@ proc time_tx {stage} {
 }
 
 proc distance_to_centre {slacks port} {
-  global tx_chain_ratio
+  global tx_chain_ratio tx_slack_target
   set setup [lindex [dict get $slacks $port slow] 0]
   set hold [lindex [dict get $slacks $port fast] 1]
-  return [expr {($setup - $tx_chain_ratio * $hold) / 2.0}]
+  return [expr {(($setup - $tx_slack_target) - $tx_chain_ratio * ($hold - $tx_slack_target)) / 2.0}]
 }
 
 # EDITS
@@ -221,7 +227,7 @@ for {set round 0} {$round <= $tx_rounds} {incr round} {
     lassign [dict get $slacks $port fast] setup_fast hold_fast
     set distance [distance_to_centre $slacks $port]
     lassign [tx_chain $port] register cells drive
-    set line [format "round %d %-20s cells %2d  setup slow %7.3f  hold fast %7.3f  width %7.3f  to middle %7.3f  (hold slow %7.3f, setup fast %7.3f)" \
+    set line [format "round %d %-20s cells %2d  setup slow %7.3f  hold fast %7.3f  width %7.3f  to centre %7.3f  (hold slow %7.3f, setup fast %7.3f)" \
       $round $port [llength $cells] $setup_slow $hold_fast [expr {$setup_slow + $tx_chain_ratio * $hold_fast}] \
       $distance $hold_slow $setup_fast]
     puts $line
