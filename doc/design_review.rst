@@ -406,20 +406,13 @@ patched RTL.
        about 33 ns after SOFT_RESET clears and sets INT_STATUS.UNDERRUN.
        This predates release 1.5.
      - low
-     - Require two rx_clk edges while SOFT_RESET is 1, and state what a
-       stopped rx_clk leaves.
-     - ``interface.rst`` Registers states it: the earlier underrun comes
-       again about five core_clk cycles after soft reset ends, and
-       UNDERRUNS counts it twice. The bench's
-       ``test_soft_reset_rx_stopped`` (inside ``test=soft_reset_disabled``)
+     - Release 1.6 stated it and required two rx_clk edges while
+       SOFT_RESET is 1. From release 1.7 the soft reset resets the rx_clk
+       domain without an edge, and no underrun is delivered again (V1, V2).
+     - ``test_soft_reset_rx_stopped`` (inside ``test=soft_reset_disabled``)
        runs soft reset with rx_clk running, at exactly two edges and
-       stopped, each after one underrun. The simulation measured the
-       stopped case first (UNDERRUN set and UNDERRUNS one higher at the
-       fifth core_clk edge after CONTROL clears, irq one edge later), and
-       the test checks the two clean cases and that result. A copy of the
-       bench with the stopped case's expectations turned to the clean
-       ones fails on its three checks, and release 1.4's register file
-       fails the test with 11 errors. Closed
+       stopped, after one underrun and after two, and expects no underrun
+       delivered again in any of them. Closed
    * - E6
      - The SPI and chip smoke unit benches still expect ID 0x52534431.
      - low
@@ -568,3 +561,91 @@ layout.
      - note
      - Try it in a trial ECO.
      - No trial ECO was run. Open
+
+Soft reset and SPI frame timing, release 1.7
+--------------------------------------------
+
+These faults were found in release 1.6 from its specification and bench,
+and the last three while the change was made. Each row names the test or
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - One clean group leaves, rx_clk stops, CONTROL is written 0x3 and
+       then 0x1, and rx_clk starts again. The rx_clk domain was never
+       reset: the output FIFO's read side kept its pointer while the write
+       side restarted at 0, and the next group underran at its first
+       column. After nine groups every later group underran, until rst_n
+       or a soft reset with rx_clk running.
+     - high
+     - Soft reset asserts the rx_clk domain's reset on the reset pins of
+       its synchronizer, without an rx_clk edge, and releases it through
+       the two stages (``specification.rst``, Resets). Both ends of every
+       crossing are then reset together.
+     - ``test_soft_reset_rx_restart`` (inside ``test=reset_soft``): one
+       and nine groups before the soft reset, three and four after, each
+       whole at D and no underrun. Release 1.6's RTL fails the run with 25
+       errors. Closed
+   * - V2
+     - After one underrun (or any odd count), a soft reset with rx_clk
+       stopped left the rx_clk side of the underrun toggle at 1 while its
+       core_clk side was reset, so UNDERRUNS counted the same underrun
+       again and INT_STATUS.UNDERRUN was set.
+     - medium
+     - As V1: the toggle is reset with its synchronizer.
+     - ``test_soft_reset_rx_stopped`` (inside ``test=soft_reset_disabled``),
+       after one underrun and after two. Release 1.6's RTL fails the run
+       with 11 errors. Closed
+   * - V3
+     - No document bounded when the tx outputs go idle after soft reset.
+       Release 1.6 went idle within three rx_clk edges, and not at all
+       while rx_clk was stopped.
+     - low
+     - As V1. The Resets table gives the bound: the first core_clk edge
+       after the write that sets SOFT_RESET reaches CONTROL, with rx_clk
+       running or stopped.
+     - The bench checks every soft reset write: the tx outputs are idle
+       1 ns after the sixth core_clk edge past the 40th spi_sclk edge,
+       with a group leaving and rx_clk running (``test=reset_soft``) and
+       stopped mid-group. Closed
+   * - V4
+     - With the run flag on the synchronizer's reset pins, a 0 shifted
+       through the run flag's scan flop would clear the synchronizer's
+       flops in the middle of a shift.
+     - medium
+     - A kept test mux gives the synchronizer's flops rst_n alone in test
+       mode, as the other reset bypasses do.
+     - The scan check shifts every chain of the routed netlist end to end
+       (``make check-scan``, run r49). Closed
+   * - V5
+     - spi_cs_n may rise right after the 40th spi_sclk edge of a write.
+       Its clear of the frame registers then races that edge's capture in
+       the holding registers, and its fall races the first edge at the
+       frame registers' reset pins. Release 1.6 bounded spi_cs_n only
+       against core_clk and cut its hold, so neither check was timed.
+     - medium
+     - spi_cs_n is timed against spi_sclk with an early input delay of
+       0 ns, so removal at the frame registers is in sign-off's slack.
+       The hold through the frame registers' clear-to-Q arcs, which the
+       sign-off timing does not follow, is read by
+       ``scripts/frame_clear.tcl`` at both corners
+       (``timing.rst``, SPI port).
+     - Sign-off slack (removal) and ``make frame-clear`` with its bad
+       input ``frame_clear_late_capture.tcl``, run r49. Closed
+   * - V6
+     - The tx chains were centred where setup at slow equals 2.6 times
+       hold at fast, which leaves hold a fifth of the range. One output
+       that the routed rounds left 0.04 ns towards setup read +0.069 ns of
+       hold at sign-off, below the +0.07 ns target (run r48b).
+     - low
+     - Centre each chain in the range that keeps the +0.07 ns target on
+       both checks (``flow/cts.tcl``, ``flow/tx_chains.tcl``).
+     - Sign-off slack, run r49. Closed

@@ -153,10 +153,18 @@ had cost most of the chip's timing margin (``runs/r45_spare_cost.rst``).
 Its ports, pads, pin order and outline are release 1.5's, and its views are
 written anew from its own layout.
 
-A later change in metal alone starts from release 1.6's final database. Its
+Release 1.7 is again a new base, made from changed RTL: the soft reset
+resets the rx_clk domain whether or not rx_clk runs (``doc/specification.rst``,
+Resets). Its ports, pads, pin order and outline are release 1.6's, and
+its views are written anew from its own layout. Release 1.5's metal ECO
+(``eco/release_1p5.patch``, ``flow/metal_eco.tcl``,
+``signoff/rsd_chip_eco.toml``) stays in the tree for reference. No build
+or CI step reads it, and it runs at commit cb45784.
+
+A later change in metal alone starts from the release's final database. Its
 sign-off configuration includes ``signoff/rsd_chip.frozen.toml`` beside the
 limits and the common tables, which holds the cells, places, ports, pins,
-outline, clock trees and top layers to release 1.6's, and ``make
+outline, clock trees and top layers to the release's, and ``make
 compare-layers LAYERS_BASE=... LAYERS_CHANGED=...`` compares the two GDS
 files layer by layer, where only metal and via layers may differ. The
 comparison's bad input (one base layer changed, which must fail) runs in
@@ -301,6 +309,12 @@ fourth rising edge of rx_clk or later is accepted, and an SPI frame whose
 spi_cs_n falls 3 core_clk cycles or more later is served. The SPI frame
 logic stays in reset after rst_n until spi_cs_n has been seen high for at
 least 3 core_clk cycles.
+
+Soft reset (CONTROL.SOFT_RESET) resets the decode pipeline in both clock
+domains with or without rx_clk edges, and the tx outputs are idle from the
+first core_clk edge after the write that sets it reaches CONTROL. A group is
+accepted from the 12th rx_clk edge after spi_cs_n rises at the end of the
+frame that clears it. rx_clk may stop during soft reset.
 
 Test mode and scan chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -315,23 +315,15 @@ registered, so it follows INT_STATUS and INT_ENABLE one core_clk cycle
 later.
 
 From release 1.5, INT_STATUS is held at zero while CONTROL.SOFT_RESET is 1.
-INT_STATUS reads zero from the edge after the write that
-sets SOFT_RESET reaches CONTROL, and irq is low from the edge after that,
-so both are low within seven core_clk edges of the 40th spi_sclk edge.
+INT_STATUS reads zero from the edge after the write that sets SOFT_RESET
+reaches CONTROL, and irq is low from the edge after that, so both are low
+within seven core_clk edges of the 40th spi_sclk edge.
 Events in that time are lost, so nothing of the aborted pipeline shows in
-INT_STATUS after soft reset ends, provided that rx_clk gives at least two
-edges while SOFT_RESET is 1 (the rx_clk domain's reset synchronizer and
-the underrun toggle need them). The first event that can set a bit is one
-in the cycle after the write that clears SOFT_RESET reaches CONTROL. If
-rx_clk gives no edge while SOFT_RESET is 1, an underrun that the rx_clk
-domain had signalled before soft reset is delivered again after it ends:
-about five core_clk cycles after the write that clears SOFT_RESET reaches
-CONTROL, INT_STATUS.UNDERRUN is set, UNDERRUNS counts the same underrun a
-second time, and irq follows if INT_ENABLE.UNDERRUN is set. A host that
-stops rx_clk during soft reset should clear INT_STATUS and discount one
-underrun afterwards. In
-releases up to 1.4 INT_STATUS keeps its bits through a soft reset and
-takes the events that arrive while it is held.
+INT_STATUS after soft reset ends, whether or not rx_clk runs while
+SOFT_RESET is 1. The first event that can set a bit is one in the cycle
+after the write that clears SOFT_RESET reaches CONTROL. In releases up to
+1.4 INT_STATUS keeps its bits through a soft reset and takes the events
+that arrive while it is held.
 
 An event in the cycle in which the write that sets SOFT_RESET reaches
 CONTROL sets its bit for one core_clk cycle, and irq follows it for one

@@ -614,13 +614,23 @@ reset alone, on a group in flight:
      - everything
      - all lost; outputs idle from the assertion on
    * - soft reset (CONTROL bit 1, a level)
-     - the decode pipeline in core_clk and rx_clk domains: framing, FIFOs,
-       syndromes, solver, search, correction, slot timers, buffer roles
-     - all lost; tx_valid, tx_sog and tx_uncorrectable low; registers and
+     - the decode pipeline in the core_clk and rx_clk domains, whether or
+       not rx_clk runs: framing, FIFOs, syndromes, solver, search,
+       correction, slot timers, buffer roles
+     - all lost; tx_valid, tx_sog and tx_uncorrectable low and tx_data zero
+       from the first core_clk edge after the write that sets SOFT_RESET
+       reaches CONTROL, with rx_clk running or stopped; registers and
        counters kept, but from release 1.5 INT_STATUS is held at zero
    * - spi_cs_n high
      - the SPI frame logic only
      - none; a frame cut short does nothing
+
+The soft reset asserts the rx_clk domain's reset without an rx_clk edge,
+as rst_n does, and releases it through the same two-stage synchronizer, so
+that both ends of every crossing are reset together. At that first
+core_clk edge the tx outputs go idle asynchronously, through the rx_clk
+domain's reset tree and the output pads, and no underrun of the aborted
+groups is counted after soft reset ends.
 
 While any reset is asserted, the port behind it accepts nothing. After
 rst_n rises, a group whose rx_sog is sampled at the fourth rising edge of
@@ -750,6 +760,26 @@ Release 1.5 changes the RTL once more, as a patch on the frozen sources
        netlist is proved equivalent to the patched RTL (``make
        eco-equivalence``, run r43). The change was reviewed
        (``design_review.rst``, E1 to E8)
+
+Release 1.7 changes the RTL again, and the layout is made anew from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - soft reset asserts the rx_clk domain's reset on the reset pins of
+       its two-stage synchronizer (rst_n and the soft reset's run flag,
+       bypassed to rst_n in test mode), whose d input is tied high, and
+       releases it through the two stages
+     - with rx_clk stopped while SOFT_RESET was 1, the rx_clk side of every
+       crossing kept its state while the core_clk side was reset. The
+       output FIFO's two sides then disagreed about its fill, every later
+       group underran until rst_n or a soft reset with rx_clk running, and
+       an underrun signalled before the soft reset was counted again. The
+       bench's runs ``test=reset_soft`` and ``test=soft_reset_disabled``
+       fail on release 1.6's RTL (25 and 11 errors) and pass on the
+       changed RTL (``design_review.rst``, V1 to V4)
 
 Cell count
 ~~~~~~~~~~

@@ -181,8 +181,10 @@ both checks therefore has the width
 
 with S the output setup slack at slow and H the output hold slack at fast,
 whatever the chain's length. W is the figure of merit of an output: a
-negative W means that no chain meets both checks. The stage aims each
-chain at the middle of its range, where S = r H.
+negative W means that no chain meets both checks. Both checks have a
+target of +0.07 ns, so the stage aims each chain at the centre of the
+range that keeps that target on both, where S - 0.07 = r (H - 0.07). At
+W near 0.48 ns that is S near 0.18 ns and H near 0.11 ns.
 
 Terms
 ~~~~~
@@ -541,20 +543,39 @@ the slow corner (ideal-clock timing of the synthesized netlist). With about
 against 29.75 ns required. spi_mosi is sampled on the rising edge with 30 ns
 to spare.
 
-spi_cs_n is asynchronous. It is seen in the core through a two-stage
-synchronizer that arms the frame logic, and it resets the frame registers
-while high. Its fall releases them at least 25 ns before the first rising
-edge of spi_sclk. The SDC bounds both paths to 7.299 ns from the pin, which
-leaves the recovery check of the frame registers more than 17 ns against the
-first edge. It is not timed against spi_sclk as an input, because an input
-delay of 20 ns against spi_sclk would count into its bound into the core.
+spi_cs_n is asynchronous to core_clk. It is seen in the core through a
+two-stage synchronizer that arms the frame logic, and it resets the frame
+registers while high. The SDC bounds its paths into core_clk to 7.299 ns
+from the pin, as for rst_n, and cuts their hold. In functional mode it is
+also timed against spi_sclk with an input delay of 0 ns, the early end of
+the interface's 0 to 20 ns after a rising edge, which times two checks:
+
+- Removal at the frame registers, whose reset spi_cs_n releases when it
+  falls.
+- Hold at the holding registers and request toggles. spi_cs_n may rise
+  right after the 40th edge of a write (or the 8th of a read), and its
+  clear of the frame registers then races that edge's capture of their
+  values. The clear reaches the holding registers' D pins through the frame
+  registers' clear-to-Q arcs, which the sign-off timing does not follow,
+  so ``scripts/frame_clear.tcl`` (``make frame-clear``) reads this hold
+  with those arcs enabled on the sign-off extraction, at both corners.
+
+No late input delay is given against spi_sclk. Recovery at the frame
+registers is held by the 7.299 ns bound from the pin, through the
+core_clk to spi_sclk bound, which is tighter than the 30 ns that a late
+delay of 20 ns would leave, and a late delay would add its 20 ns to the
+bounded paths into core_clk.
 
 Crossings
 ---------
 
-Every path between core_clk, rx_clk and spi_sclk, and every path from rst_n
-and spi_cs_n, is bounded to one core_clk period (7.299 ns) without clock
-latency, and its hold check is cut.
+Every path between core_clk, rx_clk and spi_sclk, every path from rst_n,
+and every path from spi_cs_n into core_clk, is bounded to one core_clk
+period (7.299 ns) without clock latency, and its hold check is cut. The
+soft reset of the rx_clk domain is one of them: its core_clk register
+drives the reset pins of the rx_clk reset synchronizer, so like rst_n it
+asserts at once and is released through the two stages, and its removal is
+cut while its recovery is bounded.
 
 .. list-table::
    :header-rows: 1
@@ -578,8 +599,8 @@ latency, and its hold check is cut.
      - output FIFO entries
      - read behind the synchronized pointer
    * - core_clk to rx_clk
-     - CONTROL.ENABLE, soft reset
-     - two-stage synchronizers
+     - CONTROL.ENABLE
+     - two-stage synchronizer
    * - rx_clk to core_clk
      - underrun event
      - toggle, two-stage synchronizer
@@ -598,6 +619,10 @@ latency, and its hold check is cut.
    * - rst_n
      - reset
      - asynchronous assertion, one synchronizer per domain
+   * - core_clk to rx_clk
+     - soft reset of the rx_clk domain
+     - asynchronous assertion on the reset pins of the rx_clk reset
+       synchronizer, released through its two stages
    * - spi_cs_n
      - frame reset and arming
      - asynchronous reset, and a two-stage synchronizer
@@ -629,9 +654,10 @@ Exceptions
    * - max delay 7.299 from rst_n, hold cut
      - both
      - asynchronous reset, released through synchronizers
-   * - max delay 7.299 from spi_cs_n, hold cut
+   * - max delay 7.299 from spi_cs_n to core_clk, hold cut
      - both
-     - asynchronous frame reset and arming input
+     - asynchronous arming input; its paths to the frame and holding
+       registers are timed against spi_sclk (input delay 0 ns early)
    * - max delay 7.299 from core_clk to irq
      - func
      - level read by the host without a clock of ours
@@ -804,8 +830,10 @@ end's own timing. The back end read each tx output within 0.023 ns of
 sign-off (72 of 76 figures within 0.02 ns, the rest 0.020 to 0.023 ns at
 slow setup). The same session read sign-off's own extraction to within
 0.0002 ns, so the residue lies in the two extractions of the same layout.
-With S near 0.25 ns and H near 0.09 ns the middle of the range is where
-S = r H, so hold at fast keeps the smaller figure by design.
+Those runs centred each chain where S = r H, with S near 0.25 ns and H
+near 0.09 ns, which left hold a fifth of the range. In run r48b one output
+that the rounds left 0.04 ns from that point read +0.069 ns of hold, so
+the chains are now centred on the targets' margins as above.
 
 Before release 1.3 the window was missed, and it would have closed only
 with an rx_clk duty cycle of 50% within 1.5%, or with 0.5 ns less setup at
