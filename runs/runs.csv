@@ -58,3 +58,8 @@ r46h_gate_stitch,3_3_place,0.357,0.000,-0.477,,0,910851
 r46h_gate_stitch,6_final,0.191,0.000,0.064,0,0,
 r47_release,3_3_place,0.357,0.000,-0.477,,0,910851
 r47_release,6_final,0.191,0.000,0.064,0,0,
+r48a_soft_reset,3_3_place,0.312,0.000,-0.542,,0,905044
+r48a_soft_reset,6_final,0.184,0.000,0.069,0,0,
+r48b_soft_reset,3_3_place,0.287,0.000,-0.457,,0,911066
+r48b_soft_reset,6_final,0.190,0.000,0.058,0,0,
+r48c_tx_centre,6_final,0.123,0.000,0.086,0,0,
