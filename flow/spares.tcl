@@ -194,7 +194,7 @@ for {set j 0} {$j < $bins_y} {incr j} {
 # no span is that clear, the least dense one.
 set span_bins [expr {($cluster_width + $bin_width - 1) / $bin_width}]
 proc find_span {x y reach} {
-  global bins_x bins_y bin_x0 bin_y0 bin_width row_height span_bins spare_window spare_density_cap logic_sum blocked_sum
+  global bins_x bins_y bin_x0 bin_y0 bin_width row_height span_bins spare_window spare_density_cap logic_sum blocked_sum cluster_width
   set window [expr {round($spare_window * [to_dbu 1] / double($bin_width))}]
   lassign [bin_range [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]] i0 j0 i1 j1
   set best {}
@@ -215,6 +215,13 @@ proc find_span {x y reach} {
       set density [expr {$area / ($free * double($bin_width) * $row_height)}]
       set cx [expr {$bin_x0 + $i * $bin_width + $span_bins * $bin_width / 2}]
       set cy [expr {$bin_y0 + $j * $row_height + $row_height / 2}]
+
+      # The bins at the search box's edge reach past it, so a row or span
+      # there can put the cluster's middle beyond reach (1 um in run r49).
+      set middle_x [expr {$bin_x0 + $i * $bin_width + $cluster_width / 2.0}]
+      if {abs($middle_x - $x) > $reach || abs($cy - $y) > $reach} {
+        continue
+      }
       set distance [expr {hypot($cx - $x, $cy - $y) / double($reach)}]
       set cost [expr {$density <= $spare_density_cap ? $distance : 10.0 + $density}]
       if {$best == {} || $cost < [lindex $best 0]} {
