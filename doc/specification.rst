@@ -647,8 +647,10 @@ before it, and sees ENABLE from the second rx_clk edge after the domain's
 reset is released. After rst_n that is the fourth edge. An rx_sog sampled
 at the third edge or earlier is therefore ignored as with ENABLE low, and so
 are the transfers that follow it. It starts no group and is not a framing
-error. The bench checks the third and the fourth edge (run
-``test=reset_release``).
+error. rst_n asserted in shift mode resets the same registers, so when
+test_mode and scan_en fall as rst_n rises the same rule holds from that
+release. The bench checks the third and the fourth edge after both
+releases (run ``test=reset_release``).
 
 Clocks and modes
 ----------------

@@ -176,11 +176,17 @@ module rsd_tb;
   endtask
 
   // Releases rst_n 6.3 ns after a rising edge of rx_clk, so that the fourth
-  // rising edge after it comes 33.7 ns later.
-  task automatic release_reset();
+  // rising edge after it comes 33.7 ns later. With leave_test_mode, test_mode
+  // and scan_en fall in the same step. rx_clk is low then, so the rx_clk
+  // root mux can put no rising edge on the root while it switches back.
+  task automatic release_reset(input bit leave_test_mode = 1'b0);
     @(posedge rx_clk);
     #6.3;
     rst_n = 1'b1;
+    if (leave_test_mode) begin
+      test_mode = 1'b0;
+      scan_en = 1'b0;
+    end
     rx_abort = 1'b0;
   endtask
 
@@ -1723,37 +1729,61 @@ module rsd_tb;
   // one sampled at the fourth starts a group. release_reset leaves the bench
   // just after edge 0, and rx_cycle drives each transfer after an edge for
   // the next one to sample.
-  task automatic early_group(input int group, input int sog_at, input bit accept);
+  //
+  // The same holds for rst_n given in shift mode with both clocks running
+  // and released as test_mode and scan_en fall. In shift mode the rx_clk
+  // pipeline takes rst_n directly, so only the rx_clk reset synchronizer,
+  // cleared by rst_n, holds that domain in reset for the two edges after
+  // the release.
+  task automatic early_group(input int group, input int sog_at, input bit accept,
+                             input bit in_shift_mode = 1'b0);
     u_host.write(REG_CONTROL, 32'h1);
     u_host.check(REG_CONTROL, 32'h1, "ENABLE before rst_n");
     rx_idle(2);
-    assert_reset();
-    #40.0;
-    release_reset();
+    if (in_shift_mode) begin
+      stop_core_clk();
+      set_mode(1'b1, 1'b1);
+      core_period = SHIFT_PERIOD;
+      start_core_clk();
+      repeat (4) @(posedge core_clk);
+      assert_reset();
+      repeat (4) @(posedge core_clk);
+      core_period = period_ns;
+      repeat (4) @(posedge core_clk);
+    end else begin
+      assert_reset();
+      #40.0;
+    end
+    release_reset(in_shift_mode);
     repeat (sog_at - 2) @(posedge rx_clk);
     send_group(group, accept);
     rx_idle(2);
   endtask
 
-  task automatic test_reset_release();
+  task automatic early_pair(input int first, input bit in_shift_mode, input string after_text);
     int sog_edge;
     string context_text;
 
-    context_text = "rx_sog at the third rx_clk edge after rst_n";
-    early_group(group_index(0), 3, 1'b0);
+    context_text = {"rx_sog at the third rx_clk edge after ", after_text};
+    early_group(group_index(first), 3, 1'b0, in_shift_mode);
     sog_edge = rx_last_sog;
     wait_edge(sog_edge + LATENCY + 20);
     check_counters(expected_counters(), context_text);
     u_host.check(REG_INT_STATUS, 32'h0, context_text);
     u_host.check(REG_STATUS, 32'h0, context_text, 32'h3);
 
-    context_text = "rx_sog at the fourth rx_clk edge after rst_n";
-    early_group(group_index(1), 4, 1'b1);
+    context_text = {"rx_sog at the fourth rx_clk edge after ", after_text};
+    early_group(group_index(first + 1), 4, 1'b1, in_shift_mode);
     wait_quiet();
     if (u_monitor.sent_groups.size() != 1)
       fail($sformatf("%s: %0d groups left, expected 1", context_text, u_monitor.sent_groups.size()));
     check_counters(expected_counters(), context_text);
-    check_last_result(group_index(1), context_text);
+    check_last_result(group_index(first + 1), context_text);
+  endtask
+
+  task automatic test_reset_release();
+    early_pair(0, 1'b0, "rst_n");
+    early_pair(2, 1'b1, "rst_n in shift mode");
     u_monitor.print_latency();
   endtask
 
