@@ -848,7 +848,7 @@ settings. It counts the spares by class in ``build/reports``. Two bad
 inputs (``tests/cases/spares_*.def.sed``) remove a spare and join a
 spare's output to a net, and each must fail it.
 
-The clusters, as run r47 placed them (die coordinates of each row span's
+The clusters, as run r50 placed them (die coordinates of each row span's
 lower left corner):
 
 .. include:: spares.inc
@@ -870,6 +870,7 @@ each band's cell density against the 60% ceiling.
      - density, run r41
      - density, run r43, with spares
      - density, run r47
+     - density, run r50
    * - west
      - rx pad registers, input FIFO, deinterleaver, syndrome array
      - 53.3%
@@ -877,6 +878,7 @@ each band's cell density against the 60% ceiling.
      - 47.0%
      - 47.7%
      - 47.5%
+     - 47.9%
    * - north
      - solver
      - 54.8%
@@ -884,6 +886,7 @@ each band's cell density against the 60% ceiling.
      - 49.0%
      - 46.9%
      - 46.2%
+     - 48.0%
    * - east
      - search, correction, output FIFO, tx pad registers
      - 54.3%
@@ -891,6 +894,7 @@ each band's cell density against the 60% ceiling.
      - 46.6%
      - 47.6%
      - 47.6%
+     - 46.9%
    * - south
      - SPI port and registers
      - 54.3%
@@ -898,6 +902,7 @@ each band's cell density against the 60% ceiling.
      - 43.4%
      - 43.0%
      - 49.2%
+     - 48.0%
 
 Run r04 had the first outline, runs r24 to r47 the outline at RTL freeze.
 
