@@ -624,7 +624,7 @@ run that covers it.
      - A kept test mux gives the synchronizer's flops rst_n alone in test
        mode, as the other reset bypasses do.
      - The scan check shifts every chain of the routed netlist end to end
-       (``make check-scan``, run r49). Closed
+       (``make check-scan``, run r50: 8 chains, 0 bits wrong). Closed
    * - V5
      - spi_cs_n may rise right after the 40th spi_sclk edge of a write.
        Its clear of the frame registers then races that edge's capture in
@@ -637,9 +637,10 @@ run that covers it.
        The hold through the frame registers' clear-to-Q arcs, which the
        sign-off timing does not follow, is read by
        ``scripts/frame_clear.tcl`` at both corners
-       (``timing.rst``, SPI port).
-     - Sign-off slack (removal) and ``make frame-clear`` with its bad
-       input ``frame_clear_late_capture.tcl``, run r49. Closed
+       (``timing.rst``, SPI timing).
+     - Sign-off slack (removal +0.342 ns at fast) and ``make
+       frame-clear`` (+0.858 ns at slow, +0.262 ns at fast) with its bad
+       input ``frame_clear_late_capture.tcl``, run r50. Closed
    * - V6
      - The tx chains were centred where setup at slow equals 2.6 times
        hold at fast, which leaves hold a fifth of the range. One output
@@ -648,4 +649,4 @@ run that covers it.
      - low
      - Centre each chain in the range that keeps the +0.07 ns target on
        both checks (``flow/cts.tcl``, ``flow/tx_chains.tcl``).
-     - Sign-off slack, run r49. Closed
+     - Sign-off slack, run r50: +0.170 ns setup, +0.099 ns hold. Closed

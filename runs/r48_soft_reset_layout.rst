@@ -105,4 +105,4 @@ Not run here
 ------------
 
 The whole sign-off, the project's checks and the release bars ran on a
-clean clone in run r49 (``runs/r49_release.rst``).
+clean clone in runs r49 and r50 (``runs/r50_release.rst``).
