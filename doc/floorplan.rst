@@ -1044,25 +1044,25 @@ Bus plan
 --------
 
 The table lists every bus whose routed span is over 500 um in the release
-1.3 layout (run r41, the clean rebuild of commit 1f1c791), with the slacks
-from that run's sign-off SPEFs, as ``make signoff`` wrote it. ``scripts/bus_plan.tcl`` finds each bus
-by the names of its registers, follows it through the logic between them,
-and reads the placed pins, the routed wires and the timing. ``make
-bus-plan`` runs it once at the slow corner and once at the fast, on the
-SPEFs of the sign-off run, and writes ``build/reports/bus_plan.txt``. It
-refuses a sign-off run whose report does not name the same DEF with the
-same digest.
+1.7 layout (run r50, the clean rebuild of commit a9ec8fd), with the slacks
+from the sign-off SPEFs that ``make signoff`` wrote in that run.
+``scripts/bus_plan.tcl`` finds each bus by the names of its registers,
+follows it through the logic between them, and reads the placed pins, the
+routed wires and the timing. ``make bus-plan`` runs it once at the slow
+corner and once at the fast, on the SPEFs of the sign-off run, and writes
+``build/reports/bus_plan.txt``. It refuses a sign-off run whose report does
+not name the same DEF with the same digest.
 
 The span is the half perimeter of the box round every pin on the bus. The
 route gives the boxes of the source and the sink as placed, in um, and the
-bus's wire within the SRAM column's x range (x 699 to 1,116) by where it
-runs: north or south of the column, in channel 0 (y 1,453 to 1,535),
-channel 1 (y 1,105 to 1,187) or channel 2 (y 758 to 839), or in the SRAM
-rows. In the SRAM rows only Metal5 crosses over a macro. The lower layers
-there are the pins' own access and the gaps between SRAMs placed back to
-back. The layers are the shares of routed wire length on the bus's nets.
-Repeaters are the buffers and inverters that the layout put on the bus, of
-which the hold buffers are counted apart.
+bus's wire within the SRAM column's x range (x 699 to 1,116 in run r50) by
+where it runs: north or south of the column, in channel 0 (y 1,453 to
+1,535), channel 1 (y 1,105 to 1,187) or channel 2 (y 758 to 839), or in the
+SRAM rows. In the SRAM rows only Metal5 crosses over a macro. The lower
+layers there are the pins' own access and the gaps between SRAMs placed
+back to back. The layers are the shares of routed wire length on the bus's
+nets. Repeaters are the buffers and inverters that the layout put on the
+bus, of which the hold buffers are counted apart.
 
 .. list-table::
    :header-rows: 1
@@ -1077,159 +1077,164 @@ which the hold buffers are counted apart.
      - worst hold slack fast (ns)
    * - rx input
      - 18
-     - west pads (x 314, y 375 to 2,223) to the input FIFO at x 767 to
-       1,052, y 482 to 614, south of the column. Span 2,587 um, longest
-       net 1,603 um. In the column: 15,271 um south of it
-     - Metal4 27%, Metal2 24%, Metal3 24%, Metal5 22%, Metal1 2%
+     - west pads (x 314, y 375 to 2,223) to the input FIFO at x 1,131 to
+       1,294, y 644 to 906, east of the column. Span 2,855 um, longest net
+       1,373 um. In the column: channels 0, 1 and 2 with 417, 306 and 419
+       um, 3,863 um north, 1,268 um south, 2,649 um on Metal5 over the
+       SRAMs
+     - Metal3 31%, Metal4 31%, Metal5 24%, Metal2 13%, Metal1 2%
      - pad registers (18) beside the pads at x 360
-     - 101, of which 22 hold
-     - 4.702 (est.)
-     - 0.305 (est.)
+     - 135, of which 36 hold
+     - 4.085 (est.)
+     - 0.422 (est.)
    * - write bus
      - 42 (32 data, 8 address, 2 control)
-     - deinterleaver at x 680 to 1,165, y 611 to 954, to the six SRAMs.
-       Span 1,564 um, longest net 905 um. In the column: channels 0, 1 and
-       2 with 13,150, 13,771 and 21,863 um, 1,281 um north, 9,111 um
-       south, 1,826 um in the SRAM rows (1,741 um of it on Metal5)
-     - Metal3 27%, Metal4 25%, Metal5 21%, Metal2 20%, Metal1 7%
-     - write stations (162 flops) along the channels, x 701 to 1,101
-     - 111, of which 40 hold
-     - 2.299 (est.)
-     - 0.117 (est.)
+     - deinterleaver at x 1,126 to 1,171, y 777 to 1,344, to the six SRAMs.
+       Span 1,398 um, longest net 1,128 um. In the column: channels 0, 1
+       and 2 with 11,496, 13,032 and 14,651 um, 388 um north, 2,555 um in
+       the SRAM rows (2,502 um of it on Metal5)
+     - Metal4 28%, Metal3 26%, Metal2 25%, Metal5 17%, Metal1 4%
+     - write stations (162 flops) along the channels, x 702 to 1,113
+     - 58, no hold
+     - 2.515 (est.)
+     - 0.237 (est.)
    * - read bus
      - 3 x 64 to 64
-     - SRAM outputs to the correction at x 1,177 to 1,387, y 644 to 924.
-       Span 1,606 um, longest net 699 um. In the column: channels 0, 1 and
-       2 with 9,884, 10,100 and 9,673 um, 13,404 um in the SRAM rows
-       (7,414 um of it on Metal5)
-     - Metal4 30%, Metal3 28%, Metal2 23%, Metal5 18%, Metal1 2%
-     - capture flops (192) in the channels, merge station (64) at x 1,131
-       to 1,252, y 860 to 1,037
-     - 14, no hold
-     - 2.041 (est.)
-     - 0.234 (est.)
+     - SRAM outputs to the correction at x 1,232 to 1,462, y 762 to 1,136.
+       Span 1,565 um, longest net 756 um. In the column: channels 0, 1 and
+       2 with 11,893, 15,549 and 9,682 um, 11,014 um in the SRAM rows
+       (9,705 um of it on Metal5)
+     - Metal4 32%, Metal3 30%, Metal2 20%, Metal5 16%, Metal1 2%
+     - capture flops (192) in the channels, merge station (64) at x 1,144
+       to 1,231, y 1,011 to 1,147
+     - 11, no hold
+     - 2.447 (est.)
+     - 0.277 (est.)
    * - syndrome handoff
      - 1,024
-     - syndrome array at x 389 to 1,127, y 1,680 to 2,239, to the solver at
-       x 389 to 1,156, y 1,253 to 2,239. Span 1,755 um, longest net 893
-       um. North of the column, but for 38 um in the SRAM rows
-     - Metal3 43%, Metal2 37%, Metal4 12%, Metal1 5%, Metal5 3%
+     - syndrome array at x 357 to 961, y 1,506 to 2,236, to the solver at
+       x 358 to 980, y 1,231 to 2,239. Span 1,632 um, longest net 598 um.
+       North of the column, but for 32 um in the SRAM rows
+     - Metal2 37%, Metal3 32%, Metal4 26%, Metal1 3%, Metal5 2%
      - none (one-cycle copy)
-     - 12, no hold
-     - 4.371 (est.)
-     - 0.168 (est.)
+     - 17, no hold
+     - 4.039 (est.)
+     - 0.163 (est.)
    * - error-value path
      - 72 (64 data, 5 index, 3 flags)
-     - solver handoff registers at x 477 to 1,177, y 599 to 1,937, to the
-       search at x 1,130 to 1,557, y 818 to 2,213. Span 2,695 um, longest
-       net 846 um. In the column: 22,146 um north, 66 um south
-     - Metal3 33%, Metal4 30%, Metal5 18%, Metal2 17%, Metal1 1%
+     - solver handoff registers at x 423 to 1,187, y 584 to 1,866, to the
+       search at x 952 to 1,562, y 1,151 to 2,224. Span 2,780 um, longest
+       net 909 um. In the column: 36,098 um north, 6,738 um in channel 0,
+       3,333 um on Metal5 over the SRAMs
+     - Metal3 37%, Metal4 31%, Metal2 18%, Metal5 14%, Metal1 1%
      - none
-     - 267, no hold
-     - 2.608 (est.)
-     - 0.223 (est.)
+     - 265, no hold
+     - 2.655 (est.)
+     - 0.240 (est.)
    * - tx output
      - 19 (tx_clk apart)
-     - output FIFO at x 1,194 to 1,578, y 569 to 898, to the east pads
-       (x 1,617, y 375 to 2,223). Span 2,279 um, longest net 1,368 um.
-       East of the column
-     - Metal2 33%, Metal3 33%, Metal4 28%, Metal1 3%, Metal5 2%
-     - column register (49) at x 1,310 to 1,513, pad registers (19) beside
+     - output FIFO at x 1,299 to 1,578, y 702 to 1,143, to the east pads
+       (x 1,617, y 375 to 2,223). Span 2,179 um, longest net 1,307 um.
+       East of the column, but for 211 um south of it and 437 um in the
+       SRAM rows (417 um of it on Metal5)
+     - Metal2 36%, Metal3 30%, Metal4 29%, Metal1 2%, Metal5 2%
+     - column register (49) at x 1,421 to 1,543, pad registers (19) beside
        the pads at x 1,564
-     - 170, no hold
-     - 0.225 (est.)
-     - 0.073 (est.)
+     - 194, no hold
+     - 0.170 (est.)
+     - 0.099 (est.)
    * - rx_clk trunk
      - clock
-     - rx_clk pad (x 314, y 1,255) to the east branch root at x 1,434, y
-       596. Span 1,841 um, longest net 854 um. Crosses the column in
-       channel 1 (419 um)
-     - Metal5 56%, Metal4 40%, Metal3 3%, Metal2 1%
+     - rx_clk pad (x 314, y 1,255) to the east branch root at x 1,514, y
+       856. Span 1,599 um, longest net 670 um. Crosses the column in
+       channel 1 (417 um)
+     - Metal5 64%, Metal4 24%, Metal3 11%, Metal2 1%
      - none
-     - 6, no hold
-     - 3.091 (est.), registers on the east branch
-     - 0.177 (est.), registers on the east branch
+     - 7, no hold
+     - 3.143 (est.), registers on the east branch
+     - 0.176 (est.), registers on the east branch
    * - status
      - 57
-     - unit registers at x 808 to 1,410, y 429 to 754, to the register
-       file at x 947 to 1,367, y 357 to 606. Span 999 um, longest net 335
-       um. In the column: 11,347 um south of it
-     - Metal3 46%, Metal2 25%, Metal5 14%, Metal4 10%, Metal1 5%
+     - unit registers at x 1,180 to 1,459, y 425 to 1,166, to the register
+       file at x 1,207 to 1,502, y 357 to 686. Span 1,133 um, longest net
+       523 um. East of the column
+     - Metal2 36%, Metal3 33%, Metal4 25%, Metal1 6%
      - none
-     - 28, no hold
-     - 0.920 (est.)
-     - 0.239 (est.)
+     - 23, no hold
+     - 0.880 (est.)
+     - 0.221 (est.)
    * - register port
      - 19
-     - SPI port at x 1,313 to 1,390, y 500 to 565, to the register file
-       at x 986 to 1,355, y 410 to 573. Span 608 um, longest net 308 um.
-       In the column: 4,528 um south of it
-     - Metal3 50%, Metal2 32%, Metal4 13%, Metal1 4%, Metal5 2%
+     - SPI port at x 1,367 to 1,457, y 614 to 679, to the register file
+       at x 1,309 to 1,466, y 391 to 674. Span 523 um, longest net 203 um.
+       East of the column
+     - Metal3 58%, Metal2 30%, Metal4 8%, Metal1 4%
      - none
-     - 27, no hold
-     - 2.879 (est.)
+     - 25, no hold
+     - 3.421 (est.)
      - cut (spi_sclk to core_clk)
    * - transfer bus
      - 21
-     - deinterleaver at x 665 to 1,142, y 591 to 1,964, to the syndrome
-       array at x 396 to 1,113, y 996 to 2,239. Span 2,394 um, longest
-       net 1,218 um. In the column: 126,661 um north, 695 um south, 236 um
-       in channel 1, 47 um in the SRAM rows (22 um of it on Metal5)
-     - Metal3 40%, Metal5 24%, Metal2 19%, Metal4 14%, Metal1 3%
+     - deinterleaver at x 976 to 1,179, y 928 to 1,768, to the syndrome
+       array at x 359 to 1,128, y 958 to 2,236. Span 2,128 um, longest net
+       950 um. In the column: 56,086 um north, 939 um in channel 1, 2,938
+       um in the SRAM rows (2,121 um of it on Metal5)
+     - Metal3 51%, Metal2 22%, Metal4 17%, Metal5 7%, Metal1 2%
      - none
-     - 382, no hold
-     - 1.845 (est.)
-     - 0.348 (est.)
+     - 368, no hold
+     - 0.861 (est.)
+     - 0.229 (est.)
    * - read request
      - 9
-     - correction at x 1,129 to 1,173, y 750 to 795, to the read stations
-       at x 863 to 1,162, y 773 to 1,521. Span 1,401 um, longest net 1,064
-       um. In the column: channels 0, 1 and 2 with 3,571, 3,626 and 4,078
-       um, 1,735 um south, 418 um on Metal5 over the SRAMs
-     - Metal3 35%, Metal4 25%, Metal5 24%, Metal2 14%, Metal1 3%
+     - correction at x 1,126 to 1,204, y 1,178 to 1,234, to the read
+       stations at x 895 to 1,168, y 785 to 1,518. Span 1,045 um, longest
+       net 627 um. In the column: channels 0, 1 and 2 with 3,592, 2,609
+       and 3,176 um
+     - Metal3 44%, Metal4 24%, Metal2 17%, Metal5 9%, Metal1 5%
      - none
      - 8, no hold
-     - 3.469 (est.)
-     - 0.299 (est.)
+     - 3.991 (est.)
+     - 0.332 (est.)
    * - error values
      - 67
-     - search at x 1,151 to 1,403, y 830 to 1,193, to the correction at x
-       1,137 to 1,419, y 520 to 1,158. Span 965 um, longest net 389 um. In
-       the column: 417 um on Metal5 over the SRAMs, 18 um in channel 1
-     - Metal2 35%, Metal3 31%, Metal4 22%, Metal5 7%, Metal1 5%
+     - search at x 1,168 to 1,436, y 1,019 to 1,211, to the correction at
+       x 1,134 to 1,491, y 762 to 1,234. Span 832 um, longest net 285 um.
+       In the column: 418 um on Metal5 over the SRAMs, 452 um in channel 1
+     - Metal3 34%, Metal2 33%, Metal4 24%, Metal5 5%, Metal1 3%
      - none
-     - 12, no hold
-     - 2.197 (est.)
-     - 0.284 (est.)
+     - 14, no hold
+     - 2.643 (est.)
+     - 0.299 (est.)
    * - output FIFO write
      - 67
-     - correction at x 1,173 to 1,425, y 565 to 924, to the output FIFO
-       at x 1,193 to 1,564, y 493 to 898. Span 822 um, longest net 463 um
-     - Metal3 40%, Metal2 26%, Metal4 23%, Metal5 7%, Metal1 5%
+     - correction at x 1,233 to 1,476, y 762 to 1,143, to the output FIFO
+       at x 1,286 to 1,564, y 697 to 1,181. Span 815 um, longest net 510 um.
+       East of the column
+     - Metal3 46%, Metal2 29%, Metal4 20%, Metal1 4%, Metal5 1%
      - none
-     - 284, no hold
-     - 2.766 (est.)
-     - 0.211 (est.)
+     - 270, no hold
+     - 1.583 (est.)
+     - 0.236 (est.)
 
 Every slack is an estimate. The kit's extraction rules for the router's
-extractor hold one typical corner, and the sign-off writes the slow and fast
-SPEFs from that one extraction, with the capacitance scaled by 1.12 and 0.88
-and the resistance unscaled, its vias at the technology LEF's resistance.
-The back end's own extraction takes the same via resistance since run r30f
-(``runs/r30_shift_skew.rst``). The SRAM's fast view is characterized at
+extractor hold one typical corner, and the sign-off of run r50 wrote the
+slow and fast SPEFs from that one extraction, with the capacitance scaled
+by 1.12 and 0.88 and the resistance unscaled, its vias at the technology
+LEF's resistance. The back end's own extraction takes the same via
+resistance since run r30f (``runs/r30_shift_skew.rst``). The SRAM's fast view is characterized at
 -55 C and stands in for the -40 C corner. The bond pad view is the same at
 every corner, but it has no arcs and no load. Widths, routes, layers,
 stations and repeaters come from the DEF and are not estimates.
 
-The register read bus (register file to SPI port) spans 466 um and is left
-out. It carries no repeater and no hold buffer. Shift mode is not timed
-here.
+The register read bus (register file to SPI port) spans 374 um in run r50
+and is left out. It carries no repeater and no hold buffer. Shift mode is
+not timed here.
 
-Notes on the buses as built:
+Notes on the buses as built in run r50:
 
-- The input FIFO was placed south of the column, about 450 um east of the
+- The input FIFO was placed east of the column, about 820 um east of the
   pads, where the plan had it in the west band. The rx input therefore
-  runs more than half the core's width, 22% of it on Metal5. Its 22 hold
+  runs more than half the core's width, 24% of it on Metal5. Its 36 hold
   buffers (18 runs, one per pad register) are what functional mode needs
   against the rx_clk insertion delay (``runs/r28_hold_repair.rst``). On
   sign-off's SPEF of run r34 the sampled pad paths would miss hold at the
@@ -1237,17 +1242,19 @@ Notes on the buses as built:
   extraction reads them within 0.015 ns of that (``runs/r34_release.rst``).
 - The write stations spread along each channel instead of standing at its
   west mouth. Each buffer's 54 station flops run the whole length of its
-  channel. The write bus's 40 hold buffers are those of the SRAM inputs.
-- The merge station stands east of the column between channels 1 and 2,
-  by their east mouths as planned, and the read bus has 14 repeaters.
+  channel. The write bus has no hold buffer, because the lead of the SRAM
+  clock branch covers the SRAM inputs' hold (Clock trees).
+- The merge station stands east of the column between channels 1 and 2 as
+  planned, though nearer channel 1's east mouth, and the read bus has 11
+  repeaters.
 - The rx_clk trunk crosses the column in channel 1 as planned, but mostly
   on Metal5, not on Metal3.
-- The tx output meets its setup at slow (+0.225 ns) and its hold at fast
-  (+0.073 ns) at sign-off of run r41, and the other two checks with ample
-  margin, +2.177 ns of hold at slow and +2.804 ns of setup at fast
-  (``doc/timing.rst``). Most of its 170 repeaters are the delay chains and
-  buf_8 pad drivers behind the pad registers. Its hold buffers went with
-  the shift-mode cut of run r28.
+- The tx output meets its setup at slow (+0.170 ns, tx_data[8]) and its
+  hold at fast (+0.099 ns, tx_data[11]) at sign-off of run r50, and the
+  other two checks with ample margin, +2.194 ns of hold at slow
+  (tx_data[2]) and +2.781 ns of setup at fast (tx_data[0]). Most of its
+  194 repeaters are the delay chains and buf_8 pad drivers behind the pad
+  registers. Its hold buffers went with the shift-mode cut of run r28.
 - The register port's hold is cut by the constraints, since the SPI
   registers cross from spi_sclk to core_clk behind a synchronized toggle.
 - The scan inputs on rx_data[7:0] run from the west pads to the chain
@@ -1304,8 +1311,9 @@ solve's budget unused. Every bench run measures the latency at exactly
 
 The input FIFO is not in the west band beside the rx pads, because
 placement puts it by its connections: north of the column in release 1.2
-(run r36) and south of it in release 1.3 (run r41, x 767 to 1,052, y 482
-to 614). Its read side is an 8-entry mux of 19 bits into the
+(run r36), south of it in release 1.3 (run r41, x 767 to 1,052, y 482 to
+614) and east of it in release 1.7 (run r50, x 1,131 to 1,294, y 644 to
+906). Its read side is an 8-entry mux of 19 bits into the
 deinterleaver, while its write side takes the 18 rx pad registers only. By
 our reckoning, not laid out, a FIFO moved to the west band would shorten
 the rx input bus by some hundreds of um and lengthen the read path into
@@ -1313,4 +1321,4 @@ the deinterleaver by as much, in core_clk (7.3 ns) where the rx input has
 rx_clk's 10 ns. The FIFO stays where placement puts it. The rx input's
 hold buffers fell from 162 in run r23 to 64 in run r29, once shift mode no
 longer asked for them (``runs/r26_hold_buffer_classes.rst`` and
-``runs/r28_hold_repair.rst``), and to 22 in run r41.
+``runs/r28_hold_repair.rst``), and to 22 in run r41. Run r50 has 36.

@@ -358,18 +358,18 @@ must change between 1.0 and 5.0 ns after that edge at the pins
 (``doc/timing.rst``, Transmit window). The tx pad registers launch on the
 rising edge of rx_clk, and tx_clk leaves the spine that clocks them, so
 the rx_clk duty cycle (45% to 55%) does not enter the window. Sign-off of
-run r41 gives +0.225 ns of output setup at the slow corner (tx_data[10])
-and +0.073 ns of output hold at the fast corner (tx_uncorrectable), with
-+2.177 and +2.804 ns at the other two checks. A board that adds skew
+run r50 gives +0.170 ns of output setup at the slow corner (tx_data[8])
+and +0.099 ns of output hold at the fast corner (tx_data[11]), with
++2.194 and +2.781 ns at the other two checks. A board that adds skew
 between tx_clk and the tx data beyond the window's limits takes it from
 those margins.
 
 Views of the last run
 ---------------------
 
-``make handoff`` ran on the back end of the release run r41, a clean
-checkout of commit 1f1c791 (``6_final.odb`` with SHA-256
-639bee0e0c9a8da4..., ``rsd_chip.gds`` 23cc7de931c0d709...), with the port
+``make handoff`` ran on the back end of the release run r50, a clean
+checkout of commit a9ec8fd (``6_final.odb`` with SHA-256
+e1d4d5a985768a80..., ``rsd_chip.gds`` 7b4758fc33a72c3b...), with the port
 nets' treatment above (``runs/r32_handoff_port_nets.rst``). The views, in
 bytes:
 
@@ -379,19 +379,19 @@ bytes:
    * - file
      - bytes
    * - ``rsd_chip.gds``
-     - 121,938,098
+     - 123,698,758
    * - ``rsd_chip.lef``
      - 25,691
    * - ``rsd_chip.v``
-     - 7,073,698
+     - 7,244,025
    * - ``rsd_chip_func.sdc``, ``rsd_chip_shift.sdc``
-     - 15,173 and 709,557
+     - 15,485 and 709,671
    * - ``rsd_chip_slow_1p08V_125C.lib`` and ``.spef``
-     - 129,394 and 62,218,307
+     - 131,127 and 64,612,866
    * - ``rsd_chip_typ_1p20V_25C.lib`` and ``.spef``
-     - 127,704 and 62,218,339
+     - 129,786 and 64,612,820
    * - ``rsd_chip_fast_1p32V_m40C.lib`` and ``.spef``
-     - 128,464 and 62,218,244
+     - 130,226 and 64,612,790
 
 The shift-mode SDC is large because the timer writes the false path to the
 scan flops' D pins out pin by pin. The copied GDS has the SHA-256 of the
@@ -408,21 +408,20 @@ Each session logs the worst slack that its view was written from, in ns.
      - setup
      - hold
    * - slow_1p08V_125C
-     - 0.212
-     - 0.062
+     - 0.153
+     - 0.127
    * - typ_1p20V_25C
-     - 1.901
-     - 0.130
+     - 1.866
+     - 0.152
    * - fast_1p32V_m40C
-     - 2.801
-     - 0.054
+     - 2.779
+     - 0.077
 
-Sign-off of the same layout, with its own extraction, gives 0.225 and
-0.042 ns at slow, 1.907 and 0.128 ns at typical and 2.804 and 0.055 ns at
+Sign-off of the same layout, with its own extraction, gives 0.170 and
+0.117 ns at slow, 1.876 and 0.153 ns at typical and 2.781 and 0.078 ns at
 fast. The worst setup at slow and fast is a tx output, and the views read
-it within 0.013 ns of sign-off. The worst hold at slow is an rx pad path
-in sign-off (0.042 ns) and reads 0.020 ns better in the view; the cause
-was not traced. The abstract has the 48 signal pins on Metal5 over the bond pads, and
+it within 0.017 ns of sign-off (0.153 against 0.170 ns at slow). Hold at
+slow reads 0.010 ns better in the view. The causes were not traced. The abstract has the 48 signal pins on Metal5 over the bond pads, and
 VDD, VSS, IOVDD and IOVSS on TopMetal2. Its blockages cover the die on
 every layer, on Metal5 up to the seal-ring offset.
 

@@ -93,8 +93,23 @@ no longer clears that synchronizer. The earlier survivors stay: the clock
 of one Chien write gate inverted (17, numbered 16 before) and
 ``u_correct.ch_start`` never reset (107).
 
+Commit 578152c adds a bench test for mutant 16: rst_n asserted in shift
+mode and released as test_mode falls, after which an rx_sog at the third
+rx_clk edge must be ignored (run ``test=reset_release``). A copy of the RTL
+with the mutation fails that run with 1,025 errors. Sign-off's function
+checks in CI on that commit then caught 29 of 30 and 19 of 20; the layout
+is unchanged by it.
+
 Release bars
 ------------
 
-``signoff run signoff/rsd_chip.toml --release`` on this build: see the
-README (Targets and results).
+``signoff run signoff/rsd_chip.toml --release -j 8`` on this build, pinned
+to cores 7 to 14, took 33 minutes::
+
+   PASS  record       20 of 20 items passed
+   PASS  gatesim      24 of 24 items passed
+   SIGNOFF PASS rsd_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+CI (``.ci/run``) on a clean clone of commit 578152c passed 7 of 7 steps in
+about 12 minutes, its flow lane pinned to cores 0 to 6 beside the release
+run.
