@@ -105,7 +105,12 @@ Delays are at the pin, against the clock edge at the pin, in ns.
    * - rst_n, spi_cs_n
      - both
      - none
-     - bounded to 7.299 from the pin
+     - bounded to 7.299 from the pin into core_clk
+     -
+   * - spi_cs_n
+     - func
+     - spi_sclk
+     - 0 / none (removal and hold only)
      -
    * - irq
      - func
