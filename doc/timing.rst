@@ -105,7 +105,7 @@ Delays are at the pin, against the clock edge at the pin, in ns.
    * - rst_n, spi_cs_n
      - both
      - none
-     - bounded to 7.299 from the pin into core_clk
+     - bounded to 7.299 from the pin (spi_cs_n: into core_clk)
      -
    * - spi_cs_n
      - func
