@@ -112,4 +112,5 @@ to cores 7 to 14, took 33 minutes::
 
 CI (``.ci/run``) on a clean clone of commit 578152c passed 7 of 7 steps in
 about 12 minutes, its flow lane pinned to cores 0 to 6 beside the release
-run.
+run, and on a clean clone of commit 0b1237d (records and documents since)
+7 of 7 in about 10 minutes, alone.
