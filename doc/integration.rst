@@ -347,8 +347,11 @@ tx_data[15:8], tx_valid, tx_sog and tx_uncorrectable are held low by the
 test muxes ahead of their pad registers from the first core_clk edge in
 test mode. spi_miso and irq follow the chain contents. rx_data[15:8],
 rx_valid, rx_sog, spi_cs_n and spi_mosi are not used (``doc/floorplan.rst``,
-Pad list). Only the shift is constrained and timed. No capture mode has
-constraints, and the hand-off carries no test patterns.
+Pad list), so a simulation of the chip may drive them as the read channel
+and host do: the RTL's assertions rest from the rise of test_mode until
+the next reset (``doc/specification.rst``, Clocks and modes). Only the
+shift is constrained and timed. No capture mode has constraints, and the
+hand-off carries no test patterns.
 
 The transmit window
 ~~~~~~~~~~~~~~~~~~~

@@ -684,6 +684,13 @@ hold uncertainty 0.05 ns on every clock.
   spi_sclk roots. rx_data[7:0] carry scan_in[7:0] and tx_data[7:0] carry
   scan_out[7:0], selected by test_mode in ``rsd_tx``.
 
+The layout stitches the scan chains, so the RTL has none, and in an RTL
+simulation of shift core_clk runs the functional logic of both domains.
+The RTL's assertions guard functional rules and are not built. Each is
+checked in mode ``func`` only, from a reset of its domain that follows the
+last rise of test_mode: shift replaces the state, and the rst_n after it
+starts the chip afresh.
+
 The 19 tx pad registers (tx_data, tx_valid, tx_sog, tx_uncorrectable,
 sg13g2_dfrbpq_1) launch on the rising edge of rx_clk, the edge that tx_clk
 forwards. Their D inputs come through one ``rsd_test_mux`` each, which

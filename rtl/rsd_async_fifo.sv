@@ -12,7 +12,8 @@ module rsd_async_fifo #(
   input  logic             read_en,
   output logic [WIDTH-1:0] read_data,
   output logic             read_empty,
-  output logic [3:0]       read_count
+  output logic [3:0]       read_count,
+  input  logic             test_mode       // read by the assertions alone
 );
 
   localparam int DEPTH = 8;
@@ -102,10 +103,22 @@ module rsd_async_fifo #(
   );
 
   // ASSERTIONS
+  // They check functional rules, which hold from a reset in functional mode
+  // on. In test mode core_clk clocks both domains and scan shift replaces
+  // the state, so each check rests from the rise of test_mode until the
+  // next reset of its domain. Neither the checks nor their flag are built.
+`ifndef SYNTHESIS
+  logic write_checks_rest = 1'b0;
+
+  always @(posedge test_mode or negedge write_reset_n) begin
+    write_checks_rest <= write_reset_n;
+  end
+
   always @(posedge write_clk) begin
-    if (write_reset_n) begin
+    if (write_reset_n && !test_mode && !write_checks_rest) begin
       no_overflow: assert (!(write_en && write_free == 4'd0));
     end
   end
+`endif
 
 endmodule

@@ -12,7 +12,8 @@ module rsd_buffers (
   input  logic        drain_done,
   output logic        rd_valid,
   output logic [63:0] rd_data,
-  output logic        busy
+  output logic        busy,
+  input  logic        test_mode           // read by the assertions alone
 );
 
   localparam int BUFFERS = 3;
@@ -158,14 +159,26 @@ module rsd_buffers (
   end
 
   // ASSERTIONS
+  // They check functional rules, which hold from a reset in functional mode
+  // on. In test mode core_clk clocks both domains and scan shift replaces
+  // the state, so each check rests from the rise of test_mode until the
+  // next reset of its domain. Neither the checks nor their flag are built.
+`ifndef SYNTHESIS
+  logic checks_rest = 1'b0;
+
+  always @(posedge test_mode or negedge reset_n) begin
+    checks_rest <= reset_n;
+  end
+
   // A fill write and a drain read never meet on one SRAM. A read never
   // targets the buffer being filled before its group is committed, so it
   // never reads a column that the fill has yet to write.
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && !test_mode && !checks_rest) begin
       write_read_apart: assert (((write_a | write_b) & read_hit) == '0);
       read_after_commit: assert (!rd_en || pending != 2'd0);
     end
   end
+`endif
 
 endmodule

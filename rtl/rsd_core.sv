@@ -175,7 +175,8 @@ module rsd_core #(
     .grp_start      (grp_start),
     .grp_commit     (grp_commit),
     .grp_abort      (grp_abort),
-    .receiving      (receiving)
+    .receiving      (receiving),
+    .test_mode      (test_mode)
   );
 
   // SYNDROMES
@@ -308,7 +309,8 @@ module rsd_core #(
     .drain_done (drain_done),
     .rd_valid   (rd_valid),
     .rd_data    (rd_data),
-    .busy       (buffers_busy)
+    .busy       (buffers_busy),
+    .test_mode  (test_mode)
   );
 
   // TRANSMIT PORT

@@ -23,7 +23,8 @@ module rsd_rx (
   output logic        grp_start,
   output logic        grp_commit,
   output logic        grp_abort,
-  output logic        receiving
+  output logic        receiving,
+  input  logic        test_mode           // read by the assertions alone
 );
 
   localparam logic [9:0] LAST_TRANSFER = 10'd1019;
@@ -126,7 +127,8 @@ module rsd_rx (
     .read_en       (head_pop),
     .read_data     (head),
     .read_empty    (head_empty),
-    .read_count    (input_fifo_count)
+    .read_count    (input_fifo_count),
+    .test_mode     (test_mode)
   );
 
   // ENTRY STAGE
@@ -234,10 +236,22 @@ module rsd_rx (
   end
 
   // ASSERTIONS
+  // They check functional rules, which hold from a reset in functional mode
+  // on. In test mode core_clk clocks both domains and scan shift replaces
+  // the state, so each check rests from the rise of test_mode until the
+  // next reset of its domain. Neither the checks nor their flag are built.
+`ifndef SYNTHESIS
+  logic checks_rest = 1'b0;
+
+  always @(posedge test_mode or negedge reset_n) begin
+    checks_rest <= reset_n;
+  end
+
   always @(posedge core_clk) begin
-    if (reset_n) begin
+    if (reset_n && !test_mode && !checks_rest) begin
       last_in_place: assert (!(take && entry_last) || (column == 8'd254 && quarter == 2'd3));
     end
   end
+`endif
 
 endmodule

@@ -51,7 +51,8 @@ module rsd_tx (
     .read_en       (head_pop),
     .read_data     (head),
     .read_empty    (head_empty),
-    .read_count    (output_fifo_count)
+    .read_count    (output_fifo_count),
+    .test_mode     (test_mode)
   );
 
   assign head_first = head[65];
@@ -296,11 +297,23 @@ module rsd_tx (
   end
 
   // ASSERTIONS
+  // They check functional rules, which hold from a reset in functional mode
+  // on. In test mode core_clk clocks both domains and scan shift replaces
+  // the state, so each check rests from the rise of test_mode until the
+  // next reset of its domain. Neither the checks nor their flag are built.
+`ifndef SYNTHESIS
+  logic checks_rest = 1'b0;
+
+  always @(posedge test_mode or negedge rx_reset_n) begin
+    checks_rest <= rx_reset_n;
+  end
+
   always @(posedge rx_clk) begin
-    if (rx_reset_n) begin
+    if (rx_reset_n && !test_mode && !checks_rest) begin
       timer_available: assert (!slot_claim || timer_free != '0);
       slots_apart: assert (!(slot_begin && sending) || last_transfer);
     end
   end
+`endif
 
 endmodule

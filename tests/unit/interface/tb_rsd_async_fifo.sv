@@ -57,7 +57,8 @@ module tb_rsd_async_fifo;
       .read_en       (read_en[s]),
       .read_data     (read_data[s]),
       .read_empty    (read_empty[s]),
-      .read_count    (read_count[s])
+      .read_count    (read_count[s]),
+      .test_mode     (1'b0)
     );
   end
 

@@ -24,6 +24,7 @@ module tb_rsd_buffers;
   logic        rd_valid;
   logic [63:0] rd_data;
   logic        busy;
+  logic        test_mode = 1'b0;
 
   rsd_buffers u_buffers (.*);
 

@@ -61,6 +61,7 @@ module tb_rsd_rx;
   logic        grp_commit;
   logic        grp_abort;
   logic        receiving;
+  logic        test_mode = 1'b0;
 
   rsd_rx u_rx (.*);
 
