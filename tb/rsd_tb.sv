@@ -1098,6 +1098,10 @@ module rsd_tb;
   localparam int  STEP_FIRST = 13;              // core_clk edges from the last transfer, past T
   localparam int  STEP_LAST = 20;
   localparam int  PEAK_READ = 880;              // rx cycles from rx_sog, so the copy precedes the last transfer
+  localparam int  SHIFT_ENTRY = 940;            // transfer of the first group arriving when shift starts
+  localparam int  SHIFT_CYCLES = 300;           // core_clk cycles of shift with groups arriving
+  localparam int  LEAVE_EDGES = 8;              // rx_clk edges from the end of shift to rst_n
+  localparam int  SHIFT_RATIO = int'(SHIFT_PERIOD / RX_PERIOD);  // transfers per core_clk cycle in shift
 
   // Mode pins change with rx_clk and core_clk both low, so that the clock
   // muxes put no edge on the roots. core_clk must be stopped by the caller.
@@ -1178,6 +1182,7 @@ module rsd_tb;
     int targets[$];
     int victim;
     int checked;
+    int arriving[$];
 
     // shift mode starts while a group leaves
     u_host.write(REG_INT_ENABLE, INT_GROUP_SENT);
@@ -1292,6 +1297,74 @@ module rsd_tb;
     wait_quiet();
     check_counters(expected_counters(), "after rst_n in test mode");
     check_last_result(later[$], "after rst_n in test mode");
+
+    // shift mode while groups arrive, then rst_n after it ends
+    // The read channel drives rx_valid and data throughout, which the pins
+    // allow in shift. The chip's state is not functional from the end of
+    // shift until rst_n, so the monitor judges nothing in that gap.
+    u_host.write(REG_INT_ENABLE, INT_GROUP_SENT);
+    for (int i = 5; i < 8; i++) arriving.push_back(group_index(i));
+    rx_idle(4);
+    fork
+      begin
+        send_stream(arriving);
+        rx_idle(2);
+      end
+      begin
+        wait_next_sog(sog_edge);
+        wait_edge(sog_edge + SHIFT_ENTRY);
+        stop_core_clk();
+        set_mode(1'b1, 1'b1);
+
+        // In shift core_clk takes one transfer in four, and the later groups
+        // fill the input FIFO only if its edges catch their rx_sog. The first
+        // edge comes 20 ns after the start and takes the transfer of rx_clk
+        // edge rx_edge + 3.
+        while ((u_monitor.rx_edge + 3 - sog_edge) % SHIFT_RATIO != 0)
+          #(RX_PERIOD);
+        core_period = SHIFT_PERIOD;
+        start_core_clk();
+        check_shift_pins(2 * SHIFT_CYCLES, "shift mode with groups arriving");
+
+        stop_core_clk();
+        u_monitor.armed = 1'b0;
+        set_mode(1'b0, 1'b0);
+        if (rx_valid !== 1'b1)
+          fail("shift mode left with rx_valid low, so traffic across its end went unchecked");
+        core_period = period_ns;
+        start_core_clk();
+        repeat (LEAVE_EDGES) @(posedge rx_clk);
+        if (rx_valid !== 1'b1)
+          fail("rst_n after shift mode with rx_valid low, so traffic up to it went unchecked");
+        #3.7;
+        assert_reset();
+        u_monitor.armed = 1'b1;
+      end
+    join
+    #40.0;
+    release_reset();
+
+    rx_idle(10);
+    fork
+      begin
+        send_stream(later);
+        rx_idle(2);
+      end
+      begin
+        u_host.check(REG_GROUPS_SENT, 32'h0, "after rst_n that followed shift mode");
+        u_host.check(REG_SOLVE_PEAK, 32'h0, "after rst_n that followed shift mode");
+        u_host.check(REG_INT_STATUS, 32'h0, "after rst_n that followed shift mode");
+        u_host.check(REG_INT_ENABLE, 32'h0, "after rst_n that followed shift mode");
+        u_host.check(REG_CONTROL, 32'h1, "after rst_n that followed shift mode");
+        check_irq(1'b0, "after rst_n that followed shift mode");
+      end
+    join
+    wait_quiet();
+    if (u_monitor.sent_groups.size() != later.size())
+      fail($sformatf("after rst_n that followed shift mode: %0d groups left whole, expected %0d",
+                     u_monitor.sent_groups.size(), later.size()));
+    check_counters(expected_counters(), "after rst_n that followed shift mode");
+    check_last_result(later[$], "after rst_n that followed shift mode");
     u_monitor.print_latency();
   endtask
 
