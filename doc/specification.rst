@@ -789,6 +789,14 @@ Release 1.7 changes the RTL again, and the layout is made anew from it:
        bench's runs ``test=reset_soft`` and ``test=soft_reset_disabled``
        fail on release 1.6's RTL (25 and 11 errors) and pass on the
        changed RTL (``design_review.rst``, V1 to V4)
+   * - the RTL's assertions are checked in mode ``func`` only, from a
+       reset after the last rise of test_mode; the logic is unchanged
+     - an RTL simulation that entered shift while a group was being
+       received stopped on the input FIFO's ``no_overflow``. The bench's
+       run ``test=test_mode`` fails so on release 1.7's first RTL (commit
+       a9ec8fd) and passes on the changed RTL. Synthesis gives the same
+       netlist byte for byte, and the proof of the changed RTL against
+       release 1.7's placed and final netlists ends equivalent (run r51)
 
 Cell count
 ~~~~~~~~~~
