@@ -1300,8 +1300,10 @@ module rsd_tb;
 
     // shift mode while groups arrive, then rst_n after it ends
     // The read channel drives rx_valid and data throughout, which the pins
-    // allow in shift. The chip's state is not functional from the end of
-    // shift until rst_n, so the monitor judges nothing in that gap.
+    // allow in shift. In the layout's netlist shift loads the scan chains
+    // from rx_data[7:0], so the chip's state is arbitrary from the end of
+    // shift until rst_n and the monitor judges nothing in that gap, its edge
+    // checks included.
     u_host.write(REG_INT_ENABLE, INT_GROUP_SENT);
     for (int i = 5; i < 8; i++) arriving.push_back(group_index(i));
     rx_idle(4);
@@ -1328,6 +1330,7 @@ module rsd_tb;
 
         stop_core_clk();
         u_monitor.armed = 1'b0;
+        u_monitor.checking_edges = 1'b0;
         set_mode(1'b0, 1'b0);
         if (rx_valid !== 1'b1)
           fail("shift mode left with rx_valid low, so traffic across its end went unchecked");
@@ -1339,6 +1342,7 @@ module rsd_tb;
         #3.7;
         assert_reset();
         u_monitor.armed = 1'b1;
+        u_monitor.checking_edges = 1'b1;
       end
     join
     #40.0;
