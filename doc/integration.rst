@@ -156,7 +156,9 @@ written anew from its own layout.
 Release 1.7 is again a new base, made from changed RTL: the soft reset
 resets the rx_clk domain whether or not rx_clk runs (``doc/specification.rst``,
 Resets). Its ports, pads, pin order and outline are release 1.6's, and
-its views are written anew from its own layout. Release 1.5's metal ECO
+its views are written anew from its own layout. Release 1.7 is commit
+2e16215, whose RTL checks its assertions in functional mode only; its
+netlist, layout and views are those of commit a9ec8fd. Release 1.5's metal ECO
 (``eco/release_1p5.patch``, ``flow/metal_eco.tcl``,
 ``signoff/rsd_chip_eco.toml``) stays in the tree for reference. No build
 or CI step reads it, and it runs at commit cb45784.
@@ -370,11 +372,12 @@ those margins.
 Views of the last run
 ---------------------
 
-``make handoff`` ran on the back end of the release run r50, a clean
-checkout of commit a9ec8fd (``6_final.odb`` with SHA-256
-e1d4d5a985768a80..., ``rsd_chip.gds`` 7b4758fc33a72c3b...), with the port
-nets' treatment above (``runs/r32_handoff_port_nets.rst``). The views, in
-bytes:
+``make handoff`` ran on the back end of the release run r53, a clean
+checkout of commit 2e16215 (``6_final.odb`` with SHA-256
+e1d4d5a985768a80..., ``rsd_chip.gds`` 4fafb77875d1244c...), with the port
+nets' treatment above (``runs/r32_handoff_port_nets.rst``). Every view
+equals run r50's byte for byte but the GDS, whose 57 layers are equal and
+whose write dates differ (``runs/r53_release.rst``). The views, in bytes:
 
 .. list-table::
    :header-rows: 1

@@ -66,3 +66,7 @@ r48c_tx_centre,6_final,0.123,0.000,0.086,0,0,
 r49_release,6_final,0.123,0.000,0.086,0,0,
 r50_release,3_3_place,0.287,0.000,-0.457,,0,911066
 r50_release,6_final,0.122,0.000,0.077,0,0,
+r52_release,3_3_place,0.287,0.000,-0.457,,0,911066
+r52_release,6_final,0.122,0.000,0.077,0,0,
+r53_release,3_3_place,0.287,0.000,-0.457,,0,911066
+r53_release,6_final,0.122,0.000,0.077,0,0,
