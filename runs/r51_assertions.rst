@@ -27,7 +27,9 @@ Commit 3979a8d adds to run ``test=test_mode``: shift from transfer 940 of
 the first of three groups sent back to back, 300 core_clk cycles at 40 ns
 with rx_valid and data driven, shift left with rx_valid high, rst_n eight
 rx_clk edges later, then three groups that must leave whole at D = 2,056
-with the registers as after a fresh reset. At 40 ns core_clk samples one
+with the registers as after a fresh reset. The tx monitor judges nothing
+from the end of shift until rst_n is low (commit 2e16215 adds its
+launch-edge checks to that pause, after run r52). At 40 ns core_clk samples one
 transfer in four, and the FIFO fills only if those samples catch the later
 groups' rx_sog, so the test starts shift on that phase. A copy of the bench
 that started shift anywhere from transfer 900 to 1,000 failed on release
@@ -66,8 +68,8 @@ changed RTL (``make eq-job``) against r50's placed netlist ended
 EQUIVALENT, and against r50's final netlist, once its 64 bond pad
 instances were taken off (no library of the proof defines the bond pad),
 EQUIVALENT too (``tools/logs/r51_equivalence.txt``). Release 1.7's layout
-therefore stands for the changed RTL; run r52 rebuilds and signs it off
-from a clean clone.
+therefore stands for the changed RTL; runs r52 and r53 rebuild it from
+clean clones and sign it off (``runs/r53_release.rst``).
 
 Not covered
 -----------
