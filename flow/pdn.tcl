@@ -79,9 +79,16 @@ proc pin_toward_core {iterm layer north} {
 
 # Shapes of the other net keep the given space. Shapes of the same net must
 # overlap the wire or keep the layer's own spacing, so that no notch is left.
+# On TopMetal2 both keep the space beside wide lines (TM2.bR), since a feed
+# wire is 10 um wide.
 proc clear_of {net layer x0 y0 x1 y1 space} {
-  global block tech
+  global block tech dbu grid_tm2_wide_space
   set same_space [[$tech findLayer $layer] getSpacing]
+  if {$layer == "TopMetal2"} {
+    set wide_space [expr {round($grid_tm2_wide_space * $dbu)}]
+    set space [expr {max($space, $wide_space)}]
+    set same_space [expr {max($same_space, $wide_space)}]
+  }
   foreach name {VDD VSS} {
     set same [expr {$name == [$net getName]}]
     foreach swire [[$block findNet $name] getSWires] {

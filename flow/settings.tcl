@@ -72,7 +72,12 @@ set band_density_max 60.0
 
 # GRID
 set grid_ring_width 10.0
-set grid_ring_spacing 2.0
+# Between the two rings, TopMetal1 then TopMetal2. The kit's rule TM2.bR
+# asks 5.0 um beside a TopMetal2 line wider than 5.0 um over a run of more
+# than 50.0 um, which the rings' 10 um sides are; TopMetal1 has no such
+# rule and keeps its 2.0 um. The TopMetal2 feed wires keep the same space.
+set grid_ring_spacing {2.0 5.0}
+set grid_tm2_wide_space 5.0
 set grid_ring_offset 4.5
 set grid_rail_width 0.44
 set grid_tm1_width 6.0
