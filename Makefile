@@ -18,7 +18,8 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 include tools/tools.mk
 
 
-.PHONY: check-spares check-spares-faults compare-layers check-layers-faults frame-clear check-frame-clear-faults
+.PHONY: check-spares check-spares-faults compare-layers check-layers-faults frame-clear check-frame-clear-faults \
+  check-tm2-space check-tm2-space-faults
 .PHONY: all synth floorplan global-place stitch place equivalence-proof eq-job early check-floorplan check-tx-chains check-tx-chains-faults check-flow-faults check-eq-fault ci ci-model ci-function ci-flow ci-early ci-checks ci-bench-gf ci-mutant-proofs check-mutant-proofs bench-gf signoff bus-plan clean FORCE
 all: place
 
@@ -252,6 +253,7 @@ ci-checks: $(OUT)/3_2_stitch.odb
 	$(MAKE) --no-print-directory check-reset-x-rtl check-scan check-scan-faults CHECK_STAGE=3_2_stitch
 	$(MAKE) --no-print-directory check-spares check-spares-faults SPARES_DEF=$(OUT)/3_2_stitch.def \
 	  SPARES_REPORT=build/reports/spares_3_2_stitch.txt
+	$(MAKE) --no-print-directory check-tm2-space-faults
 
 # BENCH AT BOTH MULTIPLIER COUNTS
 # Sign-off runs the bench at the default GF_MULTS only; the workload run at
@@ -316,6 +318,7 @@ signoff:
 	$(MAKE) --no-print-directory check-scan check-reset-x CHECK_STAGE=6_final CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan bench-gf || status=1; \
 	$(MAKE) --no-print-directory check-tx-chains check-spares check-layers-faults || status=1; \
+	$(MAKE) --no-print-directory check-tm2-space check-tm2-space-faults || status=1; \
 	$(MAKE) --no-print-directory bus-plan frame-clear check-frame-clear-faults handoff hold-buffers || status=1; \
 	echo "signoff: $$(test $$status -eq 0 && echo passed || echo FAILED)"; \
 	exit $$status
@@ -471,6 +474,47 @@ check-layers-faults:
 	elif grep -q "^FAIL base layer $$(sed -n 's/^layer //p' $(LAYERS_FAULTS)/change.log) " $(LAYERS_FAULTS)/compare.log; then \
 	  grep "^FAIL" $(LAYERS_FAULTS)/compare.log; echo "gds_base_change: caught"; \
 	else cat $(LAYERS_FAULTS)/compare.log; echo "gds_base_change: failed without naming the layer"; exit 1; fi
+
+# TOPMETAL2 SPACE
+# The kit's recommended rule TM2.bR (5.0 um beside a TopMetal2 line wider
+# than 5.0 um, over a run of more than 50.0 um) on the sealed and filled
+# GDS. The sign-off DRC runs the kit's main rules only, and the kit's deck
+# does not mark two wide lines side by side, so scripts/check_tm2_space.py
+# measures the rule. The inputs of tests/cases/tm2_space_lines.py are its
+# bad inputs: bad.gds must fail at each place that bad.expect names and at
+# no other, and good.gds must pass.
+TM2_GDS ?= build/backend/$(RUN)/$(TOP).gds
+TM2_REPORT ?= build/reports/tm2_space.txt
+TM2_FAULTS := build/checks/tm2_space_faults
+
+check-tm2-space:
+	@mkdir -p $(dir $(TM2_REPORT))
+	@test -s $(TM2_GDS) || { echo "check-tm2-space: $(TM2_GDS) is missing"; exit 1; }
+	@python3 scripts/check_tm2_space.py $(TM2_GDS) --report $(TM2_REPORT)
+
+check-tm2-space-faults:
+	@rm -rf $(TM2_FAULTS) && mkdir -p $(TM2_FAULTS)
+	@python3 tests/cases/tm2_space_lines.py $(TM2_FAULTS)
+	@failed=0; \
+	if python3 scripts/check_tm2_space.py $(TM2_FAULTS)/bad.gds --report $(TM2_FAULTS)/bad.txt \
+	    > $(TM2_FAULTS)/bad.log 2>&1; then \
+	  echo "tm2_space_lines bad.gds: MISSED, the check passed"; failed=1; \
+	elif ! grep -q "^tm2 space: FAILED" $(TM2_FAULTS)/bad.log; then \
+	  cat $(TM2_FAULTS)/bad.log; echo "tm2_space_lines bad.gds: failed without a verdict"; failed=1; \
+	else \
+	  while read x y; do \
+	    if grep -q "^FAIL TM2.bR at ($$x, $$y):" $(TM2_FAULTS)/bad.log; then \
+	      echo "tm2_space_lines bad.gds ($$x, $$y): caught"; \
+	    else echo "tm2_space_lines bad.gds ($$x, $$y): MISSED"; failed=1; fi; \
+	  done < $(TM2_FAULTS)/bad.expect; \
+	  if [ $$(grep -c "^FAIL" $(TM2_FAULTS)/bad.log) -ne $$(wc -l < $(TM2_FAULTS)/bad.expect) ]; then \
+	    cat $(TM2_FAULTS)/bad.log; echo "tm2_space_lines bad.gds: markers that bad.expect does not name"; failed=1; fi; \
+	fi; \
+	if python3 scripts/check_tm2_space.py $(TM2_FAULTS)/good.gds --report $(TM2_FAULTS)/good.txt \
+	    > $(TM2_FAULTS)/good.log 2>&1; then \
+	  echo "tm2_space_lines good.gds: passed"; \
+	else cat $(TM2_FAULTS)/good.log; echo "tm2_space_lines good.gds: FAILED, the check marked a legal space"; failed=1; fi; \
+	exit $$failed
 
 clean:
 	rm -rf $(OUT)
