@@ -478,7 +478,7 @@ check-layers-faults:
 # TOPMETAL2 SPACE
 # The kit's recommended rule TM2.bR (5.0 um beside a TopMetal2 line wider
 # than 5.0 um, over a run of more than 50.0 um) on the sealed and filled
-# GDS. The sign-off DRC runs the kit's main rules only, and the kit's deck
+# GDS. The sign-off DRC runs the kit's deck with this rule, but the deck
 # does not mark two wide lines side by side, so scripts/check_tm2_space.py
 # measures the rule. The inputs of tests/cases/tm2_space_lines.py are its
 # bad inputs: bad.gds must fail at each place that bad.expect names and at

@@ -4,9 +4,9 @@
 The kit's design rules recommend a space of at least 5.0 um between two
 TopMetal2 lines where at least one of them is wider than 5.0 um and they
 run side by side for more than 50.0 um (outside inductor regions). The
-sign-off DRC runs the kit's main rules only. The kit's KLayout deck, run
-with its recommended rules, marks a narrow line beside a wide one, but not
-two wide lines side by side (tests/cases/tm2_space_lines.py holds both
+sign-off DRC runs the kit's KLayout deck with its recommended rules, this
+one among them, but the deck marks only a narrow line beside a wide one,
+not two wide lines side by side (tests/cases/tm2_space_lines.py holds both
 kinds), so this check measures the rule itself.
 
 Method: every pair of TopMetal2 edges that face each other across a space
