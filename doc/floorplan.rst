@@ -25,7 +25,8 @@ Outline
    * - signal routing
      - Metal1 to Metal5; TopMetal1 and TopMetal2 carry the grid and the ring
 
-The core ring needs 14.5 um of each 35 um margin. The first outline, a die
+The core ring takes 29.5 um of the 35 um margin on the north and south
+sides and 26.5 um on the west and east (Power grid). The first outline, a die
 of 1,870 x 2,500 um, gave 57.8% utilization at placement (run r04). At RTL
 freeze the core was sized from the area that run r04 placed with scan flops,
 repair buffers and the SRAMs, 1,199,183 um2, for 52%, and the die follows
@@ -910,12 +911,21 @@ Power grid
 ----------
 
 Core supply enters only at the two VDD and two VSS pads on each of the
-north and south sides. A 10 um core ring on TopMetal1 and TopMetal2 joins
-them, each pad with its own 10 um wire. TopMetal1 straps run north to south
-and carry the current to the middle of the die, and TopMetal2 straps run
-east to west to spread it. Metal1 rails follow the rows. Over each SRAM,
-Metal5 straps cross its Metal4 supply pins (VDD!, VDDARRAY!, VSS!) and join
-TopMetal1.
+north and south sides. A core ring of two 10 um rings, VSS inside VDD, 4.5
+um outside the core, joins them, each pad with its own 10 um wire. The
+ring's west and east sides are on TopMetal1, 2.0 um apart, and its north
+and south sides on TopMetal2, 5.0 um apart: the kit's recommended rule
+TM2.bR asks 5.0 um beside a TopMetal2 line wider than 5.0 um over a run of
+more than 50.0 um, and TopMetal1 has no such rule. The VDD feed wires on
+TopMetal2 keep 5.0 um from every other supply shape; the pads' own
+TopMetal2 ends 53 to 54 um short of the outer ring. ``make check-tm2-space``
+measures the rule on the final GDS, since the kit's deck, which sign-off
+runs, does not mark two wide lines side by side
+(``runs/r54_ring_space.rst``). TopMetal1 straps run north to
+south and carry the current to the middle of the die, and TopMetal2 straps
+run east to west to spread it. Metal1 rails follow the rows. Over each
+SRAM, Metal5 straps cross its Metal4 supply pins (VDD!, VDDARRAY!, VSS!)
+and join TopMetal1.
 
 .. list-table::
    :header-rows: 1

@@ -163,6 +163,16 @@ netlist, layout and views are those of commit a9ec8fd. Release 1.5's metal ECO
 ``signoff/rsd_chip_eco.toml``) stays in the tree for reference. No build
 or CI step reads it, and it runs at commit cb45784.
 
+Release 1.8 is commit 471530c. Its core ring keeps 5.0 um between its
+TopMetal2 sides (``doc/floorplan.rst``, Power grid); its RTL, netlist
+before the ECO, ports, pads, pin order and outline are release 1.7's. It
+is a new base too: the ECO stage, which reads the routed layout's
+extraction, resized one cell fewer and placed one buffer a site further
+east, and the fill cells beside both changed, so 8 of the GDS's base
+layers differ from release 1.7's
+(``make compare-layers`` on the two GDS files, ``runs/r54_ring_space.rst``).
+Its views are written anew from its own layout.
+
 A later change in metal alone starts from the release's final database. Its
 sign-off configuration includes ``signoff/rsd_chip.frozen.toml`` beside the
 limits and the common tables, which holds the cells, places, ports, pins,
@@ -363,7 +373,7 @@ must change between 1.0 and 5.0 ns after that edge at the pins
 (``doc/timing.rst``, Transmit window). The tx pad registers launch on the
 rising edge of rx_clk, and tx_clk leaves the spine that clocks them, so
 the rx_clk duty cycle (45% to 55%) does not enter the window. Sign-off of
-run r50 gives +0.170 ns of output setup at the slow corner (tx_data[8])
+run r54 gives +0.170 ns of output setup at the slow corner (tx_data[8])
 and +0.099 ns of output hold at the fast corner (tx_data[11]), with
 +2.194 and +2.781 ns at the other two checks. A board that adds skew
 between tx_clk and the tx data beyond the window's limits takes it from
@@ -372,12 +382,11 @@ those margins.
 Views of the last run
 ---------------------
 
-``make handoff`` ran on the back end of the release run r53, a clean
-checkout of commit 2e16215 (``6_final.odb`` with SHA-256
-e1d4d5a985768a80..., ``rsd_chip.gds`` 4fafb77875d1244c...), with the port
-nets' treatment above (``runs/r32_handoff_port_nets.rst``). Every view
-equals run r50's byte for byte but the GDS, whose 57 layers are equal and
-whose write dates differ (``runs/r53_release.rst``). The views, in bytes:
+``make handoff`` ran on the back end of the release run r54, a clean
+checkout of commit 471530c (``6_final.odb`` with SHA-256
+7f73ee3be711569a..., ``rsd_chip.gds`` 06c964a2316f85d0...), with the port
+nets' treatment above (``runs/r32_handoff_port_nets.rst``,
+``runs/r54_ring_space.rst``). The views, in bytes:
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +394,7 @@ whose write dates differ (``runs/r53_release.rst``). The views, in bytes:
    * - file
      - bytes
    * - ``rsd_chip.gds``
-     - 123,698,758
+     - 123,689,742
    * - ``rsd_chip.lef``
      - 25,691
    * - ``rsd_chip.v``
@@ -393,11 +402,11 @@ whose write dates differ (``runs/r53_release.rst``). The views, in bytes:
    * - ``rsd_chip_func.sdc``, ``rsd_chip_shift.sdc``
      - 15,485 and 709,671
    * - ``rsd_chip_slow_1p08V_125C.lib`` and ``.spef``
-     - 131,127 and 64,612,866
+     - 131,140 and 64,594,124
    * - ``rsd_chip_typ_1p20V_25C.lib`` and ``.spef``
-     - 129,786 and 64,612,820
+     - 129,832 and 64,594,050
    * - ``rsd_chip_fast_1p32V_m40C.lib`` and ``.spef``
-     - 130,226 and 64,612,790
+     - 130,202 and 64,594,009
 
 The shift-mode SDC is large because the timer writes the false path to the
 scan flops' D pins out pin by pin. The copied GDS has the SHA-256 of the
@@ -415,7 +424,7 @@ Each session logs the worst slack that its view was written from, in ns.
      - hold
    * - slow_1p08V_125C
      - 0.153
-     - 0.127
+     - 0.128
    * - typ_1p20V_25C
      - 1.866
      - 0.152
@@ -427,7 +436,7 @@ Sign-off of the same layout, with its own extraction, gives 0.170 and
 0.117 ns at slow, 1.876 and 0.153 ns at typical and 2.781 and 0.078 ns at
 fast. The worst setup at slow and fast is a tx output, and the views read
 it within 0.017 ns of sign-off (0.153 against 0.170 ns at slow). Hold at
-slow reads 0.010 ns better in the view. The causes were not traced. The abstract has the 48 signal pins on Metal5 over the bond pads, and
+slow reads 0.011 ns better in the view. The causes were not traced. The abstract has the 48 signal pins on Metal5 over the bond pads, and
 VDD, VSS, IOVDD and IOVSS on TopMetal2. Its blockages cover the die on
 every layer, on Metal5 up to the seal-ring offset.
 

@@ -70,3 +70,5 @@ r52_release,3_3_place,0.287,0.000,-0.457,,0,911066
 r52_release,6_final,0.122,0.000,0.077,0,0,
 r53_release,3_3_place,0.287,0.000,-0.457,,0,911066
 r53_release,6_final,0.122,0.000,0.077,0,0,
+r54_release,3_3_place,0.287,0.000,-0.457,,0,911066
+r54_release,6_final,0.122,0.000,0.077,0,0,
