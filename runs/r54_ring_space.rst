@@ -54,17 +54,17 @@ What followed, stage by stage, against the rebuild of commit 072031e:
 - the DEF after detailed routing equal but for the supply nets;
 - the ECO stage reads its own extraction of the routed layout, which
   changed with the moved supply shapes (its SPEF differs from the
-  rebuild's), and resized 684 cells where 685
-  had been: one NOR2 stays at drive 1 (``remap14469``). The final netlist
-  differs in that cell alone. In the final DEF the buffer
-  ``rebuffer15791`` stands one site (0.96 um) further east, the fill
-  cells beside the two were placed anew (142,748 components against
-  142,749), and 394 of 46,557 nets are routed differently. ``scripts/compare_layers.py`` on
-  the two sealed and filled GDS files: 57 layers compared, 20 metal or
-  via layers and 8 base layers differ (Activ, GatPoly, Cont, pSD, NWell,
-  their Activ and GatPoly fill and 189/4), first at a buffer at (522.72,
-  1020.60),
-  so release 1.8 is a new base.
+  rebuild's), and resized 684 cells where 685 had been: the NOR2 that its
+  repair adds as ``remap14469`` ends at drive 1, where the rebuild's ended
+  at drive 2. The final netlist differs in that cell alone.
+  In the final DEF the buffer ``rebuffer15791`` stands one site (0.96 um)
+  further east, the fill cells beside the two were placed anew (142,748
+  components against 142,749), and 394 of 46,557 nets are routed
+  differently. ``scripts/compare_layers.py`` on the two sealed and filled
+  GDS files: 57 layers compared, 20 metal or via layers and 8 base layers
+  differ (Activ, GatPoly, Cont, pSD, NWell, their Activ and GatPoly fill
+  and 189/4), first at a buffer at (522.72, 1020.60), so release 1.8 is a
+  new base.
 
 r54 (commit 471530c)
 --------------------
