@@ -116,4 +116,6 @@ to cores 7 to 14, took 31 minutes::
 
 CI (``.ci/run``) on a clean clone of commit b20c548 (commit 471530c and
 the tools README) passed 7 of 7 steps in about 9 minutes, both lanes on
-cores 0 to 6, beside this run's sign-off.
+cores 0 to 6, beside this run's sign-off. On a clean clone of commit
+2c1dc44, whose changes after b20c548 are comments, records and documents,
+it passed 7 of 7 in about 10 minutes.
